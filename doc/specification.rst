@@ -1,0 +1,334 @@
+Moosebird-VRF specification
+===========================
+
+Moosebird-VRF is the vector register file of one GPU SIMD. It holds 16 thread
+groups of 32 registers, and each register is 32 lanes of 32 bits, so the block
+stores 64 KB. Every core cycle at 1.0 GHz it can issue one three-source
+instruction, which is 3,072 operand bits per cycle to the ALU, and it writes
+back ALU results and texture returns. The chip carries 240 copies, one per SIMD.
+
+The block is a top level (``vrf_top``) with four identical hardened partitions
+(``vrf_quadrant``), one per 8-lane quadrant. Partition q holds lanes 8q to 8q+7
+of every register in eight SRAMs. The top holds the sequencer, the texture return
+buffer in four more SRAMs, the control ring, the clock muxes and the command
+registers. All 36 SRAMs are the kit's fakeram7_64x256 (64 rows of 256 bits). The
+ports and everything seen at them are in the Moosebird-VRF interface document.
+
+Sizes
+-----
+
+=============================  ================  =========================================
+item                           value             derivation
+=============================  ================  =========================================
+register storage               64 KB             16 groups x 32 registers x 1,024 bits
+SRAMs in the register file     32                64 KB over 2 KB per fakeram7_64x256
+bank                           2 SRAMs deep      4 groups x 32 registers = 128 rows
+partition                      8 SRAMs           4 banks x 2, each 256 bits = 8 lanes
+texture buffer                 64 entries        four SRAMs, SRAM q holds quadrant q
+operand bandwidth              3,072 bits/cycle  3 sources x 1,024 bits
+planned cells                  21,000 + 16,000   per partition, and the top's own
+=============================  ================  =========================================
+
+Thread group g lives in bank ``g mod 4``, at row ``(g div 4) x 32 + register``.
+Row bit 6 selects the upper SRAM of the bank, so groups 8 to 15 sit in the upper
+SRAM.
+
+Rotation and the pipeline
+-------------------------
+
+Each bank steps through read A, read B, read C and write, and each bank is one
+cycle behind the one before it. Bank b reads slot A at every clock edge *a* with
+``a mod 4 = b``, slot B at *a + 1*, slot C at *a + 2* and writes at *a + 3*. In
+every cycle three banks read three different slots and the fourth writes. An op
+of thread group g can only use its own bank, so the sequencer issues into bank
+``(a mod 4)`` when it decides for slot A at edge *a*.
+
+The table follows one op from acceptance to its write. Edges are counted from
+the op's slot A read at edge *a*. The op is accepted in cycle *a - 4* at the
+earliest.
+
+=========  ==========================================================================
+edge       event
+=========  ==========================================================================
+a - 3      op input register loads (accepted in the cycle before)
+a - 2      issue register loads (the decision was made in cycle a - 3)
+a - 1      quadrant command register loads the row and read enable for slot A
+a          SRAM reads slot A
+a + 1      bank read register takes slot A; SRAM reads slot B
+a + 2      A collector loads; bank read register takes B; SRAM reads slot C
+a + 3      B collector loads; bank read register takes C
+a + 4      operand output register loads A, B and C together (operand_valid)
+a + 4 + L  ALU result register loads (L is ALU_LATENCY)
+a + 15     SRAM writes the result, after 10 - L alignment stages
+=========  ==========================================================================
+
+The latency from acceptance to operands is 8 cycles when the op arrives just in
+time for its bank's slot, and 11 when it has just missed it, against the bound
+of 12. Slot C goes from its bank read register through the 4:1 bank select
+straight into the output register, so it needs no collector entry.
+
+ALU latency
+~~~~~~~~~~~
+
+``ALU_LATENCY`` (L) may be 7 to 10, with 8 planned. The result register loads at
+*a + 4 + L* and the bank writes at an edge with ``edge mod 4 = b``. The write is
+placed at *a + 15*, which needs ``N = (2 - L) mod 4`` alignment stages of 256 bits
+in each partition, taken as the non-negative remainder: 3, 2, 1 and 0 stages for
+L = 7, 8, 9 and 10. Each stage carries the result one edge, so the data reaches
+the bank's write edge exactly. The write edge is then the same for every
+supported latency, and the sequencer does not depend on L. Above 10 the write
+would move a rotation later and dependent ops of one group, 16 cycles apart,
+would stall.
+
+Write slots
+~~~~~~~~~~~
+
+The write slot of bank b at edge *a + 15* belongs to the op issued at *a*, three
+rotations earlier. If no op was issued at *a*, the slot is free, and a texture
+return of that bank can take it. An op with an all-zero mask keeps its slot and
+writes nothing. A quadrant whose mask slice is all zeros skips the write.
+
+Partial-mask merge
+~~~~~~~~~~~~~~~~~~
+
+The SRAMs have no write mask. A write whose 8-lane slice in a quadrant is partial
+must merge the old row. For a write at *w* the old row is read in slot B of the
+write's own rotation (*w - 2*), reaches the bank read register at *w - 1* and is
+merged lane by lane into the write data. Slot B is free when the op issued into
+that rotation has at most one source, or when no op issues there.
+
+* If the candidate for that rotation has at most one source, it issues and the
+  merge read takes slot B.
+* Otherwise the candidate can't issue in that slot. For an ALU write this is
+  mandatory. For a texture return below the threshold the return waits instead,
+  so a return never displaces a ready op there.
+
+Only quadrants with a partial slice read. A slice that is all ones is written
+without the old row.
+
+Sequencer
+---------
+
+Op path
+~~~~~~~
+
+An accepted op enters the op input register. One cycle later it moves into its
+bank's queue (4 entries per bank), or it is discarded if its thread group is
+disabled, which counts in ``dropped_ops``. The head of a queue, or the op input
+register when the queue is empty, is the candidate for the bank's next slot A.
+
+``op_ready`` is a register. It is high when every bank queue can take the op now
+in the op input register and one more, so an op of any bank can be accepted.
+
+Issue rules
+~~~~~~~~~~~
+
+In cycle *a - 3* the sequencer decides whether the candidate of bank
+``(a mod 4)`` issues for slot A at *a*. It issues when all of the following hold.
+
+1. No ALU write to its sources or destination is pending with an edge at or
+   after *a*. Those are the ops issued into the same bank at *a - 4*, *a - 8* and
+   *a - 12*, which write at *a + 11*, *a + 7* and *a + 3*. An op issued at
+   *a - 16* writes at *a - 1*, before the read, so a dependent op of the same
+   group four rotations later never waits.
+2. No texture return held (in the input register or in the buffer) that was
+   accepted before it writes one of its registers.
+3. An A collector entry is free at *a + 2*. With two or more entries this always
+   holds. With one entry an op blocks the next cycle's slot.
+4. If the write slot of this rotation needs a merge read, the op has at most
+   one source (see Partial-mask merge).
+5. The bank has not been told to leave the slot empty for the threshold or for
+   collector fairness (below).
+
+Only the sources that the op reads are compared. An op that issues is recorded
+in its bank's history of the last three issued ops (group, destination, mask),
+which gives rule 1 and the owner of the write slot three rotations later.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard is the three-entry history of each bank plus a compare of the
+candidate against every held return. It counts several outstanding writes to one
+register, because every pending ALU write and every held return is compared on
+its own. A return that is waiting in the input register counts from its
+acceptance.
+
+Ordering against returns uses one small count per return, ``ops_ahead``: the
+number of its bank's ops that were accepted before it and have not issued (the
+queue and the op input register at its acceptance). The count falls by one at
+every issue into that bank. For the candidate at the head of a queue, a held
+return is earlier than the candidate exactly when its ``ops_ahead`` is zero. An op
+and a return accepted in the same cycle count as the return first, since the op
+is not yet in the input register.
+
+Texture return buffer
+~~~~~~~~~~~~~~~~~~~~~
+
+An accepted return enters a one-entry input register and is written into the
+next free entry of the four texture SRAMs one cycle later (entry n is row n of
+every texture SRAM). Mask, thread group, register, ``ops_ahead`` and a link to the
+next return of the same register are kept in flops. A drain read and an arrival
+write can't share the single-port SRAMs, so an arrival waits in the input
+register while a drain reads, and ``texture_ready`` falls. The drains of the
+next cycles are known three cycles ahead, so ``texture_ready`` is registered.
+
+A return is eligible to drain into a free write slot at *w* when
+
+* it is the oldest held return of its register,
+* its ``ops_ahead`` is zero, so every op accepted before it has issued,
+* no ALU write to its register is pending with an edge after *w* (the ops issued
+  one and two rotations after the free slot), and
+* it is already in the SRAM.
+
+Among eligible returns of the bank, a return that the bank's candidate op waits
+for drains first. Otherwise the lowest-numbered eligible entry drains. The
+decision for the write at *w* is made in cycle *w - 6*, together with the issue
+decision of the same rotation. The texture SRAMs read the entry at *w - 2*, each
+partition's texture register takes the data at *w - 1*, and the bank writes at
+*w*.
+
+Threshold
+~~~~~~~~~
+
+When the number of held returns is at least the threshold, a bank with an
+eligible return leaves its issue slot empty, which frees the write slot three
+rotations later for a return. A bank gives up at most two consecutive slots for
+returns (threshold or merge reads of returns) while it has a ready op; the next
+slot then issues that op. This bounds the slots a bank can lose, and below the
+threshold no return can lock a bank's ops out (a partial-mask return never
+displaces a ready op there).
+
+Texture consumers
+~~~~~~~~~~~~~~~~~
+
+When the candidate of bank b waits for a held return, its empty slot at *a* frees
+the write slot at *a + 15*, and that return takes it unless an earlier free slot
+took it already. The candidate can issue at *a + 16*, the first slot A after the
+write. A consumed return therefore costs its bank at most 4 issue slots at full
+load (``issue_slots_lost_per_return``), and the other banks lose nothing.
+
+Collector fairness
+~~~~~~~~~~~~~~~~~~
+
+With one collector entry an op at *a* blocks slot *a + 1*. If two banks kept their
+queues full, a bank between them could be starved. When a bank's ready candidate
+is refused for collector space, the slot just before its next slot is left
+empty, so it issues in its next slot.
+
+Commands to the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps one command register set per quadrant in the top strip above it.
+Each ``command_*`` value is loaded at the edge before the one at which it acts.
+For an op issued at *a* the commands are the slot A, B and C reads at *a*, *a + 1*
+and *a + 2* (as far as the op has sources), the A and B collector loads at
+*a + 2* and *a + 3*, the operand register load at *a + 4*, and the write at
+*a + 15* with the quadrant's 8-bit mask slice. Merge reads and texture loads are
+added as described above. ``operand_valid``, ``operand_group`` and
+``operand_destination`` are top registers loaded at *a + 4*.
+
+Partition
+---------
+
+Each bank has a read register that takes the SRAM output after the 2:1 SRAM
+select one edge after a read, and holds it until the bank's next read. The A and B
+collectors each hold ``COLLECTOR_ENTRIES`` entries of 256 bits (planned 2,
+accepted 1 to 3) behind a 4:1 bank select. With two entries, one op per cycle
+issues. With one, an op can issue only every second cycle. C uses its 4:1 bank
+select only.
+
+The write path is the result register (loaded when ``result_valid`` is high),
+``10 - ALU_LATENCY`` alignment stages, and per bank a lane merge between the new
+data and the bank read register, with new data from the last alignment stage or
+the texture register.
+
+``vrf_sram`` gates the SRAM clock with its chip enable, so an SRAM that is not
+accessed draws only leakage, and holds chip enable low while ``scan_enable`` is
+high. Wide registers are loaded through ``vrf_clock_gate`` (an integrated clock
+gate whose test enable is ``scan_enable``).
+
+Control ring
+------------
+
+The ring domain holds a 103-bit chain, the threshold and enable registers, and
+the ring side of a four-phase handshake that runs continuously. The ring's
+request is the inverse of its synchronized acknowledge, and the core's
+acknowledge follows its synchronized request, so the two levels chase each
+other round the loop. Data moves at both edges of the request.
+
+* Whenever the synchronized acknowledge equals the request, the ring loads the
+  transfer register from its threshold and enable registers, copies the core's
+  snapshot, and flips the request.
+* Whenever the synchronized request differs from the acknowledge, the core
+  copies the transfer register into its own copy, takes a snapshot of the five
+  counters into a held register, sets ``configured`` and flips the acknowledge.
+
+One round takes six ring cycles, so a new threshold or enable reaches the core
+within 3.3 ring cycles of the update and a capture is at most 5.8 ring cycles
+old (measured in the ring unit's own simulation).
+
+Because every edge carries the ring's current values, the core's copy equals the
+ring's registers within half a round of any update and of either reset, so no
+forced transfer needs special logic. The transfer register and the core snapshot
+register are loaded only inside the handshake, and the core's request
+synchronizer and acknowledge have no reset, so a reset of either domain can't
+change a value while the other side samples it. Only the ring's request is
+reset. After a core reset the op and texture ports stay closed until the first
+copy has landed, which takes under 3 ring cycles. A ring reset must last at
+least 4 ring cycles, which is much longer than the core's three-cycle
+synchronizer, so the core never sees a half-reset ring.
+
+Clocks and test
+---------------
+
+=========================  ======================================================
+clock                      use
+=========================  ======================================================
+``clk``                    core, 1.0 GHz, setup uncertainty 30 ps, hold 8 ps
+``ring_clk``               ring registers in func, 100 MHz, asynchronous
+``scan_clk0`` to 3         shift, 250 MHz, rising at 0, 1, 2 and 3 ns
+=========================  ======================================================
+
+Each partition's clock comes from its own ``vrf_clock_mux`` at the leaf of the
+top's tree, which selects ``scan_clk`` q when ``test_mode`` and
+``scan_clock_select`` are both 1 and ``clk`` otherwise. The top's registers use
+``scan_clk0`` in shift. The ring registers take ``ring_clk`` when ``test_mode`` is
+0 and the top's clock otherwise, so capture runs every register on the core
+clock. Resets pass through ``vrf_reset_sync`` (asynchronous assertion, two-stage
+synchronous release, bypassed in ``test_mode`` so the tester controls reset).
+
+Scan is full scan with the kit's SDFH flops, which have only QN, so chains
+invert. Chain j starts in partition ``j div 4`` (its chain ``j mod 4``) and ends in
+a segment of top registers. The crossing from phase k to phase 0 is captured at
+the next phase-0 edge, 4 - k ns later, so it needs no lockup latch. A chain never
+runs from the top into a partition. The reset synchronizers stay out of the
+chains.
+
+Floorplan
+---------
+
+The outline is about 805 by 230 um (3.5:1) with the ALU on the south side. The
+partitions stand in a row along the south edge with channels of 12 um, and the
+top's strip of about 70 um lies to the north with texture SRAM q above quadrant q,
+the sequencer at the centre and the ring, clock and scan logic at the west end.
+Inside a partition the banks stand as columns of two SRAMs, banks 0 and 1 facing
+each other across a channel of about 26 um (bank 0 mirrored), banks 2 and 3
+likewise. The collectors, output and result registers fill a band of about 48 um
+along the south edge, with each lane above its pins. Partitions route on M1 to
+M6, the top on M1 to M7, and M8 and M9 carry power from bumps at 50 um pitch.
+
+Partition utilization is cells and SRAMs over the core. The eight SRAMs take
+12,449 um2. At the planned 2,800 to 3,000 um2 of cells a 192 by 154 um core is
+about 51%, so the core is derived from the measured cell area to give 53%, and
+the outline is fixed at RTL freeze.
+
+Power
+-----
+
+The IR-drop limit of 3% at 1.25 times the workload power is shared as 2.0% for
+the top and 1.0% for the partition, so the limits at the simulated power are
+1.6% and 0.8%. Each SRAM counts 4 mW when accessed and 0.3 mW when held. The
+kit's view charges 2.82 mW of clock power at 1 GHz and 0.13 mW of leakage, so
+sign-off adds 1.05 mW per SRAM in the functional workload and 0.17 mW in shift.
+With the SRAM clock gated, a held SRAM then counts 1.18 mW in the functional run
+instead of 0.3 mW, which overstates its power.

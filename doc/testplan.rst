@@ -1,0 +1,225 @@
+Moosebird-VRF test plan
+=======================
+
+The block is verified at the ports of ``vrf_top`` by one self-checking
+testbench, ``tb/vrf_tb.sv``, against a reference model in Python,
+``model/vrf_model.py``. Both were written from the Moosebird-VRF interface
+alone, without the RTL. The four partitions are tested where they stand, as
+``dut.u_quadrant0`` to ``dut.u_quadrant3``, so every operand and every written
+row passes through all of them.
+
+The testbench
+-------------
+
+Each run plays a program from ``tests/cases/``: a stream of ops for the op port,
+a stream of texture returns for the texture port, and a list of control steps
+(ring accesses, resets, checks). The bench offers both streams as fast as the
+block takes them, answers every operand transfer with its ALU model, and checks
+every operand against the operands that the model expects. Inputs are driven
+and outputs sampled at the falling edge of each clock. Since ``op_ready`` and
+``texture_ready`` are registered, the bench knows at that moment which
+transfers the next rising edge will take.
+
+Ops and returns meet only where the program says so. An op that touches a
+register of its thread group that a return also writes carries the number of
+returns that must be accepted before it is offered, and such a return carries
+the number of ops. The bench holds one stream back until the other has got far
+enough, and leaves everything else free, so the ports run at full rate. A return
+and an op accepted in the same cycle count as the return first, as the
+interface says, so an op may be offered in the cycle of the return it reads. We
+use this on purpose in the hazard run, and an op flagged as strict waits one
+more cycle.
+
+Operands are matched to ops per bank (thread group mod 4), because ops of one
+bank leave in acceptance order and banks may pass each other. The operands of
+every source that the op reads are compared lane by lane. Lanes that the model
+holds as undefined (registers not written since a core reset) are not compared.
+The bench also checks ``operand_group`` and ``operand_destination``, that every
+accepted op of an enabled group leaves exactly once, and that the operands of
+each bank always leave in the same cycle of four.
+
+The ALU model returns ``result_valid`` and ``result_data`` exactly
+``vrf_pkg::ALU_LATENCY - 1`` cycles after the cycle with ``operand_valid``. For
+lane *l* it computes, from the operands it received, with unread sources taken
+as zero:
+
+``((A ^ rotate_left(B, 5)) + C + (l + 32 d + 1024 g + 1) x 0x9E3779B1) mod 2^32``
+
+where *d* is the destination and *g* the thread group. The last term gives an op
+without sources a value of its own in every lane, so a workload of random data
+toggles about half of the operand and result bits. The model computes the same
+function.
+
+Reference model and cases
+-------------------------
+
+``model/vrf_model.py`` holds the registers of 16 groups, 32 registers and 32
+lanes, and the ring's threshold and enables. It runs a program event by event
+in its logical order: an op of an enabled group reads its sources, writes the
+ALU result into the lanes of its mask and records its operands, an op of a
+disabled group is dropped, and a return writes its lanes. A core reset makes
+every register undefined. The model also checks that every op and return that
+share a register are ordered by the counts above, so that the outcome can't
+depend on timing.
+
+``model/generate_cases.py`` builds the programs, runs the model and writes five
+files per run into ``tests/cases/``, each headed by the command that made it.
+The runs use fixed seeds, so the files only change with the generator.
+
+=====================  ==========================================================
+file                   contents, one record per line in hex
+=====================  ==========================================================
+``NAME.ops.hex``       op: flags, offer delay, returns before it, index of its
+                       expected rows, rotation position, group, source count,
+                       sources, destination, mask, lanes checked per slot
+``NAME.expect.hex``    expected operand rows, 1,024 bits, one per source read
+``NAME.returns.hex``   return: offer delay, ops before it, group, register, mask
+``NAME.texture.hex``   return data, 1,024 bits
+``NAME.steps.hex``     step: action, ops and returns accepted before it, three
+                       arguments
+=====================  ==========================================================
+
+The bit positions are in ``write_program`` of the generator and the field
+functions of the bench. The last step is always the end, and its counts give
+the length of both streams.
+
+Runs
+----
+
+Each run is one entry of plusargs. ``+period_ns`` sets the ``clk`` period, the
+ring clock runs at 10 ns, and the scan clocks at 4 ns.
+
+=================================  ===============================================================  ==========
+plusargs                           what it checks                                                   finding
+=================================  ===============================================================  ==========
+``+test=workload``                 1,200 three-source full-mask ops, all 16 groups in turn with     DR4, DR5,
+                                   random registers (so dependent ops occur), threshold 127 and     DR10
+                                   128 returns offered throughout to registers the window does
+                                   not touch. Prints ``issue_rate_pct`` over the window and
+                                   fails below 99.5. Ends with a read-back of all 512 registers.
+                                   Its activity is the functional power workload.
+``+test=latency``                  64 single ops after an idle pipeline, each bank at each of       
+                                   the four positions of the rotation. Every latency is at most
+                                   12, one position always gives the same latency, and the four
+                                   positions of a bank span four consecutive values. Prints
+                                   ``operand_latency_cycles`` (the worst).
+``+test=merge``                    ALU writes and returns with masks whose quadrant slices are
+                                   empty, full or partial, ops with 0 to 3 sources and with an
+                                   empty mask, at random rates. Read-back of every register used.
+``+test=hazard``                   back-to-back RAW, WAW and WAR ops of one group and of two        DR2
+                                   groups of one bank. Split-mask returns T1 and T2 to one
+                                   register with another return of the bank between them, held
+                                   while other ops fill every issue slot, and a reader and a
+                                   writer of the register either between T1 and T2 or after
+                                   both. Ops accepted in the cycle of the return they read and
+                                   one cycle after it, and returns right behind an op that reads
+                                   or writes their register.
+``+test=merge +seed=3``,           the same programs with random idle cycles on both ports, so
+``+test=hazard +seed=5``           ops and returns meet at other times
+``+test=buffer``                   64 returns held while ops keep every issue slot:                 DR6
+                                   ``texture_ready`` must not stay low before 64 returns are
+                                   held, must then stay low until the ops stop, and must rise
+                                   again. Threshold 8: the burst must
+                                   lose issue slots, ``texture_slots`` must move, and no bank may
+                                   leave more than two slots in a row to returns while it has an
+                                   op ready. Then 16 consumers of held returns at full load,
+                                   prints ``issue_slots_lost_per_return`` (the worst consumer)
+                                   and fails above 4. Read-back of every register.
+``+test=ring``                     enables: ops of disabled groups are dropped and never stall
+                                   the port, ops queued when their group is disabled complete,
+                                   and around an update the outcome of each group's ops changes
+                                   once and within 9 ring cycles. All five counters are read:
+                                   ``op_stall``, ``texture_stall`` and ``dropped_ops`` equal the
+                                   bench's own counts, ``hazard_stall`` and ``texture_slots``
+                                   move where the traffic makes them. Capture wins over update
+                                   and shift, and update over shift.
+``+test=reset_core``               core reset of 4 cycles in mid-traffic with ops in flight and     DR7
+                                   returns held, the next op and return offered through it and
+                                   in the first cycle after it. Then a core reset at every ring
+                                   cycle 0 to 9 after an update, each followed by a check of the
+                                   core's copy by behaviour (ops of disabled groups dropped,
+                                   issue slots taken or not) and traffic against the model.
+``+test=reset_ring``               ring reset of 4 ring cycles during a ring access and core        DR7
+                                   traffic, with a ring access that reads the reset values in
+                                   the first ring cycle after it. Then a ring reset at every
+                                   ring cycle 0 to 9 after an update; the core must take the
+                                   reset values each time.
+``+test=reset_both``               a random start (random state and random inputs on every          DR7
+``+verilator+rand+reset+2``        functional port and the ring), both resets at their minimum
+``+verilator+seed+11``             length with the inputs still random, both again in mid-
+                                   traffic with the core reset the longer, and a core reset at a
+                                   random point of random traffic.
+``+test=shift``                    ``test_mode``, ``scan_clock_select`` and ``scan_enable`` high,   DR1, DR3,
+                                   ``clk`` stopped, 1,000 shift cycles of the four scan clocks      DR10
+                                   (4.0 ns, rising at 0, 1, 2 and 3 ns) with random ``scan_in``
+                                   changing at the falling edge of each chain's phase. Its
+                                   activity is the shift power workload.
+=================================  ===============================================================  ==========
+
+DR8 and DR9 concern timing budgets and the floorplan, and are covered by the
+timing and layout runs, not by the testbench.
+
+Checks in every run
+-------------------
+
+* Every operand of every read source equals the model, lane by lane.
+* While ``rst_n`` is low and in the first two cycles after it rises,
+  ``op_ready``, ``texture_ready`` and ``operand_valid`` are low, and no transfer
+  is taken.
+* After ``rst_n`` rises, both ports open within 16 ring cycles.
+* The scan protocol: ``test_mode``, ``scan_clock_select`` and ``scan_enable``
+  change only while ``clk`` and the four scan clocks are stopped low, and a
+  shift burst gives every phase the same whole number of edges. The bench
+  asserts this against its own stimulus, since the multicycle on
+  ``scan_enable`` rests on it.
+* No run passes without finishing its program. A run fails when ops stop being
+  accepted or stop leaving for 3,000 cycles, and after 200 us in any case.
+
+The last printed line is ``BENCH PASS``, or a ``BENCH FAIL`` line names the
+check, the op, lane or counter, and the cycle.
+
+Figures
+-------
+
+================================  =========  ======================================================
+figure                            run        definition
+================================  =========  ======================================================
+``issue_rate_pct``                workload   window ops over the cycles from the first window op's
+                                             operands to the last one's
+``workload_start_ns``,            workload   the same window in simulation time, for the power
+``workload_end_ns``                          analysis
+``operand_latency_cycles``        latency    worst cycles from acceptance to ``operand_valid``
+``issue_slots_lost_per_return``   buffer     worst gap before a consumer in its bank's operand
+                                             stream, in issue slots beyond the one it takes
+``cycles``                        all        core cycles of the run
+================================  =========  ======================================================
+
+Running
+-------
+
+``tb/run_bench.sh`` builds the bench with Verilator (``--binary --timing``) into
+``build/tb/`` and runs every entry, or the entries given on its command line. It
+reports the verdict, the time and the figures of each run. ``-l N`` builds with
+``-DVRF_ALU_LATENCY=N``, and every run passes at latencies 7, 8, 9 and 10. After
+a change to the generator, ``python3 model/generate_cases.py`` writes the cases
+again. All twelve runs take about 2 s on one core.
+
+Limits
+------
+
+These are not checked by the bench:
+
+* counters stopping at 65,535, which takes over 65,000 cycles,
+* ``scan_out``, which is low in the RTL but not once the chains are stitched,
+  and the operands of unread slots, which are undefined,
+* the exact values of ``hazard_stall`` and ``texture_slots``, which depend on
+  the pipeline, so only zero against non-zero is checked,
+* capture mode and shifting through the chains, which the chain shift
+  simulation on the final netlist covers.
+
+Where the interface leaves timing open the bench assumes the following. The
+transfer that follows a ring reset has no stated bound, so the bench allows it
+24 ring cycles before it relies on the reset values. Transfer offsets are
+counted from the ring edge that performs the update, so the core's copy at
+the opening of the ports is compared with ring registers that already hold the
+update.

@@ -1,0 +1,124 @@
+# Settings and kit views shared by the place-and-route stages
+
+set level $::env(LEVEL)
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "flow/sdc"}]
+set quadrant_dir [expr {[info exists ::env(QUADRANT_DIR)] ? $::env(QUADRANT_DIR) : "build/vrf_quadrant"}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+file mkdir $build_dir
+
+# Kit
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libs {}
+foreach vt {R L SL} vt_name {RVT LVT SLVT} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  lappend slow_libs {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt_name}_SS_nldm_2*.lib*]]
+}
+set sram_master fakeram7_64x256
+set sram_lef $platform_dir/lef/$sram_master.lef
+set sram_lib $platform_dir/lib/NLDM/$sram_master.lib
+set site_width 0.054
+set row_height 0.27
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Floorplan
+set utilization_target 0.53
+set utilization_window {0.45 0.60}
+set rtl_frozen 0
+set core_margin 1.08
+set macro_halo 2.0
+set sram_width 33.25
+set sram_height 46.8
+set quadrant_south_band 48.06
+set quadrant_north_band 12.42
+set top_south_margin 4.05
+set top_channel 12.096
+set top_strip 67.5
+set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Planned macro orientation: bank 0 and bank 2 mirrored so that their pins face bank 1 and bank 3
+set bank_orient {0 MY 1 R0 2 MY 3 R0}
+set bank_pattern {bank.*?(\d+).*?(\d+)}
+
+# Routing layers
+if {$level eq "vrf_quadrant"} {
+  set signal_layers M2-M6
+  set top_signal_layer M6
+  set supply_pin_layer M6
+} else {
+  set signal_layers M2-M7
+  set top_signal_layer M7
+  set supply_pin_layer M9
+}
+set clock_layers M4-M6
+
+# Scan
+set chains_per_quadrant 4
+set chain_count 16
+set chain_spread 0.02
+set synchronizer_pattern {sync}
+
+# Stage files
+set pin_order_file flow/pins/$level.pins
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth.v"}]
+set quadrant_lef $quadrant_dir/abstract.lef
+set quadrant_lib $quadrant_dir/abstract_ss.lib
+set quadrant_chains $quadrant_dir/scan_chains.json
+
+proc read_views {} {
+  global tech_lef cell_lefs sram_lef slow_libs sram_lib level quadrant_lef quadrant_lib
+  if {[[ord::get_db] getTech] eq "NULL"} {
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    read_lef $sram_lef
+    if {$level eq "vrf_top"} { read_lef $quadrant_lef }
+  }
+  foreach lib $slow_libs { read_liberty $lib }
+  read_liberty $sram_lib
+  if {$level eq "vrf_top"} { read_liberty $quadrant_lib }
+}
+
+proc stage_error {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Serpentine through 10 um columns, west to east or back
+proc snake {cells forward} {
+  set columns [dict create]
+  foreach cell $cells {
+    dict lappend columns [expr {int([lindex $cell 1] / 10.0)}] $cell
+  }
+  set keys [lsort -integer [dict keys $columns]]
+  if {!$forward} { set keys [lreverse $keys] }
+  set order {}
+  set up 1
+  foreach key $keys {
+    set column [lsort -real -index 2 [dict get $columns $key]]
+    if {!$up} { set column [lreverse $column] }
+    lappend order {*}$column
+    set up [expr {!$up}]
+  }
+  return $order
+}
+
+# Split a list into parts whose sizes differ by at most one
+proc split_even {items parts} {
+  set result {}
+  set start 0
+  for {set k 0} {$k < $parts} {incr k} {
+    set size [expr {[llength $items] / $parts + ($k < [llength $items] % $parts)}]
+    lappend result [lrange $items $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+  return $result
+}

@@ -1,0 +1,138 @@
+# Placement: timing driven at SS in func mode, then legalised
+
+source flow/scripts/common.tcl
+read_db $build_dir/scan.odb
+read_views
+set block [ord::get_db_block]
+
+# Constraints of one mode
+# A constraint that names no object fails the stage, so STA's warnings are captured here.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set sdc $sdc_dir/${level}_$mode.sdc
+if {![file exists $sdc]} {
+  stage_error "no constraints for $mode ($sdc)"
+}
+utl::teeStringBegin
+read_sdc $sdc
+set sdc_log [utl::teeStringEnd]
+if {[regexp -nocase {not found|matched? no|no match} $sdc_log]} {
+  stage_error "$sdc names objects that do not exist"
+}
+
+# Parasitics and layers
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# A fanout limit makes repair_design build trees for scan_enable and the clock gate
+# enables. On slew alone it strung 22 buffers in series across the quadrant.
+set_max_fanout 24 [current_design]
+
+# Every endpoint constrained
+if {![check_setup -verbose -unconstrained_endpoints]} {
+  stage_error "unconstrained endpoints in $mode"
+}
+
+# OpenSTA here keeps no separate constraints per mode, so capture and shift are
+# checked in sessions of their own and only func drives the placement.
+if {$mode ne "func"} {
+  puts "Constraints of $mode checked"
+  exit 0
+}
+
+# Port buffers in the top's south margin
+if {$level eq "vrf_top"} {
+  buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+}
+
+# Global placement
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# Buffer groups of nearby loads, return the buffers' inputs as new loads
+proc buffer_groups {loads size master prefix} {
+  set block [ord::get_db_block]
+  set inputs {}
+  set group 0
+  foreach members [split_even [snake $loads 1] [expr {([llength $loads] + $size - 1) / $size}]] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$group]
+    set net [odb::dbNet_create $block ${prefix}_$group]
+    [$buffer findITerm Y] connect $net
+    set x 0.0
+    set y 0.0
+    foreach load $members {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+      set x [expr {$x + [lindex $load 1] / [llength $members]}]
+      set y [expr {$y + [lindex $load 2] / [llength $members]}]
+    }
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    lappend inputs [list [$buffer findITerm A] $x $y]
+    incr group
+  }
+  return $inputs
+}
+
+# Fanout tree for scan_enable
+# Every mode but shift holds scan_enable by case analysis, and repair_design leaves such a
+# net alone, so we give its thousands of loads a tree from the global placement.
+set scan_enable [[$block findBTerm scan_enable] getNet]
+set port_loads [$scan_enable getITerms]
+if {[llength $port_loads] == 1 && [string match BUF* [[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_enable [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list $iterm [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+}
+set loads [buffer_groups $loads 16 BUFx6f_ASAP7_75t_R scan_enable_leaf]
+set tier 0
+while {[llength $loads] > 1} {
+  set loads [buffer_groups $loads 8 BUFx12f_ASAP7_75t_R scan_enable_tier[incr tier]]
+}
+foreach load $loads {
+  [lindex $load 0] connect $scan_enable
+}
+global_connect
+
+estimate_parasitics -placement
+repair_design
+
+# Setup repair at SS
+report_wns
+report_tns
+repair_timing -setup -repair_tns 100 -max_utilization 70
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Timing at SS
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_wns
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area
+set vt_count [dict create R 0 L 0 SL 0]
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} { dict incr vt_count $vt }
+}
+puts "Cells by threshold: $vt_count"
+
+write_db $build_dir/place.odb
+
+# Picture of the placement, without the supply mesh
+save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/place.png
+
+# Views of the placed quadrant for the top's own stages
+if {$level eq "vrf_quadrant"} {
+  write_abstract_lef -bloat_occupied_layers $quadrant_lef
+  write_timing_model -library_name vrf_quadrant_ss -cell_name vrf_quadrant $quadrant_lib
+}

@@ -1,0 +1,189 @@
+# Scan: DFFHQN to SDFH by odb, then chains stitched by location
+
+source flow/scripts/common.tcl
+read_db $build_dir/pdn.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc port {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$bterm eq "NULL"} {
+    stage_error "no port $name"
+  }
+  return $bterm
+}
+
+proc inst_pin {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$iterm eq "NULL"} {
+    stage_error "no pin $name on [$inst getName]"
+  }
+  return $iterm
+}
+
+# Swap every DFFHQN for its scan twin
+set scan_enable [[port scan_enable] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^([A-Z]+x\d+)(_ASAP7_75t_\w+)$} $master_name -> base suffix] || ![dict exists $scan_twin $base]} {
+    continue
+  }
+  set twin [$db findMaster [dict get $scan_twin $base]$suffix]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
+  }
+  [$inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+global_connect
+puts "Swapped $swapped flops for SDFH"
+
+# Rough placement to order the chains
+global_placement -density 0.6 -pad_left 1 -pad_right 1
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+}
+
+# Chain the cells from an input net, return the net of the last QN
+proc stitch {cells input_net} {
+  set net $input_net
+  foreach cell $cells {
+    set inst [lindex $cell 0]
+    [$inst findITerm SI] connect $net
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]"]
+      $qn connect $net
+    }
+  }
+  return $net
+}
+
+# A chain may end only on a flop whose QN net has no port and that is no synchronizer stage
+proc fit_tail {cells} {
+  global synchronizer_pattern
+  for {set i [expr {[llength $cells] - 1}]} {$i >= 0} {incr i -1} {
+    set inst [lindex $cells $i 0]
+    set net [[$inst findITerm QN] getNet]
+    if {[regexp -nocase $synchronizer_pattern [$inst getName]]} { continue }
+    if {$net ne "NULL" && [llength [$net getBTerms]]} { continue }
+    set tail [lindex $cells $i]
+    return [concat [lreplace $cells $i $i] [list $tail]]
+  }
+  stage_error "no flop can end a chain"
+}
+
+proc drive_port {bterm net} {
+  $bterm disconnect
+  $bterm connect $net
+}
+
+proc names {cells} {
+  set result {}
+  foreach cell $cells { lappend result "\"[string map {\\ \\\\} [[lindex $cell 0] getName]]\"" }
+  return "\[[join $result {, }]\]"
+}
+
+set chain_file [open $build_dir/scan_chains.json w]
+puts $chain_file "\{\"level\": \"$level\", \"chains\": \["
+set records {}
+
+if {$level eq "vrf_quadrant"} {
+
+  # Four bands from south to north, each out along its lower half and back along its upper half
+  set bands [split_even [lsort -real -index 2 $flops] $chains_per_quadrant]
+  for {set k 0} {$k < $chains_per_quadrant} {incr k} {
+    set halves [split_even [lindex $bands $k] 2]
+    set cells [fit_tail [concat [snake [lindex $halves 0] 1] [snake [lindex $halves 1] 0]]]
+    set last [stitch $cells [[port "scan_in\[$k\]"] getNet]]
+    drive_port [port "scan_out\[$k\]"] $last
+    set length [llength $cells]
+    lappend records "  \{\"chain\": $k, \"scan_in\": \"scan_in\[$k\]\", \"scan_out\": \"scan_out\[$k\]\", \"length\": $length, \"inversions\": $length, \"parity\": [expr {$length % 2}], \"cells\": [names $cells]\}"
+    puts "Quadrant chain $k: $length flops"
+  }
+
+} else {
+
+  # Quadrant chains as the quadrant's scan stage left them
+  set quadrant_file [open $quadrant_chains]
+  set quadrant_text [read $quadrant_file]
+  close $quadrant_file
+  set quadrant_lengths {}
+  foreach {- length} [regexp -all -inline {"length": (\d+)} $quadrant_text] { lappend quadrant_lengths $length }
+  if {[llength $quadrant_lengths] != $chains_per_quadrant} {
+    stage_error "$quadrant_chains holds [llength $quadrant_lengths] chains"
+  }
+  set quadrants {}
+  foreach inst [$block getInsts] {
+    if {[regexp {u_quadrant(\d)} [$inst getName] -> q] && [[$inst getMaster] getName] eq "vrf_quadrant"} {
+      dict set quadrants $q $inst
+    }
+  }
+
+  # Top segments west to east, the spare flops behind the shorter quadrant chains
+  set segment_sizes {}
+  set chain_quadrant_lengths {}
+  for {set j 0} {$j < $chain_count} {incr j} {
+    lappend segment_sizes [expr {[llength $flops] / $chain_count}]
+    lappend chain_quadrant_lengths [lindex $quadrant_lengths [expr {$j % $chains_per_quadrant}]]
+  }
+  set spare [expr {[llength $flops] % $chain_count}]
+  foreach j [lrange [lsort -integer -indices $chain_quadrant_lengths] 0 [expr {$spare - 1}]] {
+    lset segment_sizes $j [expr {[lindex $segment_sizes $j] + 1}]
+  }
+  set ordered [lsort -real -index 1 $flops]
+  set start 0
+  for {set j 0} {$j < $chain_count} {incr j} {
+    set q [expr {$j / $chains_per_quadrant}]
+    set k [expr {$j % $chains_per_quadrant}]
+    set size [lindex $segment_sizes $j]
+    set cells [fit_tail [snake [lrange $ordered $start [expr {$start + $size - 1}]] 0]]
+    incr start $size
+    set quadrant [dict get $quadrants $q]
+
+    # Port to the quadrant, quadrant to the top segment, segment to the port
+    set scan_in [port "scan_in\[$j\]"]
+    set quadrant_in [inst_pin $quadrant "scan_in\[$k\]"]
+    if {[$quadrant_in getNet] ne [$scan_in getNet]} {
+      $quadrant_in disconnect
+      $quadrant_in connect [$scan_in getNet]
+    }
+    set quadrant_out [inst_pin $quadrant "scan_out\[$k\]"]
+    $quadrant_out disconnect
+    set link [odb::dbNet_create $block "scan_link_$j"]
+    $quadrant_out connect $link
+    set last [stitch $cells $link]
+    drive_port [port "scan_out\[$j\]"] $last
+
+    set quadrant_length [lindex $quadrant_lengths $k]
+    set length [expr {$quadrant_length + [llength $cells]}]
+    lappend records "  \{\"chain\": $j, \"scan_in\": \"scan_in\[$j\]\", \"scan_out\": \"scan_out\[$j\]\", \"length\": $length, \"inversions\": $length, \"parity\": [expr {$length % 2}], \"segments\": \[\{\"level\": \"vrf_quadrant\", \"instance\": \"[$quadrant getName]\", \"chain\": $k, \"phase\": \"scan_clk$q\", \"length\": $quadrant_length\}, \{\"level\": \"vrf_top\", \"phase\": \"scan_clk0\", \"length\": [llength $cells], \"cells\": [names $cells]\}\]\}"
+    puts "Chain $j: $quadrant_length in [$quadrant getName] (scan_clk$q), then [llength $cells] in the top (scan_clk0), $length in all"
+  }
+}
+
+puts $chain_file [join $records ",\n"]
+puts $chain_file "\]\}"
+close $chain_file
+
+write_db $build_dir/scan.odb

@@ -1,0 +1,48 @@
+# vrf_quadrant in functional mode
+
+create_clock -name clk -period 1000 [get_ports clk]
+
+# scan_enable is low outside shift, so the flops take D and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_enable]
+
+source flow/sdc/vrf_common.sdc
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Command inputs
+# The top's command register drives our pins over 100 to 200 um of wire. At SS that is 66 ps
+# clock to output, two BUFx4 stages of 58 and 65 ps and about 40 ps of wire RC, 240 ps with
+# derates. The top gets 350 ps, which leaves 620 ps for the fanout to the SRAM pins.
+set commands [get_ports command_*]
+set_input_delay {*}$core -max 350 $commands
+set_input_delay {*}$core -min 0 $commands
+
+# Texture write data
+# It comes straight from the texture SRAM's read data pins above us. The SRAM's 218 ps clock to
+# output plus 10% is 240 ps, and up to 100 um of unbuffered wire adds about 25 ps, so the top
+# gets 300 ps.
+set_input_delay {*}$core -max 300 [get_ports texture_write_data*]
+set_input_delay {*}$core -min 0 [get_ports texture_write_data*]
+
+# ALU result
+# The block's 450 ps input budget, plus about 45 ps for the top's port buffer and the few um of
+# wire from the block's south edge.
+set results [get_ports result_*]
+set_input_delay {*}$core -max 500 $results
+set_input_delay {*}$core -min 0 $results
+
+# Operands
+# The block's 400 ps output budget, plus the top's port buffer on the way out.
+set operands [get_ports operand_*]
+set_output_delay {*}$core -max 450 $operands
+set_output_delay {*}$core -min 0 $operands
+
+# Scan ports
+# Outside shift no flop selects SI and the top does not time these pins, so half the cycle is
+# ample. They get a plain budget rather than a false path, because a false path on them matches
+# nothing until the chains are stitched.
+set_input_delay {*}$core -max 500 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

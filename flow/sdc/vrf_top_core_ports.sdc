@@ -1,0 +1,44 @@
+# vrf_top port budgets on the core clock, for functional and capture mode
+
+set core [at_mean_arrival clk]
+
+# Decoded op
+set op_inputs [get_ports {op_valid op_group* op_source_* op_destination* op_mask*}]
+set_input_delay {*}$core -max 500 $op_inputs
+set_input_delay {*}$core -min 0 $op_inputs
+set_output_delay {*}$core -max 500 [get_ports op_ready]
+set_output_delay {*}$core -min 0 [get_ports op_ready]
+
+# Operands to the ALU
+set operands [get_ports operand_*]
+set_output_delay {*}$core -max 400 $operands
+set_output_delay {*}$core -min 0 $operands
+
+# ALU result
+set results [get_ports result_*]
+set_input_delay {*}$core -max 450 $results
+set_input_delay {*}$core -min 0 $results
+
+# Texture return
+set texture_inputs [get_ports {texture_valid texture_group* texture_register* texture_mask* texture_data*}]
+set_input_delay {*}$core -max 550 $texture_inputs
+set_input_delay {*}$core -min 0 $texture_inputs
+set_output_delay {*}$core -max 550 [get_ports texture_ready]
+set_output_delay {*}$core -min 0 [get_ports texture_ready]
+
+# Scan ports
+# The tester uses them only in shift. With scan_enable low no flop selects SI, and scan_out
+# is not read, so their paths are false here. They keep the tester's 1.6 ns all the same.
+set_input_delay {*}$core -max 1600 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 1600 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
+# Resets
+# Both resets are asserted asynchronously. Their paths to the synchronizers, and in test mode
+# straight to the registers, are bounded to one core cycle and have no hold check.
+set resets [get_ports {rst_n ring_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

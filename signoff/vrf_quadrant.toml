@@ -1,0 +1,34 @@
+# One 8-lane partition, tested where it stands in the top's testbench
+include = ["signoff/vrf_quadrant.limits.toml", "signoff/vrf_quadrant.$variant.toml"]
+name = "vrf_quadrant-$variant"
+design = "designs/vrf_quadrant.json"
+
+[vars]
+variant = "func"
+
+[files]
+synth = "build/vrf_quadrant/synth.v"
+odb = "build/vrf_quadrant/final.odb"
+gds = "build/vrf_quadrant/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/vrf_quadrant_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/vrf_quadrant_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/vrf_quadrant_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched in the layout, after synthesis"

@@ -1,0 +1,34 @@
+# The block: sequencer, texture buffer, control ring and four hardened partitions
+include = ["signoff/vrf_top.limits.toml", "signoff/vrf_top.$variant.toml"]
+name = "vrf_top-$variant"
+design = "designs/vrf_top.json"
+
+[vars]
+variant = "func"
+
+[files]
+synth = "build/vrf_top/synth.v"
+odb = "build/vrf_top/final.odb"
+gds = "build/vrf_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/vrf_top_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/vrf_top_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/vrf_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched in the layout, after synthesis"

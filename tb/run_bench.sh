@@ -1,0 +1,111 @@
+#!/usr/bin/env bash
+# Build the vrf_top testbench with Verilator and run it
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+usage() {
+  cat <<'TEXT'
+tb/run_bench.sh [-l LATENCY] [-f "RTL FILES"] [-D MACRO=VALUE] [-n] [RUN ...]
+  -l  build with VRF_ALU_LATENCY (7 to 10), default the package's value
+  -f  RTL files instead of those of designs/vrf_top.json
+  -D  another define for Verilator
+  -n  run the last build again without building
+  RUN is a plusargs entry such as "+test=merge +seed=3"; default every run
+TEXT
+}
+
+latency=""
+files=""
+extra_defines=""
+rebuild=1
+while getopts "l:f:D:nh" option; do
+  case $option in
+    l) latency=$OPTARG ;;
+    f) files=$OPTARG ;;
+    D) extra_defines="$extra_defines -D$OPTARG" ;;
+    n) rebuild=0 ;;
+    *) usage; exit 2 ;;
+  esac
+done
+shift $((OPTIND - 1))
+
+runs=("$@")
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=(
+    "+test=workload"
+    "+test=latency"
+    "+test=merge"
+    "+test=merge +seed=3"
+    "+test=hazard"
+    "+test=hazard +seed=5"
+    "+test=buffer"
+    "+test=ring"
+    "+test=reset_core"
+    "+test=reset_ring"
+    "+test=reset_both +verilator+rand+reset+2 +verilator+seed+11"
+    "+test=shift"
+  )
+fi
+
+# RTL files: the design description if there is one, else the rtl folder
+if [ -z "$files" ]; then
+  if [ -f designs/vrf_top.json ]; then
+    files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/vrf_top.json"))["files"]))')
+    # the SRAM model stands beside the RTL as a macro
+    files="$files $(ls rtl/models/*.sv 2>/dev/null || true)"
+  else
+    files="rtl/vrf_pkg.sv $(ls rtl/*.sv | grep -v vrf_pkg.sv) $(ls rtl/models/* 2>/dev/null || true)"
+  fi
+fi
+
+# Kit cells used in the RTL get plain models here; sign-off brings its own.
+mkdir -p build/tb
+if grep -q "ICGx1_ASAP7_75t_R" $files && ! grep -q "module ICGx1_ASAP7_75t_R" $files; then
+  cat > build/tb/kit_cells.sv <<'CELLS'
+module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+  logic enable_latched;
+  always_latch if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+CELLS
+  files="$files build/tb/kit_cells.sv"
+fi
+
+defines="$extra_defines"
+build=build/tb/latency_${latency:-default}
+if [ -n "$latency" ]; then
+  defines="$defines -DVRF_ALU_LATENCY=$latency"
+fi
+
+mkdir -p "$build"
+export TMPDIR=/tmp
+# shellcheck disable=SC2086
+[ $rebuild = 0 ] || verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --top-module vrf_tb -Mdir "$build/obj" -j 4 $defines \
+  $files tb/vrf_tb.sv > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+
+failed=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=,._-]/_/g')
+  log="$build/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/Vvrf_tb" $run +period_ns=1 > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  # Verilator's closing report follows $finish; the verdict is the line before it
+  last=$(sed '/^- .*: Verilog \$finish\|^- S i m u l a t i o n/,$d' "$log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failed=1
+  fi
+  figures=$(grep '^FIGURE' "$log" | grep -v 'cycles [0-9]*$\|_ns ' | sed 's/^FIGURE //' | tr '\n' ' ' || true)
+  printf '%-4s %6.2f s  %-60s %s\n' "$verdict" "$seconds" "$run" "$figures"
+  if [ $verdict = FAIL ]; then
+    grep -m 3 "BENCH FAIL\|%Error" "$log" | sed 's/^/       /' || tail -n 3 "$log" | sed 's/^/       /'
+  fi
+done
+exit $failed

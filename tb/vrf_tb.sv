@@ -1,0 +1,1360 @@
+// Self-checking top-level testbench of vrf_top
+//
+// The bench plays a program from tests/cases/ (ops, texture returns and control
+// steps, written with their expected operands by the reference model) against
+// the block, answers every operand transfer with the ALU model below, and checks
+// each operand against the model. Inputs are driven and outputs sampled at the
+// falling edges, so every transfer is decided from registered ready values.
+module vrf_tb;
+
+  localparam int ALU_LATENCY = vrf_pkg::ALU_LATENCY;
+
+  localparam int MAX_OPS = 4096;
+  localparam int MAX_RETURNS = 1024;
+  localparam int MAX_EXPECT = 8192;
+  localparam int MAX_STEPS = 512;
+  localparam int QUEUE_SLOTS = 1024;
+  localparam int RING_PROGRAM_SLOTS = 512;
+  localparam int CHAIN_BITS = 103;
+  localparam int HELD_RETURNS = 64;
+  localparam int LATENCY_BOUND = 12;
+  localparam int LOST_SLOTS_BOUND = 4;
+  localparam int READY_RING_CYCLES = 16;
+  localparam int LANDING_RING_CYCLES = 9;
+  localparam int RESET_LANDING_RING_CYCLES = 24;
+  localparam int SNAPSHOT_RING_CYCLES = 10;
+  localparam int STALL_LIMIT = 3000;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real SCAN_PERIOD_NS = 4.0;
+  localparam int SHIFT_CYCLES = 1000;
+  localparam logic [6:0] THRESHOLD_RESET = 7'd48;
+  localparam logic [15:0] ENABLE_RESET = 16'hffff;
+
+  // op flags and step actions, as in model/vrf_model.py
+  localparam int OP_WINDOW = 1 << 0;
+  localparam int OP_LATENCY = 1 << 1;
+  localparam int OP_AMBIGUOUS = 1 << 2;
+  localparam int OP_DROPPED = 1 << 3;
+  localparam int OP_ISOLATED = 1 << 4;
+  localparam int OP_STRICT = 1 << 5;
+  localparam int OP_NO_STALL = 1 << 6;
+  localparam int OP_CONSUMER = 1 << 7;
+  localparam int OP_POSITION = 1 << 8;
+  localparam int OP_BURST = 1 << 9;
+
+  localparam int STEP_END = 0;
+  localparam int STEP_DRAIN = 1;
+  localparam int STEP_WAIT = 2;
+  localparam int STEP_RING = 3;
+  localparam int STEP_CORE_RESET = 4;
+  localparam int STEP_RING_RESET = 5;
+  localparam int STEP_BOTH_RESET = 6;
+  localparam int STEP_TRANSFER_RESET = 7;
+  localparam int STEP_RANDOM_INPUTS = 8;
+  localparam int STEP_ARM_BUFFER = 9;
+  localparam int STEP_CHECK_BUFFER = 10;
+  localparam int STEP_CHECK_BURST = 11;
+  localparam int STEP_RING_WAIT = 12;
+
+  localparam int RING_READ = 1 << 0;
+  localparam int RING_UPDATE = 1 << 1;
+  localparam int RING_SETTLE = 1 << 2;
+  localparam int RING_RELEASE = 1 << 3;
+  localparam int RING_EXACT_STALLS = 1 << 4;
+  localparam int RING_NO_SHIFT = 1 << 5;
+  localparam int RING_BACKGROUND = 1 << 6;
+  localparam int RING_PRECEDENCE = 1 << 7;
+
+  localparam int RESET_OFFER = 1 << 0;
+  localparam int RESET_RANDOM_INPUTS = 1 << 1;
+  localparam int RESET_RING_ACCESS = 1 << 2;
+
+  localparam int EXPECT_ZERO = 1;
+  localparam int EXPECT_NONZERO = 2;
+
+  // ring micro-op bits
+  localparam int MICRO_SHIFT = 1 << 0;
+  localparam int MICRO_CAPTURE = 1 << 1;
+  localparam int MICRO_UPDATE = 1 << 2;
+  localparam int MICRO_IN = 1 << 3;
+  localparam int MICRO_SAMPLE = 1 << 4;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_clock_select = 1'b0;
+  logic scan_enable = 1'b0;
+  logic [3:0] scan_clock = 4'b0;
+  logic [15:0] scan_in = 16'b0;
+  logic [15:0] scan_out;
+
+  logic op_valid = 1'b0;
+  logic op_ready;
+  logic [3:0] op_group = 4'b0;
+  logic [4:0] op_source_0 = 5'b0;
+  logic [4:0] op_source_1 = 5'b0;
+  logic [4:0] op_source_2 = 5'b0;
+  logic [1:0] op_source_count = 2'b0;
+  logic [4:0] op_destination = 5'b0;
+  logic [31:0] op_mask = 32'b0;
+
+  logic operand_valid;
+  logic [3:0] operand_group;
+  logic [4:0] operand_destination;
+  logic [1023:0] operand_0;
+  logic [1023:0] operand_1;
+  logic [1023:0] operand_2;
+
+  logic result_valid = 1'b0;
+  logic [1023:0] result_data = '0;
+
+  logic texture_valid = 1'b0;
+  logic texture_ready;
+  logic [3:0] texture_group = 4'b0;
+  logic [4:0] texture_register = 5'b0;
+  logic [31:0] texture_mask = 32'b0;
+  logic [1023:0] texture_data = '0;
+
+  logic ring_in = 1'b0;
+  logic ring_in_shift = 1'b0;
+  logic ring_in_capture = 1'b0;
+  logic ring_in_update = 1'b0;
+  logic ring_out;
+
+  vrf_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .test_mode(test_mode),
+    .scan_clock_select(scan_clock_select),
+    .scan_enable(scan_enable),
+    .scan_clk0(scan_clock[0]),
+    .scan_clk1(scan_clock[1]),
+    .scan_clk2(scan_clock[2]),
+    .scan_clk3(scan_clock[3]),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .op_valid(op_valid),
+    .op_ready(op_ready),
+    .op_group(op_group),
+    .op_source_0(op_source_0),
+    .op_source_1(op_source_1),
+    .op_source_2(op_source_2),
+    .op_source_count(op_source_count),
+    .op_destination(op_destination),
+    .op_mask(op_mask),
+    .operand_valid(operand_valid),
+    .operand_group(operand_group),
+    .operand_destination(operand_destination),
+    .operand_0(operand_0),
+    .operand_1(operand_1),
+    .operand_2(operand_2),
+    .result_valid(result_valid),
+    .result_data(result_data),
+    .texture_valid(texture_valid),
+    .texture_ready(texture_ready),
+    .texture_group(texture_group),
+    .texture_register(texture_register),
+    .texture_mask(texture_mask),
+    .texture_data(texture_data),
+    .ring_in(ring_in),
+    .ring_in_shift(ring_in_shift),
+    .ring_in_capture(ring_in_capture),
+    .ring_in_update(ring_in_update),
+    .ring_out(ring_out)
+  );
+
+  // run settings
+  string test_name = "";
+  real period_ns = 1.0;
+  int seed = 0;
+  bit jitter = 1'b0;
+  logic [31:0] random_state = 32'h1234_5678;
+
+  // program
+  logic [255:0] op_memory [MAX_OPS];
+  logic [127:0] return_memory [MAX_RETURNS];
+  logic [1023:0] texture_memory [MAX_RETURNS];
+  logic [1023:0] expect_memory [MAX_EXPECT];
+  logic [127:0] step_memory [MAX_STEPS];
+  int op_total = 0;
+  int return_total = 0;
+  int step_total = 0;
+
+  // stream state
+  int ops_accepted = 0;
+  int returns_accepted = 0;
+  int op_limit = 0;
+  int return_limit = 0;
+  longint last_op_accept_cycle = 0;
+  longint last_return_accept_cycle = 0;
+  int returns_at_cycle_start = 0;
+  bit random_inputs = 1'b0;
+
+  // per-bank queues of accepted ops awaiting operands
+  int queue_op [4][QUEUE_SLOTS];
+  longint queue_cycle [4][QUEUE_SLOTS];
+  int queue_head [4] = '{0, 0, 0, 0};
+  int queue_tail [4] = '{0, 0, 0, 0};
+  int firm_pending = 0;
+
+  // ALU model pipeline, indexed by cycle
+  bit alu_valid [16];
+  logic [1023:0] alu_data [16];
+
+  // clocks
+  bit clocks_configured = 1'b0;
+  bit clk_running = 1'b0;
+  bit ring_running = 1'b0;
+  bit scan_running = 1'b0;
+  int scan_edges [4] = '{0, 0, 0, 0};
+
+  // core side status
+  longint cycle = 0;
+  bit core_live = 1'b0;
+  bit core_counting = 1'b0;
+  int core_reset_request = 0;
+  bit core_reset_offer = 1'b0;
+  int core_reset_left = 0;
+  int core_reset_phase = 0;
+  realtime core_release_time = 0;
+  bit core_reset_done = 1'b0;
+  bit core_asserted_now = 1'b0;
+
+  // ring side status
+  int ring_reset_request = 0;
+  int ring_reset_left = 0;
+  int ring_reset_phase = 0;
+  bit ring_reset_random = 1'b0;
+  bit ring_reset_done = 1'b0;
+  bit ring_start_after_reset = 1'b0;
+  logic [7:0] ring_program [RING_PROGRAM_SLOTS];
+  int ring_program_length = 0;
+  int ring_program_index = 0;
+  bit ring_active = 1'b0;
+  bit ring_done = 1'b1;
+  int ring_sample_count = 0;
+  logic [CHAIN_BITS-1:0] ring_read_bits = '0;
+  logic [31:0] ring_expected_config = 32'b0;
+  bit ring_pending_check = 1'b0;
+
+  // bench's own counts, cleared with the core
+  int op_stall_count = 0;
+  int texture_stall_count = 0;
+  int dropped_count = 0;
+
+  // figures and monitors
+  int rotation_phase = -1;
+  longint last_operand_cycle [4] = '{-1, -1, -1, -1};
+  longint last_operand_any = 0;
+  longint window_first = -1;
+  longint window_last = -1;
+  int window_ops = 0;
+  realtime window_start_time = 0;
+  realtime window_end_time = 0;
+  int latency_worst = 0;
+  int latency_ops = 0;
+  int latency_seen [4][4];
+  int latency_value [4][4];
+  int lost_worst = -1;
+  int lost_sum = 0;
+  int consumers = 0;
+  longint burst_first = -1;
+  longint burst_last = -1;
+  int burst_ops = 0;
+  bit buffer_armed = 1'b0;
+  int buffer_arm_count = 0;
+  int buffer_low_run = 0;
+  int buffer_run_start = 0;
+  int buffer_fall_count = -1;
+  int buffer_fall_empty = 0;
+  int buffer_empty_cycles = 0;
+  int operands_checked = 0;
+  int lanes_checked = 0;
+  int same_cycle_readers = 0;
+  int next_cycle_readers = 0;
+  int last_return_group = -1;
+  int last_return_register = -1;
+  longint last_return_cycle = -10;
+  int ambiguous_last [16];
+  int ambiguous_changes [16];
+  longint progress_cycle = 0;
+
+  // small helpers
+
+  // Only the first failure is reported, since $finish ends the run after
+  // the current time step.
+  bit failed = 1'b0;
+  task automatic fail(input string message);
+    if (!failed) $display("BENCH FAIL %s (test %s, cycle %0d, time %0t)", message, test_name, cycle, $realtime);
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic logic [1023:0] random_row();
+    logic [1023:0] row;
+    for (int lane = 0; lane < 32; lane++) row[32*lane +: 32] = next_random();
+    return row;
+  endfunction
+
+  function automatic logic [31:0] alu_lane(logic [31:0] a, logic [31:0] b, logic [31:0] c,
+                                           int lane, int destination, int group);
+    logic [31:0] salt;
+    salt = 32'(lane + 32 * destination + 1024 * group + 1) * 32'h9e37_79b1;
+    return (a ^ {b[26:0], b[31:27]}) + c + salt;
+  endfunction
+
+  // op record fields
+  function automatic int op_flags(int index);         return int'(op_memory[index][255:240]); endfunction
+  function automatic int op_delay(int index);         return int'(op_memory[index][239:224]); endfunction
+  function automatic int op_returns_before(int index); return int'(op_memory[index][223:208]); endfunction
+  function automatic int op_expect(int index);        return int'(op_memory[index][207:192]); endfunction
+  function automatic int op_position(int index);      return int'(op_memory[index][191:184]); endfunction
+  function automatic int op_group_of(int index);      return int'(op_memory[index][183:176]); endfunction
+  function automatic int op_count(int index);         return int'(op_memory[index][175:168]); endfunction
+  function automatic int op_source(int index, int slot);
+    return int'(op_memory[index][167 - 8*slot -: 8]);
+  endfunction
+  function automatic int op_destination_of(int index); return int'(op_memory[index][143:136]); endfunction
+  function automatic logic [31:0] op_mask_of(int index); return op_memory[index][127:96]; endfunction
+  function automatic logic [31:0] op_check(int index, int slot);
+    return op_memory[index][95 - 32*slot -: 32];
+  endfunction
+
+  // return record fields
+  function automatic int return_delay(int index);      return int'(return_memory[index][111:96]); endfunction
+  function automatic int return_ops_before(int index); return int'(return_memory[index][95:80]); endfunction
+  function automatic int return_group_of(int index);   return int'(return_memory[index][79:72]); endfunction
+  function automatic int return_register_of(int index); return int'(return_memory[index][71:64]); endfunction
+  function automatic logic [31:0] return_mask_of(int index); return return_memory[index][63:32]; endfunction
+
+  // step record fields
+  function automatic int step_action(int index);  return int'(step_memory[index][127:120]); endfunction
+  function automatic int step_op_gate(int index); return int'(step_memory[index][119:104]); endfunction
+  function automatic int step_return_gate(int index); return int'(step_memory[index][103:88]); endfunction
+  function automatic int step_arg0(int index);    return int'(step_memory[index][87:64]); endfunction
+  function automatic logic [31:0] step_arg1(int index); return step_memory[index][63:32]; endfunction
+  function automatic logic [31:0] step_arg2(int index); return step_memory[index][31:0]; endfunction
+
+  function automatic bit op_touches(int index, int group, int register);
+    if (op_group_of(index) != group) return 1'b0;
+    for (int slot = 0; slot < op_count(index); slot++)
+      if (op_source(index, slot) == register) return 1'b1;
+    return op_mask_of(index) != 0 && op_destination_of(index) == register;
+  endfunction
+
+  function automatic bit queues_empty();
+    for (int bank = 0; bank < 4; bank++)
+      if (queue_head[bank] != queue_tail[bank]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // clocks
+
+  initial begin
+    wait (clocks_configured);
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_running) clk = ~clk;
+      else clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts off the core edges to keep the two domains apart.
+  initial begin
+    wait (clocks_configured);
+    #(0.37);
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      if (ring_running) ring_clk = ~ring_clk;
+      else ring_clk = 1'b0;
+    end
+  end
+
+  // scan protocol assertion
+  // test_mode, scan_clock_select and scan_enable may change only while clk and
+  // the four scan clocks are stopped low.
+  logic [2:0] modes_seen = 3'b000;
+  always @(test_mode or scan_clock_select or scan_enable) begin
+    if ({test_mode, scan_clock_select, scan_enable} !== modes_seen) begin
+      modes_seen = {test_mode, scan_clock_select, scan_enable};
+      if (clk_running || clk !== 1'b0 || scan_running || scan_clock !== 4'b0)
+        fail($sformatf("scan protocol: test_mode, scan_clock_select or scan_enable changed while a clock ran (clk %b running %b, scan clocks %b running %b)",
+                       clk, clk_running, scan_clock, scan_running));
+    end
+  end
+
+  always @(posedge scan_clock[0]) scan_edges[0]++;
+  always @(posedge scan_clock[1]) scan_edges[1]++;
+  always @(posedge scan_clock[2]) scan_edges[2]++;
+  always @(posedge scan_clock[3]) scan_edges[3]++;
+
+  // core side, once per cycle at the falling edge
+
+  task automatic check_operands();
+    int bank;
+    int index;
+    int flags;
+    int base;
+    int latency;
+    longint accept_cycle;
+    bit matched;
+    logic [1023:0] received [3];
+    logic [1023:0] result;
+
+    bank = int'(operand_group) % 4;
+    matched = 1'b0;
+    index = -1;
+    accept_cycle = 0;
+    while (!matched) begin
+      if (queue_head[bank] == queue_tail[bank]) begin
+        fail($sformatf("operands for group %0d r%0d with no op waiting in bank %0d",
+                       operand_group, operand_destination, bank));
+        return;
+      end
+      index = queue_op[bank][queue_head[bank] % QUEUE_SLOTS];
+      accept_cycle = queue_cycle[bank][queue_head[bank] % QUEUE_SLOTS];
+      queue_head[bank]++;
+      flags = op_flags(index);
+      if (op_group_of(index) == int'(operand_group) && op_destination_of(index) == int'(operand_destination)) begin
+        matched = 1'b1;
+      end else if (flags & OP_AMBIGUOUS) begin
+        note_ambiguous(index, 1'b0);
+      end else begin
+        fail($sformatf("op %0d (group %0d r%0d) expected next in bank %0d, operands came for group %0d r%0d",
+                       index, op_group_of(index), op_destination_of(index), bank,
+                       operand_group, operand_destination));
+        return;
+      end
+    end
+    if (flags & OP_AMBIGUOUS) note_ambiguous(index, 1'b1);
+    else firm_pending--;
+    operands_checked++;
+
+    // data against the model
+    received[0] = operand_0;
+    received[1] = operand_1;
+    received[2] = operand_2;
+    base = op_expect(index);
+    for (int slot = 0; slot < 3; slot++) begin
+      if (slot < op_count(index)) begin
+        logic [31:0] check;
+        check = op_check(index, slot);
+        for (int lane = 0; lane < 32; lane++) begin
+          if (check[lane]) lanes_checked++;
+          if (check[lane] && received[slot][32*lane +: 32] !== expect_memory[base + slot][32*lane +: 32]) begin
+            fail($sformatf("op %0d group %0d slot %0d lane %0d: got %08h, expected %08h",
+                           index, op_group_of(index), slot, lane,
+                           received[slot][32*lane +: 32], expect_memory[base + slot][32*lane +: 32]));
+            return;
+          end
+        end
+      end
+    end
+
+    // rotation: every bank's operands leave in its own cycle of four
+    if (rotation_phase < 0) rotation_phase = int'((cycle - bank) % 4);
+    else if (int'((cycle - bank) % 4) != rotation_phase)
+      fail($sformatf("op %0d of bank %0d left out of its rotation slot", index, bank));
+
+    latency = int'(cycle - accept_cycle);
+    if (flags & OP_LATENCY) begin
+      int position;
+      position = int'((accept_cycle - bank - rotation_phase) % 4);
+      if (position < 0) position += 4;
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("op %0d of bank %0d: operand latency %0d cycles, bound %0d", index, bank, latency, LATENCY_BOUND));
+      if (latency_seen[bank][position] != 0 && latency_value[bank][position] != latency)
+        fail($sformatf("op %0d of bank %0d: latency %0d at rotation position %0d, earlier %0d",
+                       index, bank, latency, position, latency_value[bank][position]));
+      latency_seen[bank][position]++;
+      latency_value[bank][position] = latency;
+      if (latency > latency_worst) latency_worst = latency;
+      latency_ops++;
+    end
+
+    if (flags & OP_WINDOW) begin
+      if (window_first < 0) begin
+        window_first = cycle;
+        window_start_time = $realtime;
+      end
+      window_last = cycle;
+      window_end_time = $realtime;
+      window_ops++;
+    end
+
+    // A bank gives returns at most two issue slots in a row while it holds an
+    // op that could issue. An op accepted at x could have left at x + 8.
+    if (flags & OP_BURST) begin
+      if (burst_first < 0) burst_first = cycle;
+      burst_last = cycle;
+      burst_ops++;
+      if (last_operand_cycle[bank] >= 0 && accept_cycle + 8 <= last_operand_cycle[bank] + 4
+          && (cycle - last_operand_cycle[bank]) / 4 - 1 > 2)
+        fail($sformatf("bank %0d left %0d issue slots in a row empty while op %0d could issue",
+                       bank, (cycle - last_operand_cycle[bank]) / 4 - 1, index));
+    end
+
+    // Slots lost by a consumer of a held return are the gap in its bank's
+    // operand stream just before it, since the bank was otherwise kept busy.
+    if (flags & OP_CONSUMER) begin
+      int lost;
+      if (last_operand_cycle[bank] < 0) fail($sformatf("consumer op %0d has no earlier op in its bank", index));
+      lost = int'((cycle - last_operand_cycle[bank]) / 4) - 1;
+      if (lost > lost_worst) lost_worst = lost;
+      lost_sum += lost;
+      consumers++;
+    end
+
+    last_operand_cycle[bank] = cycle;
+    last_operand_any = cycle;
+    progress_cycle = cycle;
+
+    // ALU model: unread slots count as zero
+    for (int slot = 0; slot < 3; slot++)
+      if (slot >= op_count(index)) received[slot] = '0;
+    for (int lane = 0; lane < 32; lane++)
+      result[32*lane +: 32] = alu_lane(received[0][32*lane +: 32], received[1][32*lane +: 32],
+                                       received[2][32*lane +: 32], lane,
+                                       int'(operand_destination), int'(operand_group));
+    alu_valid[(cycle + ALU_LATENCY - 1) % 16] = 1'b1;
+    alu_data[(cycle + ALU_LATENCY - 1) % 16] = result;
+  endtask
+
+  // An op that may have been dropped (its enable changed around its
+  // acceptance) resolves once; per group and window the outcome may change once.
+  task automatic note_ambiguous(input int index, input bit completed);
+    int group;
+    group = op_group_of(index);
+    if (!completed) dropped_count++;
+    if (ambiguous_last[group] >= 0 && ambiguous_last[group] != int'(completed))
+      ambiguous_changes[group]++;
+    ambiguous_last[group] = int'(completed);
+    if (ambiguous_changes[group] > 1)
+      fail($sformatf("group %0d: ops around an enable change were dropped out of order (op %0d)", group, index));
+  endtask
+
+  task automatic flush_core();
+    for (int bank = 0; bank < 4; bank++) queue_head[bank] = queue_tail[bank];
+    firm_pending = 0;
+    for (int slot = 0; slot < 16; slot++) alu_valid[slot] = 1'b0;
+    op_stall_count = 0;
+    texture_stall_count = 0;
+    dropped_count = 0;
+    for (int bank = 0; bank < 4; bank++) last_operand_cycle[bank] = -1;
+    rotation_phase = -1;
+  endtask
+
+  function automatic bit op_may_offer();
+    int index;
+    int flags;
+    int returns_seen;
+    index = ops_accepted;
+    if (index >= op_total || index >= op_limit) return 1'b0;
+    flags = op_flags(index);
+    returns_seen = (flags & OP_STRICT) ? returns_at_cycle_start : returns_accepted;
+    if (returns_seen < op_returns_before(index)) return 1'b0;
+    if (flags & OP_ISOLATED) begin
+      if (!queues_empty()) return 1'b0;
+      if (cycle <= last_operand_any + op_delay(index)) return 1'b0;
+    end
+    if (cycle <= last_op_accept_cycle + op_delay(index)) return 1'b0;
+    if (flags & OP_POSITION) begin
+      int bank;
+      int position;
+      if (rotation_phase < 0) return 1'b0;
+      bank = op_group_of(index) % 4;
+      position = int'((cycle - bank - rotation_phase) % 4);
+      if (position < 0) position += 4;
+      if (position != op_position(index)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit return_may_offer();
+    int index;
+    index = returns_accepted;
+    if (index >= return_total || index >= return_limit) return 1'b0;
+    if (ops_accepted < return_ops_before(index)) return 1'b0;
+    if (cycle <= last_return_accept_cycle + return_delay(index)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always @(negedge clk) begin
+    bit in_reset_window;
+    bit take_return;
+    bit take_op;
+    logic sampled_op_ready;
+    logic sampled_texture_ready;
+
+    cycle++;
+    core_asserted_now = 1'b0;
+    sampled_op_ready = op_ready;
+    sampled_texture_ready = texture_ready;
+
+    // outputs of the cycle that ends at the next rising edge
+    in_reset_window = core_reset_phase != 0;
+    returns_at_cycle_start = returns_accepted;
+    if (core_live && in_reset_window) begin
+      if (sampled_op_ready !== 1'b0) fail("op_ready high while the core is in reset");
+      if (sampled_texture_ready !== 1'b0) fail("texture_ready high while the core is in reset");
+      if (operand_valid !== 1'b0) fail("operand_valid high during a core reset or the cycle after it");
+    end else if (core_live && !in_reset_window && !random_inputs) begin
+      if (operand_valid === 1'b1) check_operands();
+      else if (operand_valid !== 1'b0) fail("operand_valid unknown");
+      if (buffer_armed && operand_valid !== 1'b1) buffer_empty_cycles++;
+    end
+
+    // core reset sequence: 1 while rst_n is low, then 3 and 4 for the two
+    // synchronizer edges after release
+    case (core_reset_phase)
+      1: begin
+        core_reset_left--;
+        if (core_reset_left <= 0) begin
+          rst_n = 1'b1;
+          core_release_time = $realtime;
+          core_reset_phase = 3;
+        end
+      end
+      3: core_reset_phase = 4;
+      4: begin
+        core_reset_phase = 0;
+        core_counting = 1'b1;
+        core_reset_done = 1'b1;
+      end
+      default: ;
+    endcase
+    if (core_reset_request > 0 && core_reset_phase == 0) begin
+      rst_n = 1'b0;
+      core_reset_left = core_reset_request;
+      core_reset_request = 0;
+      core_reset_phase = 1;
+      core_counting = 1'b0;
+      core_live = 1'b1;
+      core_asserted_now = 1'b1;
+      flush_core();
+    end
+    // ALU results due in this cycle
+    if (alu_valid[cycle % 16]) begin
+      result_valid = 1'b1;
+      result_data = alu_data[cycle % 16];
+      alu_valid[cycle % 16] = 1'b0;
+    end else if (random_inputs) begin
+      result_valid = 1'(next_random());
+      result_data = random_row();
+    end else begin
+      result_valid = 1'b0;
+    end
+
+    // inputs of this cycle
+    if (random_inputs) begin
+      op_valid = 1'(next_random());
+      op_group = 4'(next_random());
+      op_source_0 = 5'(next_random());
+      op_source_1 = 5'(next_random());
+      op_source_2 = 5'(next_random());
+      op_source_count = 2'(next_random());
+      op_destination = 5'(next_random());
+      op_mask = next_random();
+      texture_valid = 1'(next_random());
+      texture_group = 4'(next_random());
+      texture_register = 5'(next_random());
+      texture_mask = next_random();
+      texture_data = random_row();
+    end else begin
+      bit streams_open;
+      streams_open = core_live && !core_asserted_now && (core_reset_phase == 0 || core_reset_offer);
+
+      // returns first, so an op of the same cycle sees them as earlier
+      take_return = 1'b0;
+      if (streams_open && return_may_offer() && !(jitter && next_random() % 4 == 0)) begin
+        int index;
+        index = returns_accepted;
+        texture_valid = 1'b1;
+        texture_group = 4'(return_group_of(index));
+        texture_register = 5'(return_register_of(index));
+        texture_mask = return_mask_of(index);
+        texture_data = texture_memory[index];
+        if (sampled_texture_ready === 1'b1) begin
+          if (in_reset_window) fail("texture port accepted a return while the core was in reset");
+          take_return = 1'b1;
+        end else if (core_counting) begin
+          texture_stall_count++;
+        end
+      end else begin
+        texture_valid = 1'b0;
+      end
+      if (take_return) begin
+        last_return_group = return_group_of(returns_accepted);
+        last_return_register = return_register_of(returns_accepted);
+        last_return_cycle = cycle;
+        returns_accepted++;
+        last_return_accept_cycle = cycle;
+        progress_cycle = cycle;
+      end
+
+      take_op = 1'b0;
+      if (streams_open && op_may_offer()) begin
+        int index;
+        int flags;
+        index = ops_accepted;
+        flags = op_flags(index);
+        if (!(jitter && (flags & (OP_WINDOW | OP_BURST | OP_CONSUMER | OP_NO_STALL | OP_LATENCY)) == 0
+              && next_random() % 4 == 0)) begin
+          op_valid = 1'b1;
+          op_group = 4'(op_group_of(index));
+          op_source_0 = 5'(op_source(index, 0));
+          op_source_1 = 5'(op_source(index, 1));
+          op_source_2 = 5'(op_source(index, 2));
+          op_source_count = 2'(op_count(index));
+          op_destination = 5'(op_destination_of(index));
+          op_mask = op_mask_of(index);
+          if (sampled_op_ready === 1'b1) begin
+            if (in_reset_window) fail("op port accepted an op while the core was in reset");
+            take_op = 1'b1;
+          end else begin
+            if (core_counting) op_stall_count++;
+            if ((flags & OP_NO_STALL) && core_counting)
+              fail($sformatf("op %0d of a disabled group waited on op_ready", index));
+          end
+        end else begin
+          op_valid = 1'b0;
+        end
+      end else begin
+        op_valid = 1'b0;
+      end
+      if (take_op) begin
+        int index;
+        int flags;
+        int bank;
+        index = ops_accepted;
+        flags = op_flags(index);
+        bank = op_group_of(index) % 4;
+        if (op_touches(index, last_return_group, last_return_register)) begin
+          if (last_return_cycle == cycle) same_cycle_readers++;
+          else if (last_return_cycle == cycle - 1) next_cycle_readers++;
+        end
+        ops_accepted++;
+        last_op_accept_cycle = cycle;
+        progress_cycle = cycle;
+        if (flags & OP_DROPPED) begin
+          dropped_count++;
+        end else begin
+          queue_op[bank][queue_tail[bank] % QUEUE_SLOTS] = index;
+          queue_cycle[bank][queue_tail[bank] % QUEUE_SLOTS] = cycle;
+          queue_tail[bank]++;
+          if (!(flags & OP_AMBIGUOUS)) firm_pending++;
+        end
+      end
+    end
+
+    // full texture buffer: the first long spell of texture_ready low
+    if (buffer_armed && core_counting) begin
+      if (sampled_texture_ready === 1'b0) begin
+        if (buffer_low_run == 0) buffer_run_start = returns_accepted - buffer_arm_count;
+        buffer_low_run++;
+        if (buffer_low_run == 8 && buffer_fall_count < 0) begin
+          buffer_fall_count = buffer_run_start;
+          buffer_fall_empty = buffer_empty_cycles;
+        end
+      end else begin
+        buffer_low_run = 0;
+      end
+    end
+
+    if (core_live && !random_inputs && core_reset_phase == 0
+        && (firm_pending > 0 || (ops_accepted < op_limit && ops_accepted < op_total))
+        && cycle - progress_cycle > STALL_LIMIT)
+      fail($sformatf("no progress for %0d cycles: op %0d of %0d accepted, %0d ops awaiting operands, op_ready %b",
+                     STALL_LIMIT, ops_accepted, op_total, firm_pending, op_ready));
+  end
+
+  // ring side, once per ring cycle at the falling edge
+
+  always @(negedge ring_clk) begin
+    logic [7:0] micro;
+    micro = 8'b0;
+
+    case (ring_reset_phase)
+      1: begin
+        ring_reset_left--;
+        if (ring_reset_left <= 0) begin
+          ring_rst_n = 1'b1;
+          ring_reset_phase = 3;
+        end
+      end
+      3: ring_reset_phase = 4;
+      4: begin
+        ring_reset_phase = 0;
+        ring_reset_done = 1'b1;
+        if (ring_start_after_reset) begin
+          ring_start_after_reset = 1'b0;
+          ring_active = 1'b1;
+        end
+      end
+      default: ;
+    endcase
+    if (ring_reset_request > 0 && ring_reset_phase == 0) begin
+      ring_rst_n = 1'b0;
+      ring_reset_left = ring_reset_request;
+      ring_reset_request = 0;
+      ring_reset_phase = 1;
+      ring_active = 1'b0;
+    end
+
+    // Phase 4 is the first ring cycle out of reset, so an access starts there.
+    if (ring_active) begin
+      micro = ring_program[ring_program_index];
+      if (micro & MICRO_SAMPLE) begin
+        ring_read_bits[ring_sample_count] = ring_out;
+        ring_sample_count++;
+      end
+      ring_program_index++;
+      if (ring_program_index >= ring_program_length) begin
+        ring_active = 1'b0;
+        ring_done = 1'b1;
+      end
+    end else if (ring_reset_phase != 0 && ring_reset_random) begin
+      micro = 8'(next_random()) & 8'(MICRO_SHIFT | MICRO_CAPTURE | MICRO_UPDATE | MICRO_IN);
+    end else if (random_inputs) begin
+      micro = 8'(next_random()) & 8'(MICRO_SHIFT | MICRO_CAPTURE | MICRO_UPDATE | MICRO_IN);
+    end
+    ring_in_shift = micro[0];
+    ring_in_capture = micro[1];
+    ring_in_update = micro[2];
+    ring_in = micro[3];
+  end
+
+  // ring programs
+
+  function automatic logic [CHAIN_BITS-1:0] chain_of(logic [31:0] config_word);
+    logic [CHAIN_BITS-1:0] chain;
+    chain = '0;
+    chain[6:0] = config_word[6:0];
+    chain[22:7] = config_word[31:16];
+    return chain;
+  endfunction
+
+  task automatic ring_clear();
+    ring_program_length = 0;
+    ring_program_index = 0;
+    ring_sample_count = 0;
+  endtask
+
+  task automatic ring_push(input int micro);
+    ring_program[ring_program_length] = 8'(micro);
+    ring_program_length++;
+  endtask
+
+  // capture if reading, 103 shifts carrying the new chain in and the old one out, update if asked
+  task automatic ring_build(input bit read, input bit shift, input bit update, input logic [CHAIN_BITS-1:0] chain);
+    ring_clear();
+    if (read) ring_push(MICRO_CAPTURE);
+    if (shift)
+      for (int bit_index = 0; bit_index < CHAIN_BITS; bit_index++)
+        ring_push(MICRO_SHIFT | (chain[bit_index] ? MICRO_IN : 0) | (read ? MICRO_SAMPLE : 0));
+    if (update) ring_push(MICRO_UPDATE);
+  endtask
+
+  task automatic ring_run(input bit wait_done);
+    ring_done = 1'b0;
+    @(negedge ring_clk);
+    ring_active = 1'b1;
+    if (wait_done) wait (ring_done);
+  endtask
+
+  task automatic ring_settle();
+    repeat (LANDING_RING_CYCLES) @(negedge ring_clk);
+    repeat (4) @(negedge clk);
+  endtask
+
+  // The interface gives no bound for the transfer that follows a ring reset,
+  // so we allow it several handshake rounds.
+  task automatic ring_reset_settle();
+    repeat (RESET_LANDING_RING_CYCLES) @(negedge ring_clk);
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic ring_check_read(input logic [31:0] expected_config, input int flags, input string where);
+    int threshold;
+    int enable;
+    int op_stall;
+    int texture_stall;
+    int hazard_stall;
+    int texture_slots;
+    int dropped_ops;
+    threshold = int'(ring_read_bits[6:0]);
+    enable = int'(ring_read_bits[22:7]);
+    op_stall = int'(ring_read_bits[38:23]);
+    texture_stall = int'(ring_read_bits[54:39]);
+    hazard_stall = int'(ring_read_bits[70:55]);
+    texture_slots = int'(ring_read_bits[86:71]);
+    dropped_ops = int'(ring_read_bits[102:87]);
+    $display("ring %s: threshold %0d enable %04h op_stall %0d texture_stall %0d hazard_stall %0d texture_slots %0d dropped_ops %0d",
+             where, threshold, enable, op_stall, texture_stall, hazard_stall, texture_slots, dropped_ops);
+    if (threshold != int'(expected_config[6:0]))
+      fail($sformatf("ring %s: threshold %0d, expected %0d", where, threshold, expected_config[6:0]));
+    if (enable != int'(expected_config[31:16]))
+      fail($sformatf("ring %s: enable %04h, expected %04h", where, enable, expected_config[31:16]));
+    if (flags & RING_EXACT_STALLS) begin
+      if (op_stall != (op_stall_count > 65535 ? 65535 : op_stall_count))
+        fail($sformatf("ring %s: op_stall %0d, bench counted %0d", where, op_stall, op_stall_count));
+      if (texture_stall != (texture_stall_count > 65535 ? 65535 : texture_stall_count))
+        fail($sformatf("ring %s: texture_stall %0d, bench counted %0d", where, texture_stall, texture_stall_count));
+      if (dropped_ops != dropped_count)
+        fail($sformatf("ring %s: dropped_ops %0d, bench counted %0d", where, dropped_ops, dropped_count));
+    end
+    if ((flags >> 8 & 3) == EXPECT_ZERO && hazard_stall != 0)
+      fail($sformatf("ring %s: hazard_stall %0d, expected none", where, hazard_stall));
+    if ((flags >> 8 & 3) == EXPECT_NONZERO && hazard_stall == 0)
+      fail($sformatf("ring %s: hazard_stall did not move", where));
+    if ((flags >> 10 & 3) == EXPECT_ZERO && texture_slots != 0)
+      fail($sformatf("ring %s: texture_slots %0d, expected none", where, texture_slots));
+    if ((flags >> 10 & 3) == EXPECT_NONZERO && texture_slots == 0)
+      fail($sformatf("ring %s: texture_slots did not move", where));
+  endtask
+
+  // Capture beats update and update beats shift. We load a pattern without
+  // update, then raise all three: the read-out must show the registers. Then
+  // update and shift together must load the registers and leave the chain.
+  task automatic ring_precedence(input logic [31:0] current, input logic [31:0] next_config);
+    logic [CHAIN_BITS-1:0] pattern;
+    logic [CHAIN_BITS-1:0] next_chain;
+    pattern = chain_of({~next_config[31:16], 9'b0, ~next_config[6:0]});
+    next_chain = chain_of(next_config);
+
+    ring_build(1'b0, 1'b1, 1'b0, pattern);
+    ring_push(MICRO_CAPTURE | MICRO_UPDATE | MICRO_SHIFT | MICRO_IN);
+    for (int bit_index = 0; bit_index < CHAIN_BITS; bit_index++)
+      ring_push(MICRO_SHIFT | (next_chain[bit_index] ? MICRO_IN : 0) | MICRO_SAMPLE);
+    ring_run(1'b1);
+    ring_check_read(current, 0, "after capture with update and shift");
+
+    ring_clear();
+    ring_push(MICRO_UPDATE | MICRO_SHIFT | MICRO_IN);
+    for (int bit_index = 0; bit_index < CHAIN_BITS; bit_index++)
+      ring_push(MICRO_SHIFT | MICRO_SAMPLE);
+    ring_run(1'b1);
+    if (ring_read_bits[22:0] != next_chain[22:0])
+      fail("ring: update with shift moved the chain");
+    ring_settle();
+
+    ring_build(1'b1, 1'b1, 1'b0, '0);
+    ring_run(1'b1);
+    ring_check_read(next_config, 0, "after update with shift");
+  endtask
+
+  // resets
+
+  task automatic wait_ports_open();
+    realtime limit;
+    limit = core_release_time + READY_RING_CYCLES * RING_PERIOD_NS;
+    while (!(op_ready === 1'b1 && texture_ready === 1'b1)) begin
+      @(negedge clk);
+      if ($realtime > limit)
+        fail($sformatf("op_ready %b texture_ready %b: ports still closed %0d ring cycles after rst_n rose",
+                       op_ready, texture_ready, READY_RING_CYCLES));
+    end
+  endtask
+
+  task automatic core_reset(input int length, input bit offer);
+    core_reset_done = 1'b0;
+    core_reset_offer = offer;
+    core_reset_request = length;
+    wait (core_reset_phase == 1 || core_reset_phase == 2);
+  endtask
+
+  task automatic ring_reset(input int length, input bit random_micro);
+    ring_reset_done = 1'b0;
+    ring_reset_random = random_micro;
+    ring_reset_request = length;
+    wait (ring_reset_phase != 0);
+  endtask
+
+  // The access is loaded once the reset has stopped any access in progress,
+  // and starts in the first ring cycle after the reset.
+  task automatic ring_access_after_reset(input bit write, input logic [31:0] config_word);
+    ring_build(1'b1, 1'b1, write, chain_of(config_word));
+    ring_expected_config = {ENABLE_RESET, 9'b0, THRESHOLD_RESET};
+    ring_pending_check = 1'b1;
+    ring_done = 1'b0;
+    ring_start_after_reset = 1'b1;
+  endtask
+
+  task automatic open_gates(input int next_step);
+    op_limit = step_op_gate(next_step);
+    return_limit = step_return_gate(next_step);
+  endtask
+
+  task automatic wait_gates(input int step);
+    longint start;
+    op_limit = step_op_gate(step);
+    return_limit = step_return_gate(step);
+    start = cycle;
+    while (ops_accepted < op_limit || returns_accepted < return_limit) begin
+      @(negedge clk);
+      if (cycle - start > 4 * STALL_LIMIT)
+        fail($sformatf("step %0d: streams stuck at op %0d of %0d and return %0d of %0d",
+                       step, ops_accepted, op_limit, returns_accepted, return_limit));
+    end
+  endtask
+
+  task automatic drain(input int extra);
+    longint start;
+    start = cycle;
+    while (firm_pending > 0) begin
+      @(negedge clk);
+      if (cycle - start > STALL_LIMIT)
+        fail($sformatf("drain: %0d ops still wait for their operands", firm_pending));
+    end
+    repeat (extra) @(negedge clk);
+    // ops that may have been dropped and never left were dropped
+    for (int bank = 0; bank < 4; bank++) begin
+      while (queue_head[bank] != queue_tail[bank]) begin
+        note_ambiguous(queue_op[bank][queue_head[bank] % QUEUE_SLOTS], 1'b0);
+        queue_head[bank]++;
+      end
+    end
+    for (int group = 0; group < 16; group++) begin
+      ambiguous_last[group] = -1;
+      ambiguous_changes[group] = 0;
+    end
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    clk_running = 1'b1;
+    ring_running = 1'b1;
+    repeat (5) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    repeat (2) @(negedge clk);
+    core_live = 1'b1;
+    core_counting = 1'b1;
+    wait_ports_open();
+  endtask
+
+  // steps
+
+  task automatic run_step(input int step);
+    int action;
+    int arg0;
+    logic [31:0] arg1;
+    logic [31:0] arg2;
+    action = step_action(step);
+    arg0 = step_arg0(step);
+    arg1 = step_arg1(step);
+    arg2 = step_arg2(step);
+    case (action)
+      STEP_DRAIN: drain(arg0);
+
+      STEP_WAIT: repeat (arg0) @(negedge clk);
+
+      STEP_RING: begin
+        if (arg0 & RING_PRECEDENCE) begin
+          ring_precedence(arg2, arg1);
+        end else begin
+          if (arg0 & RING_READ) repeat (SNAPSHOT_RING_CYCLES) @(negedge ring_clk);
+          ring_build(arg0 & RING_READ ? 1'b1 : 1'b0, arg0 & RING_NO_SHIFT ? 1'b0 : 1'b1,
+                     arg0 & RING_UPDATE ? 1'b1 : 1'b0, chain_of(arg1));
+          if (arg0 & RING_BACKGROUND) begin
+            ring_run(1'b0);
+          end else begin
+            ring_run(1'b1);
+            if (arg0 & RING_RELEASE) open_gates(step + 1);
+            if (arg0 & RING_READ) ring_check_read(arg2, arg0, $sformatf("step %0d", step));
+            if (arg0 & RING_SETTLE) ring_settle();
+          end
+        end
+      end
+
+      STEP_RING_WAIT: begin
+        wait (ring_done);
+        if (ring_pending_check) begin
+          ring_pending_check = 1'b0;
+          ring_check_read(ring_expected_config, 0, $sformatf("step %0d, first access after reset", step));
+        end
+        ring_settle();
+      end
+
+      STEP_CORE_RESET: begin
+        repeat (int'(arg2)) @(negedge clk);
+        core_reset(arg0, arg1[0]);
+        if (arg1[0]) open_gates(step + 1);
+        wait (core_reset_done);
+        wait_ports_open();
+      end
+
+      STEP_RING_RESET: begin
+        // first access after the reset: read the reset values, then write arg2
+        ring_reset(arg0, arg1[1]);
+        if (arg1 & RESET_RING_ACCESS) ring_access_after_reset(1'b1, arg2);
+        if (arg1[0]) open_gates(step + 1);
+        wait (ring_reset_done);
+        ring_reset_settle();
+      end
+
+      STEP_BOTH_RESET: begin
+        // both asserted within one core cycle of each other
+        if (arg1 & RESET_RANDOM_INPUTS) random_inputs = 1'b1;
+        @(negedge ring_clk);
+        ring_reset_random = arg1[1];
+        ring_reset_done = 1'b0;
+        ring_reset_request = int'(arg2);
+        #(RING_PERIOD_NS - period_ns);
+        core_reset(arg0, arg1[0]);
+        wait (ring_reset_phase != 0);
+        if (arg1 & RESET_RING_ACCESS) ring_access_after_reset(1'b0, 32'b0);
+        if (arg1[0]) open_gates(step + 1);
+        wait (core_reset_phase >= 3);
+        random_inputs = 1'b0;
+        wait (core_reset_done && ring_reset_done);
+        wait_ports_open();
+      end
+
+      STEP_TRANSFER_RESET: begin
+        // update, then a reset of one domain at the given offset into the transfer
+        ring_build(1'b0, 1'b1, 1'b1, chain_of(arg1));
+        ring_run(1'b1);
+        @(posedge ring_clk);
+        repeat (int'(arg2[15:0])) @(posedge ring_clk);
+        repeat (int'(arg2[31:16])) @(negedge clk);
+        if (arg0 == 1) begin
+          core_reset(4, 1'b0);
+          wait (core_reset_done);
+          wait_ports_open();
+        end else begin
+          ring_reset(4, 1'b0);
+          wait (ring_reset_done);
+          ring_reset_settle();
+        end
+      end
+
+      STEP_RANDOM_INPUTS: begin
+        random_inputs = 1'b1;
+        clk_running = 1'b1;
+        ring_running = 1'b1;
+        repeat (arg0) @(negedge clk);
+      end
+
+      STEP_ARM_BUFFER: begin
+        buffer_armed = 1'b1;
+        buffer_arm_count = returns_accepted;
+        buffer_low_run = 0;
+        buffer_fall_count = -1;
+        buffer_empty_cycles = 0;
+      end
+
+      STEP_CHECK_BUFFER: begin
+        buffer_armed = 1'b0;
+        $display("texture buffer: ready fell after %0d returns, %0d cycles without operands",
+                 buffer_fall_count, buffer_fall_empty);
+        if (buffer_fall_count < 0) fail("texture_ready never stayed low with the buffer filling");
+        if (buffer_fall_count < HELD_RETURNS)
+          fail($sformatf("texture_ready fell after %0d returns, before %0d were held", buffer_fall_count, HELD_RETURNS));
+        if (buffer_fall_count > HELD_RETURNS + buffer_fall_empty + 1)
+          fail($sformatf("texture_ready fell only after %0d returns", buffer_fall_count));
+        if (texture_ready !== 1'b1) fail("texture_ready did not rise again after the buffer drained");
+      end
+
+      STEP_CHECK_BURST: begin
+        int gaps;
+        gaps = int'(burst_last - burst_first + 1) - burst_ops;
+        $display("burst: %0d ops over %0d cycles, %0d empty issue slots", burst_ops, burst_last - burst_first + 1, gaps);
+        if (burst_ops == 0) fail("burst: no ops seen");
+        if (arg0 == EXPECT_ZERO && gaps != 0)
+          fail($sformatf("burst: %0d issue slots taken below the threshold", gaps));
+        if (arg0 == EXPECT_NONZERO && gaps == 0)
+          fail("burst: no issue slot went to returns past the threshold");
+        burst_first = -1;
+        burst_last = -1;
+        burst_ops = 0;
+      end
+
+      default: fail($sformatf("step %0d: unknown action %0d", step, action));
+    endcase
+  endtask
+
+  task automatic load_program();
+    string base;
+    base = {"tests/cases/", test_name};
+    $readmemh({base, ".steps.hex"}, step_memory);
+    $readmemh({base, ".ops.hex"}, op_memory);
+    $readmemh({base, ".returns.hex"}, return_memory);
+    $readmemh({base, ".texture.hex"}, texture_memory);
+    $readmemh({base, ".expect.hex"}, expect_memory);
+    step_total = 0;
+    while (step_total < MAX_STEPS && step_action(step_total) != STEP_END) step_total++;
+    if (step_total >= MAX_STEPS) fail({"no END step in ", base, ".steps.hex"});
+    op_total = step_op_gate(step_total);
+    return_total = step_return_gate(step_total);
+    $display("program %s: %0d ops, %0d returns, %0d steps, ALU_LATENCY %0d", test_name, op_total, return_total,
+             step_total, ALU_LATENCY);
+  endtask
+
+  task automatic run_program();
+    // An unwritten step memory reads as zero, which is END.
+    for (int step = 0; step < MAX_STEPS; step++) step_memory[step] = '0;
+    load_program();
+
+    if (step_action(0) != STEP_RANDOM_INPUTS) power_on();
+
+    for (int step = 0; step < step_total; step++) begin
+      wait_gates(step);
+      run_step(step);
+    end
+
+    wait_gates(step_total);
+    drain(40);
+
+    if (window_ops > 0) begin
+      real rate;
+      rate = 100.0 * window_ops / real'(window_last - window_first + 1);
+      $display("workload: %0d ops issued over %0d cycles", window_ops, window_last - window_first + 1);
+      $display("FIGURE issue_rate_pct %.2f", rate);
+      $display("FIGURE workload_start_ns %.1f", window_start_time);
+      $display("FIGURE workload_end_ns %.1f", window_end_time);
+      if (window_ops < 1000) fail("workload window shorter than 1,000 ops");
+      if (rate < 99.5) fail($sformatf("issue rate %.2f%% below 99.5%%", rate));
+    end
+    if (latency_ops > 0) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int low;
+        int high;
+        low = 1000;
+        high = 0;
+        for (int position = 0; position < 4; position++) begin
+          if (latency_seen[bank][position] == 0)
+            fail($sformatf("latency: bank %0d never saw rotation position %0d", bank, position));
+          if (latency_value[bank][position] < low) low = latency_value[bank][position];
+          if (latency_value[bank][position] > high) high = latency_value[bank][position];
+        end
+        $display("latency: bank %0d from %0d to %0d cycles", bank, low, high);
+        if (high - low != 3) fail($sformatf("latency: bank %0d spans %0d to %0d, not four positions", bank, low, high));
+      end
+      $display("FIGURE operand_latency_cycles %0d", latency_worst);
+    end
+    if (consumers > 0) begin
+      $display("texture consumers: %0d, %0d issue slots lost in all", consumers, lost_sum);
+      $display("FIGURE issue_slots_lost_per_return %0d", lost_worst);
+      if (lost_worst > LOST_SLOTS_BOUND)
+        fail($sformatf("a consumed return cost its bank %0d issue slots, bound %0d", lost_worst, LOST_SLOTS_BOUND));
+    end
+    if (ops_accepted != op_total || returns_accepted != return_total)
+      fail("program did not finish");
+    $display("checked %0d operand transfers (%0d lanes), %0d returns, %0d ops dropped",
+             operands_checked, lanes_checked, returns_accepted, dropped_count);
+    if (same_cycle_readers + next_cycle_readers > 0)
+      $display("ops on a return's register accepted with it: %0d, one cycle after it: %0d",
+               same_cycle_readers, next_cycle_readers);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // Shift: clocks parked, modes set, a whole number of scan cycles with
+  // random chain inputs, clocks parked again, modes cleared.
+  task automatic run_shift();
+    realtime start;
+    power_on();
+    repeat (20) @(negedge clk);
+    clk_running = 1'b0;
+    ring_running = 1'b0;
+    wait (clk === 1'b0 && ring_clk === 1'b0);
+    #(SCAN_PERIOD_NS);
+    test_mode = 1'b1;
+    #(1.0);
+    scan_clock_select = 1'b1;
+    #(1.0);
+    scan_enable = 1'b1;
+    #(1.0);
+
+    for (int phase = 0; phase < 4; phase++) scan_edges[phase] = 0;
+    scan_running = 1'b1;
+    start = $realtime;
+    // Phase k rises at k ns and falls at k + 2 ns of every cycle. Chain j
+    // shifts on the phase of partition j div 4, so its input changes at that
+    // clock's falling edge.
+    for (int shift_cycle = 0; shift_cycle <= SHIFT_CYCLES; shift_cycle++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        int falling;
+        falling = (phase + 2) % 4;
+        if (shift_cycle < SHIFT_CYCLES) scan_clock[phase] = 1'b1;
+        if (scan_clock[falling]) begin
+          scan_clock[falling] = 1'b0;
+          for (int chain = 4 * falling; chain < 4 * falling + 4; chain++) scan_in[chain] = 1'(next_random() >> 7);
+        end
+        #(1.0);
+      end
+    end
+    scan_running = 1'b0;
+    #(SCAN_PERIOD_NS);
+
+    // whole shift cycles on every phase
+    for (int phase = 1; phase < 4; phase++)
+      if (scan_edges[phase] != scan_edges[0])
+        fail($sformatf("scan protocol: phase %0d had %0d edges, phase 0 had %0d", phase, scan_edges[phase], scan_edges[0]));
+    if (scan_edges[0] != SHIFT_CYCLES) fail("scan protocol: shift burst was not whole shift cycles");
+
+    scan_enable = 1'b0;
+    #(1.0);
+    scan_clock_select = 1'b0;
+    #(1.0);
+    test_mode = 1'b0;
+    #(1.0);
+    $display("shift: %0d cycles of %.1f ns from %.1f ns", SHIFT_CYCLES, SCAN_PERIOD_NS, start);
+    $display("FIGURE cycles %0d", SHIFT_CYCLES);
+  endtask
+
+  initial begin
+    int limit_us;
+    for (int slot = 0; slot < 16; slot++) begin
+      alu_valid[slot] = 1'b0;
+      alu_data[slot] = '0;
+    end
+    for (int group = 0; group < 16; group++) begin
+      ambiguous_last[group] = -1;
+      ambiguous_changes[group] = 0;
+    end
+    for (int bank = 0; bank < 4; bank++)
+      for (int position = 0; position < 4; position++) begin
+        latency_seen[bank][position] = 0;
+        latency_value[bank][position] = 0;
+      end
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if ($value$plusargs("seed=%d", seed)) begin
+      jitter = seed != 0;
+      random_state = 32'h1234_5678 ^ 32'(seed * 32'h9e37_79b1);
+    end
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = 200;
+    clocks_configured = 1'b1;
+
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: run longer than %0d us", limit_us));
+      end
+    join_none
+
+    if (test_name == "shift") run_shift();
+    else run_program();
+
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
