@@ -5,7 +5,7 @@
 `endif
 
 `ifndef VRF_COLLECTOR_ENTRIES
-`define VRF_COLLECTOR_ENTRIES 2
+`define VRF_COLLECTOR_ENTRIES 3
 `endif
 
 package vrf_pkg;

@@ -32,3 +32,60 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout, after synthesis"
+
+# Partition budgets, derived in the Moosebird-VRF specification, section Partition budgets
+[[timing.port]]
+name = "command_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "command_*"
+modes = ["shift"]
+input_ns = [0.0, 3.35]
+
+[[timing.port]]
+name = "texture_write_data*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "texture_write_data*"
+modes = ["shift"]
+input_ns = [0.0, 3.30]
+
+[[timing.port]]
+name = "result_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "result_*"
+modes = ["shift"]
+input_ns = [0.0, 2.05]
+
+[[timing.port]]
+name = "operand_*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "operand_*"
+modes = ["shift"]
+output_ns = [0.0, 2.05]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["scan_in*", "scan_enable"]
+modes = ["shift"]
+input_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.5]
