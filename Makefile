@@ -14,9 +14,9 @@ synth: synth-quadrant synth-top
 # map to DFFHQN.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# ABC takes an SLVT cell wherever it has the same area as the LVT one. That made 40% of the
-# partition's cells SLVT for 18 ps of slack, so the partition leaves SLVT to timing repair. The
-# top's deep sequencer logic gained 155 ps from it, at 20% SLVT.
+# ABC takes an SLVT cell wherever it has the same area as the LVT one. That made 36% of the
+# partition's cells SLVT, over the 35% limit, for slack that it does not need, so the partition
+# leaves SLVT to timing repair. The top keeps it, at 16% of its cells.
 QUADRANT_DONT_USE = $(SYNTH_DONT_USE) *_ASAP7_75t_SL
 TOP_DONT_USE = $(SYNTH_DONT_USE)
 
@@ -30,12 +30,29 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=4 \
 	DONT_USE_CELLS="$(2)"
 
-synth-quadrant:
-	$(call orfs,vrf_quadrant,$(QUADRANT_DONT_USE)) synth
-	cp -p $(BUILD)/vrf_quadrant/results/1_2_yosys.v $(BUILD)/vrf_quadrant/synth.v
+# A level is synthesized again when its RTL, configuration or constraints change. ORFS itself
+# only watches the RTL, so its results are cleared first.
+design_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SYNTH_INPUTS = flow/synth/common.mk flow/synth/canonicalize.tcl flow/sdc/vrf_common.sdc
 
-synth-top:
+$(BUILD)/vrf_quadrant/synth.v: designs/vrf_quadrant.json $(call design_rtl,designs/vrf_quadrant.json) \
+		flow/synth/vrf_quadrant.mk flow/sdc/vrf_quadrant_func.sdc $(SYNTH_INPUTS)
+	rm -f $(BUILD)/vrf_quadrant/results/1_*
+	$(call orfs,vrf_quadrant,$(QUADRANT_DONT_USE)) synth
+	cp $(BUILD)/vrf_quadrant/results/1_2_yosys.v $@
+
+$(BUILD)/vrf_top/synth.v: designs/vrf_top.json $(call design_rtl,designs/vrf_top.json) \
+		flow/synth/vrf_top.mk flow/sdc/vrf_top_func.sdc flow/sdc/vrf_top_core_ports.sdc $(SYNTH_INPUTS)
+	rm -f $(BUILD)/vrf_top/results/1_*
 	$(call orfs,vrf_top,$(TOP_DONT_USE)) $(BUILD)/vrf_top/results/1_2_yosys.v
-	cp -p $(BUILD)/vrf_top/results/1_2_yosys.v $(BUILD)/vrf_top/synth.v
+	cp $(BUILD)/vrf_top/results/1_2_yosys.v $@
+
+synth-quadrant: $(BUILD)/vrf_quadrant/synth.v
+synth-top: $(BUILD)/vrf_top/synth.v
 
 -include flow/Makefile.pnr
+
+# Continuous integration
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -232,10 +232,17 @@ Partition
 
 Each bank has a read register that takes the SRAM output after the 2:1 SRAM
 select one edge after a read, and holds it until the bank's next read. The A and B
-collectors each hold ``COLLECTOR_ENTRIES`` entries of 256 bits (planned 2,
-accepted 1 to 3) behind a 4:1 bank select. With two entries, one op per cycle
-issues. With one, an op can issue only every second cycle. C uses its 4:1 bank
-select only.
+collectors each hold ``COLLECTOR_ENTRIES`` entries of 256 bits behind a 4:1 bank
+select. Two entries are enough for one op per cycle. With one, an op blocks the
+next cycle's slot, and with the fairness rule four busy banks settle at 2 ops in
+5 cycles. C uses its 4:1 bank select only, because its data goes straight from
+the read register into the output register.
+
+``COLLECTOR_ENTRIES`` is 3. The accepted range is 1 to 3, and the value was
+chosen from the first synthesis so that the partition comes nearest its planned
+21,000 cells (14,083, 15,283 and 18,017 cells at 1, 2 and 3 entries, in the
+synthesis record of the runs folder). The third entry is not needed for the
+issue rate.
 
 The write path is the result register (loaded when ``result_valid`` is high),
 ``10 - ALU_LATENCY`` alignment stages, and per bank a lane merge between the new
@@ -303,6 +310,32 @@ a segment of top registers. The crossing from phase k to phase 0 is captured at
 the next phase-0 edge, 4 - k ns later, so it needs no lockup latch. A chain never
 runs from the top into a partition. The reset synchronizers stay out of the
 chains.
+
+Partition budgets
+-----------------
+
+The partition's ports face the top, so their budgets come from the top's
+registers and wires. Each is the delay outside the partition, in ps.
+
+======================  ========  ========  ===================================================
+ports                   func      shift     derivation
+======================  ========  ========  ===================================================
+``command_*`` in        350       3,350     the top's command register, 66 clock to output,
+                                            two BUFx4 stages and 40 of wire over 200 um, with
+                                            derates about 240; shift adds the 3 ns from phase 0
+                                            to phase 3
+``texture_write_data``  300       3,300     texture SRAM clock to output 218 plus 10%, and 25
+                                            for 100 um of wire
+``result_*`` in         500       2,050     the block's 450 plus the top's port buffer
+``operand_*`` out       450       2,050     the block's 400 plus the top's port buffer
+``scan_in`` in          500       2,200     the tester's 1,600 plus up to 700 um of buffered
+                                            wire to partition 3
+``scan_out`` out        500       3,500     the top's phase-0 register takes partition 3's data
+                                            1 ns after its edge
+======================  ========  ========  ===================================================
+
+With these, the partition keeps 620 ps of the cycle for the command fan-out to
+the SRAM pins, which is its tightest path.
 
 Floorplan
 ---------

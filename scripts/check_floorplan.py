@@ -316,14 +316,16 @@ def check_level(data, config, quadrant_chains, report):
     for chain in chains:
         segments = chain["segments"]
         length = 0
+        inversions = chain["inversions"]
         for segment in segments:
             if segment["level"] == "block":
                 k = int(BIT.match(segment["pin"]).group(2))
-                length += quadrant_chains[k]
+                length += quadrant_chains[k][0]
+                inversions += quadrant_chains[k][1]
             else:
                 length += segment["flops"]
         lengths.append(length)
-        parities.append(chain["inversions"] % 2)
+        parities.append(inversions % 2)
         orders.append("".join("Q" if s["level"] == "block" else "T" for s in segments))
         last = segments[-1].get("last") if segments else None
         if last and re.search(config["synchronizer_pattern"], last, re.I):
@@ -352,7 +354,7 @@ def main():
 
     misses = 0
     quadrant = run_measure("vrf_quadrant", paths["vrf_quadrant"])
-    quadrant_chains = [c["segments"][0]["flops"] if c["segments"] else 0 for c in quadrant["chains"]]
+    quadrant_chains = [(c["segments"][0]["flops"] if c["segments"] else 0, c["inversions"]) for c in quadrant["chains"]]
     for level in args.levels:
         data = quadrant if level == "vrf_quadrant" else run_measure(level, paths[level])
         report = Report(level)

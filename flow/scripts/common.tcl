@@ -57,7 +57,7 @@ set clock_layers M4-M6
 set chains_per_quadrant 4
 set chain_count 16
 set chain_spread 0.02
-set synchronizer_pattern {sync}
+set synchronizer_pattern {_(meta|sync)(\W|$)}
 
 # Stage files
 set pin_order_file flow/pins/$level.pins

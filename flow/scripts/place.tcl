@@ -40,13 +40,30 @@ if {$mode ne "func"} {
   exit 0
 }
 
+# One tie cell beside each load, since synthesis leaves a single one for the whole block
+set tie_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master] && $master ni $tie_masters} { lappend tie_masters $master }
+}
+foreach master $tie_masters {
+  set library [get_name [get_property [lindex [get_lib_cells */$master] 0] library]]
+  set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
+  repair_tie_fanout -separation 0 $library/$master/$port
+}
+
 # Port buffers in the top's south margin
 if {$level eq "vrf_top"} {
   buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 }
 
 # Global placement
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# RePlAce diverged now and then on this netlist (GPL-0305), so a failed run is
+# tried once more at a lower density.
+if {[catch {global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1} message]} {
+  puts "Global placement failed ($message), trying again at density 0.45"
+  global_placement -timing_driven -density 0.45 -pad_left 1 -pad_right 1
+}
 
 # Buffer groups of nearby loads, return the buffers' inputs as new loads
 proc buffer_groups {loads size master prefix} {
@@ -79,8 +96,9 @@ proc buffer_groups {loads size master prefix} {
 # net alone, so we give its thousands of loads a tree from the global placement.
 set scan_enable [[$block findBTerm scan_enable] getNet]
 set port_loads [$scan_enable getITerms]
-if {[llength $port_loads] == 1 && [string match BUF* [[[lindex $port_loads 0] getInst] getMaster] getName]]} {
-  set scan_enable [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+set first_load [[lindex $port_loads 0] getInst]
+if {[llength $port_loads] == 1 && [string match BUF* [[$first_load getMaster] getName]]} {
+  set scan_enable [[$first_load findITerm Y] getNet]
 }
 set loads {}
 foreach iterm [$scan_enable getITerms] {
@@ -105,7 +123,8 @@ repair_design
 # Setup repair at SS
 report_wns
 report_tns
-repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -setup -repair_tns 100
+repair_design
 
 # Legal placement
 detailed_placement
@@ -129,7 +148,7 @@ puts "Cells by threshold: $vt_count"
 write_db $build_dir/place.odb
 
 # Picture of the placement, without the supply mesh
-save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/place.png
+save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/place.png
 
 # Views of the placed quadrant for the top's own stages
 if {$level eq "vrf_quadrant"} {

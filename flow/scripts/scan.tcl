@@ -53,7 +53,10 @@ global_connect
 puts "Swapped $swapped flops for SDFH"
 
 # Rough placement to order the chains
-global_placement -density 0.6 -pad_left 1 -pad_right 1
+if {[catch {global_placement -density 0.5 -overflow 0.2 -pad_left 1 -pad_right 1} message]} {
+  puts "Rough placement failed ($message), trying again at density 0.45"
+  global_placement -density 0.45 -overflow 0.2 -pad_left 1 -pad_right 1
+}
 
 set flops {}
 foreach inst [$block getInsts] {

@@ -9,8 +9,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
 # Clock port drivers
-# write_timing_model adds the clock port's driving cell to every arc of a view (about 25 ps on
-# ASAP7), so the partition's timing views are written with VRF_TIMING_VIEW set and no driver here.
+# Sign-off wants a driver on every input, clocks included. write_timing_model adds the clock
+# port's driving cell to every arc of a view (about 25 ps on ASAP7), so timing views are written
+# with VRF_TIMING_VIEW set and no driver here.
 if {![info exists ::env(VRF_TIMING_VIEW)]} {
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {

@@ -27,14 +27,13 @@ set_output_delay {*}$core -max 550 [get_ports texture_ready]
 set_output_delay {*}$core -min 0 [get_ports texture_ready]
 
 # Scan ports
-# The tester uses them only in shift. With scan_enable low no flop selects SI, and scan_out
-# is not read, so their paths are false here. They keep the tester's 1.6 ns all the same.
-set_input_delay {*}$core -max 1600 [get_ports scan_in*]
+# The tester uses them only in shift, where they have its 1.6 ns. Outside shift no flop selects
+# SI and scan_out is not read, but a false path would leave the partitions' scan_in pins
+# without a constrained arrival, so they get a plain budget that keeps half the cycle, as every other port.
+set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 1600 [get_ports scan_out*]
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
 
 # Resets
 # Both resets are asserted asynchronously. Their paths to the synchronizers, and in test mode

@@ -1,8 +1,15 @@
-# Black-box instances without parameters
+# Kept modules and black-box instances
+
+# The modules in KEEP_MODULES stay modules of their own, so that flattening can't merge their
+# copies with each other or with the logic around them. slang names each instance's copy after
+# the instance, hence the pattern.
+foreach module [expr {[info exists ::env(KEEP_MODULES)] ? $::env(KEEP_MODULES) : {}}] {
+  setattr -mod -set keep_hierarchy 1 "$module\$*"
+}
 
 # slang gives a black-boxed module the loop variables of its generate blocks as parameters, and
 # OpenSTA cannot read an instance that has any, so we drop them from every black-box instance.
-foreach module $::env(SYNTH_BLACKBOXES) {
+foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : {}}] {
   set cells [tee -q -s result.string dump t:$module]
   set names [lmap {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $cells] { set name }]
   foreach name [lsort -unique $names] {

@@ -5,7 +5,9 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export PLATFORM = asap7
 
 # RTL from the level's design description
-design_files = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+# ORFS expands every variable when it starts, this one without an argument too.
+design_files = $(if $(1),$(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))))
+
 export SYNTH_HDL_FRONTEND = slang
 
 # Libraries
@@ -24,6 +26,8 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Hierarchy
-# Cells keep their module's name, which the floorplan's queries use.
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Synthesis is flat. Kept hierarchy cost the partition 3,400 cells, mostly inverters behind flop
+# outputs that leave a module, and the top 200 ps on paths from the sequencer into the texture
+# buffer. Only the wrappers that a level names in KEEP_MODULES keep theirs (canonicalize.tcl).
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth/canonicalize.tcl

@@ -9,14 +9,13 @@ DESIGN_JSON ?= $(PROJECT_ROOT)/designs/vrf_top.json
 export VERILOG_FILES = $(call design_files,$(DESIGN_JSON))
 export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/vrf_top_func.sdc
 
+# Clock muxes, reset synchronizers and command registers stay whole. Flat, the four command
+# register sets are equal and were merged into one, which would leave three quadrants without
+# the register that the floorplan places above them.
+export KEEP_MODULES = vrf_clock_mux vrf_reset_sync vrf_command_register
+
 # Partition
-# Synthesis takes the partition's ports from its RTL. Once the partition has its abstract, the
-# views are read as well. The netlist ends at 1_2_yosys.v either way, and the floorplan links it.
+# Synthesis takes the partition's ports from its RTL, also once the partition has an abstract:
+# with the abstract's Liberty read as well, the slang frontend's black box fails to link. The
+# netlist ends at 1_2_yosys.v, and the floorplan links it against the abstract.
 export SYNTH_BLACKBOXES = vrf_quadrant
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth/canonicalize.tcl
-QUADRANT_LEF ?= $(PROJECT_ROOT)/build/vrf_quadrant/vrf_quadrant.lef
-QUADRANT_LIB ?= $(PROJECT_ROOT)/build/vrf_quadrant/vrf_quadrant_slow.lib
-ifneq ($(wildcard $(QUADRANT_LEF) $(QUADRANT_LIB)),)
-  export ADDITIONAL_LEFS += $(QUADRANT_LEF)
-  export ADDITIONAL_LIBS += $(QUADRANT_LIB)
-endif

@@ -13,7 +13,7 @@ proc port {name} {
 
 # Bank 0 turned back to R0, so its pins face the west edge
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {bank\D*0\D} [$inst getName]]} {
+  if {[[$inst getMaster] isBlock] && [regexp {bank.*?(\d+)} [$inst getName] -> bank] && $bank == 0} {
     $inst setPlacementStatus PLACED
     $inst setOrient R0
     $inst setPlacementStatus LOCKED
