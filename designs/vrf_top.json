@@ -91,7 +91,8 @@
   "spec": "doc/specification.rst",
   "model": "model/vrf_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "vrf_quadrant"
   ],
   "platform": "asap7",
   "flow": {

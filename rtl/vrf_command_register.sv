@@ -41,37 +41,73 @@ module vrf_command_register
   output logic [1:0]                    command_operand_c_bank
 );
 
+  // The kit's flops have only QN, so each command is held inverted and QN drives the
+  // partition pin without an inverter between them.
+  logic [BANKS-1:0]          read_n;
+  logic [BANKS-1:0]          write_n;
+  logic [BANKS*ROW_BITS-1:0] row_n;
+  logic [QUADRANT_LANES-1:0] write_mask_n;
+  logic                      write_texture_n;
+  logic                      texture_load_n;
+  logic                      collect_a_n;
+  logic [1:0]                collect_a_bank_n;
+  logic [ENTRY_BITS-1:0]     collect_a_entry_n;
+  logic                      collect_b_n;
+  logic [1:0]                collect_b_bank_n;
+  logic [ENTRY_BITS-1:0]     collect_b_entry_n;
+  logic                      operand_load_n;
+  logic [ENTRY_BITS-1:0]     operand_a_entry_n;
+  logic [ENTRY_BITS-1:0]     operand_b_entry_n;
+  logic [1:0]                operand_c_bank_n;
+
   // Enables
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      command_read <= '0;
-      command_write <= '0;
-      command_texture_load <= 1'b0;
-      command_collect_a <= 1'b0;
-      command_collect_b <= 1'b0;
-      command_operand_load <= 1'b0;
+      read_n <= '1;
+      write_n <= '1;
+      texture_load_n <= 1'b1;
+      collect_a_n <= 1'b1;
+      collect_b_n <= 1'b1;
+      operand_load_n <= 1'b1;
     end else begin
-      command_read <= next_read;
-      command_write <= next_write;
-      command_texture_load <= next_texture_load;
-      command_collect_a <= next_collect_a;
-      command_collect_b <= next_collect_b;
-      command_operand_load <= next_operand_load;
+      read_n <= ~next_read;
+      write_n <= ~next_write;
+      texture_load_n <= ~next_texture_load;
+      collect_a_n <= ~next_collect_a;
+      collect_b_n <= ~next_collect_b;
+      operand_load_n <= ~next_operand_load;
     end
   end
 
   // Addresses and selects
   always_ff @(posedge clk) begin
-    command_row <= next_row;
-    command_write_mask <= next_write_mask;
-    command_write_texture <= next_write_texture;
-    command_collect_a_bank <= next_collect_a_bank;
-    command_collect_a_entry <= next_collect_a_entry;
-    command_collect_b_bank <= next_collect_b_bank;
-    command_collect_b_entry <= next_collect_b_entry;
-    command_operand_a_entry <= next_operand_a_entry;
-    command_operand_b_entry <= next_operand_b_entry;
-    command_operand_c_bank <= next_operand_c_bank;
+    row_n <= ~next_row;
+    write_mask_n <= ~next_write_mask;
+    write_texture_n <= ~next_write_texture;
+    collect_a_bank_n <= ~next_collect_a_bank;
+    collect_a_entry_n <= ~next_collect_a_entry;
+    collect_b_bank_n <= ~next_collect_b_bank;
+    collect_b_entry_n <= ~next_collect_b_entry;
+    operand_a_entry_n <= ~next_operand_a_entry;
+    operand_b_entry_n <= ~next_operand_b_entry;
+    operand_c_bank_n <= ~next_operand_c_bank;
   end
+
+  assign command_read = ~read_n;
+  assign command_write = ~write_n;
+  assign command_row = ~row_n;
+  assign command_write_mask = ~write_mask_n;
+  assign command_write_texture = ~write_texture_n;
+  assign command_texture_load = ~texture_load_n;
+  assign command_collect_a = ~collect_a_n;
+  assign command_collect_a_bank = ~collect_a_bank_n;
+  assign command_collect_a_entry = ~collect_a_entry_n;
+  assign command_collect_b = ~collect_b_n;
+  assign command_collect_b_bank = ~collect_b_bank_n;
+  assign command_collect_b_entry = ~collect_b_entry_n;
+  assign command_operand_load = ~operand_load_n;
+  assign command_operand_a_entry = ~operand_a_entry_n;
+  assign command_operand_b_entry = ~operand_b_entry_n;
+  assign command_operand_c_bank = ~operand_c_bank_n;
 
 endmodule

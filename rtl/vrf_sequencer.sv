@@ -125,7 +125,6 @@ module vrf_sequencer
 
   // Op input register
   logic        op_accept;
-  logic        op_ready_q;
   logic        input_valid;
   logic [3:0]  input_group;
   logic [4:0]  input_source_0;
@@ -139,7 +138,6 @@ module vrf_sequencer
   logic        input_live;
   logic [1:0]  input_bank;
 
-  assign op_ready = op_ready_q & reset_n;
   assign op_accept = op_valid & op_ready;
 
   always_ff @(posedge clk) begin
@@ -388,9 +386,8 @@ module vrf_sequencer
     .texture_mask       (texture_mask),
     .texture_data       (texture_data),
     .texture_stall      (texture_stall),
-    .ops_before         (ops_before),
+    .queue_count        (queue_count),
     .issued             (stage_valid[0]),
-    .issued_bank        (stage_group[0][1:0]),
     .next_bank          (next_bank),
     .pending_0_valid    (stage_valid[2] & (|stage_mask[2])),
     .pending_0_row      ({stage_group[2][3:2], stage_destination[2]}),
@@ -628,30 +625,42 @@ module vrf_sequencer
 
   assign operand_valid = operand_valid_q & reset_n;
 
-  // Op port ready for the next cycle: every queue must take the op then in the input register
-  // and one more. The op that issues now leaves its queue, so both outcomes are prepared.
-  logic [BANKS-1:0] room_if_issue;
-  logic [BANKS-1:0] room_if_wait;
+  // Op port ready. Every queue must take the op in the input register and one more. We
+  // register the room of each bank after this cycle's issue, and the op accepted now, which
+  // stands in the input register next cycle, then takes its bank's last place. The bank of
+  // the offered op gets a flop of its own, loaded in every cycle, to keep the wide fanout of
+  // the input register off op_ready.
   logic [BANKS-1:0] room;
+  logic [BANKS-1:0] last_place;
+  logic             room_all;
+  logic [1:0]       offered_bank;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_room
-    logic [3:0] after;
+    logic [2:0] remaining;
 
-    assign after = {1'b0, ops_before[b]} + {3'd0, op_accept & (op_group[1:0] == b[1:0])};
-    assign room_if_wait[b] = (after <= 4'd3);
-    assign room_if_issue[b] = (after <= 4'd4);
-    assign room[b] = (issue & (decision_bank == b[1:0])) ? room_if_issue[b] : room_if_wait[b];
+    assign remaining = ops_before[b] - {2'd0, issue & (decision_bank == b[1:0])};
+    assign room[b] = (remaining <= 3'd3);
+
+    always_ff @(posedge clk) begin
+      last_place[b] <= (remaining == 3'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offered_bank <= op_group[1:0];
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      op_ready_q <= 1'b0;
+      room_all <= 1'b0;
       count_op_stall <= 1'b0;
     end else begin
-      op_ready_q <= configured & (&room);
+      room_all <= configured & (&room);
       count_op_stall <= op_valid & ~op_ready;
     end
   end
+
+  assign op_ready = room_all & ~(input_valid & last_place[offered_bank]) & reset_n;
 
   assign count_texture_stall = texture_stall;
 

@@ -1,8 +1,10 @@
 // Texture return buffer: 64 held returns in four SRAMs, with their metadata in flops.
-// A return is given an entry when it is accepted, and its data waits in the input register
-// until a cycle without a drain read lets it into the SRAMs. A cycle ahead of each issue
-// decision we compare the entries with the bank's candidate op and mark the returns that may
-// drain, so the decision itself only picks one return for the bank's free write slot.
+// A return is given an entry when it is accepted and lands in the input register, whose data
+// waits there until a cycle without a drain read lets it into the SRAMs. Its metadata moves
+// into the entry one cycle after acceptance, and in that cycle the input register stands in
+// for the entry in every compare. A cycle ahead of each issue decision we compare the entries
+// with the bank's candidate op and mark the returns that may drain, so the decision itself
+// only picks one return for the bank's free write slot.
 
 module vrf_texture_buffer
   import vrf_pkg::*;
@@ -22,13 +24,12 @@ module vrf_texture_buffer
   input  logic [1023:0]     texture_data,
   output logic              texture_stall,
 
-  // Op counts per bank, for ops_ahead of a new return
-  input  logic [2:0]        ops_before [BANKS],
+  // Queued ops per bank, for ops_ahead of a new return
+  input  logic [2:0]        queue_count [BANKS],
   input  logic              issued,
-  input  logic [1:0]        issued_bank,
 
-  // Next decision: its bank and the rows of the ALU writes pending one and two rotations
-  // after its write slot
+  // Next decision: its bank, which also gives the banks of the decision now and of the last
+  // issue, and the rows of the ALU writes pending one and two rotations after its write slot
   input  logic [1:0]        next_bank,
   input  logic              pending_0_valid,
   input  logic [6:0]        pending_0_row,
@@ -114,10 +115,8 @@ module vrf_texture_buffer
     return index;
   endfunction
 
-  function automatic logic touches(
-    input logic [3:0] entry_group,
+  function automatic logic names(
     input logic [4:0] entry_register,
-    input logic [3:0] group,
     input logic [4:0] destination,
     input logic [4:0] source_0,
     input logic [4:0] source_1,
@@ -129,10 +128,25 @@ module vrf_texture_buffer
     hit = hit | (source_used[0] & (entry_register == source_0));
     hit = hit | (source_used[1] & (entry_register == source_1));
     hit = hit | (source_used[2] & (entry_register == source_2));
-    return (entry_group == group) & hit;
+    return hit;
+  endfunction
+
+  function automatic logic touches(
+    input logic [3:0] entry_group,
+    input logic [4:0] entry_register,
+    input logic [3:0] group,
+    input logic [4:0] destination,
+    input logic [4:0] source_0,
+    input logic [4:0] source_1,
+    input logic [4:0] source_2,
+    input logic [2:0] source_used
+  );
+    return (entry_group == group)
+         & names(entry_register, destination, source_0, source_1, source_2, source_used);
   endfunction
 
   // Entry state
+  logic [1:0]            entry_lag [ENTRIES];
   logic [ENTRIES-1:0]    entry_valid;
   logic [ENTRIES-1:0]    fresh;
   logic [ENTRIES-1:0]    held;
@@ -148,26 +162,28 @@ module vrf_texture_buffer
   logic [ENTRIES-1:0]    entry_partial;
 
   logic                  accept;
-  logic                  ready_q;
+  logic                  free_exists;
   logic [INDEX_BITS-1:0] free_index;
   logic [ENTRIES-1:0]    free_one_hot;
-  logic [ENTRIES-1:0]    vacant;
-  logic                  new_partial;
   logic [6:0]            held_count;
 
   // Input register
   logic                  input_valid;
+  logic                  input_waiting;
   logic [INDEX_BITS-1:0] input_index;
   logic [1023:0]         input_data;
   logic                  input_clk;
   logic                  sram_write;
   logic                  sram_read;
 
-  // Return just accepted, linked behind the last held return of its register
+  // Return accepted in the last cycle, still in the input register and linked behind the
+  // last held return of its register
   logic                  new_valid;
-  logic [INDEX_BITS-1:0] new_index;
   logic [3:0]            new_group;
   logic [4:0]            new_register;
+  logic [31:0]           new_mask;
+  logic                  new_partial;
+  logic                  new_first;
   logic [ENTRIES-1:0]    tail_hit;
   logic [ENTRIES-1:0]    tail_block;
 
@@ -202,59 +218,62 @@ module vrf_texture_buffer
 
   // Acceptance and free entry
   assign accept = texture_valid & texture_ready;
-  assign texture_ready = ready_q & reset_n;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_one_hot
     assign free_one_hot[i] = (free_index == INDEX_BITS'(i));
     assign release_entry[i] = drain_2_valid & (drain_2_index == INDEX_BITS'(i));
   end
 
-  always_comb begin
-    new_partial = 1'b0;
-    for (int q = 0; q < QUADRANTS; q++) begin
-      new_partial = new_partial | ((|texture_mask[QUADRANT_LANES*q +: QUADRANT_LANES])
-                                 & ~(&texture_mask[QUADRANT_LANES*q +: QUADRANT_LANES]));
-    end
-  end
-
-  // Free entry and ready for the next cycle. The free entry stays until a return takes it.
-  // A drain read in the next cycle keeps a waiting arrival in the input register, so the
-  // port closes only when the register will be busy then.
-  logic [ENTRIES-1:0] other_free;
-  logic               free_exists;
-  logic               keep_free;
-  logic               input_busy_next;
-  logic [6:0]         held_after_drain;
+  // Free entry and ready. Both outcomes, with and without an acceptance, are registered, and
+  // the registered acceptance picks one, so the acceptance reaches them only through its flop.
+  // The free entry stays until a return takes it. A drain read in the next cycle keeps a
+  // waiting arrival in the input register, so the port closes only when the register will
+  // be busy then.
+  logic [ENTRIES-1:0]    other_free;
+  logic                  other_exists;
+  logic                  kept_exists;
+  logic [INDEX_BITS-1:0] kept_index;
+  logic                  next_exists;
+  logic [INDEX_BITS-1:0] next_index;
+  logic                  ready_if_idle;
+  logic                  ready_if_accept;
+  logic [6:0]            held_after_drain;
 
   assign other_free = ~held & ~free_one_hot;
+  assign other_exists = |other_free;
   assign held_after_drain = held_count - {6'd0, drain_2_valid};
-  assign keep_free = free_exists & ~accept;
-  assign input_busy_next = accept | (input_valid & drain_2_valid);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ready_q <= 1'b0;
-      free_exists <= 1'b0;
-      free_index <= '0;
+      kept_exists <= 1'b0;
+      kept_index <= '0;
+      next_exists <= 1'b0;
+      next_index <= '0;
+      ready_if_idle <= 1'b0;
+      ready_if_accept <= 1'b0;
       held_count <= '0;
       texture_stall <= 1'b0;
     end else begin
-      ready_q <= configured & (keep_free | (|other_free)) & ~(input_busy_next & drain_1_valid);
-      free_exists <= keep_free | (|other_free);
-      if (!keep_free) begin
-        free_index <= encode(first_one(other_free));
-      end
+      kept_exists <= free_exists;
+      kept_index <= free_index;
+      next_exists <= other_exists;
+      next_index <= encode(first_one(other_free));
+      ready_if_idle <= configured & (free_exists | other_exists)
+                     & ~(input_valid & drain_2_valid & drain_1_valid);
+      ready_if_accept <= configured & other_exists & ~drain_1_valid;
       held_count <= new_valid ? held_after_drain + 7'd1 : held_after_drain;
       texture_stall <= texture_valid & ~texture_ready;
     end
   end
 
+  assign free_exists = next_exists | (kept_exists & ~new_valid);
+  assign free_index = (kept_exists & ~new_valid) ? kept_index : next_index;
+  assign texture_ready = (new_valid ? ready_if_accept : ready_if_idle) & reset_n;
+
   assign threshold_met = (held_count >= threshold);
 
-  // The free entry takes the port's metadata in every cycle. An accepted return holds its
-  // entry from the next cycle on, first as the fresh entry and then by its valid flop, so
-  // texture_valid reaches only a few flops.
-  assign vacant = free_exists ? free_one_hot : '0;
+  // An accepted return holds its entry from the next cycle on, first as the fresh entry and
+  // then by its valid flop.
   assign held = entry_valid | fresh;
 
   // Input register and SRAM port
@@ -263,17 +282,15 @@ module vrf_texture_buffer
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      input_valid <= 1'b0;
+      new_valid <= 1'b0;
+      input_waiting <= 1'b0;
     end else begin
-      input_valid <= input_busy_next;
+      new_valid <= accept;
+      input_waiting <= input_valid & drain_2_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      input_index <= free_index;
-    end
-  end
+  assign input_valid = new_valid | input_waiting;
 
   vrf_clock_gate u_input_clock_gate (
     .clk        (clk),
@@ -283,7 +300,11 @@ module vrf_texture_buffer
   );
 
   always_ff @(posedge input_clk) begin
+    input_index <= free_index;
     input_data <= texture_data;
+    new_group <= texture_group;
+    new_register <= texture_register;
+    new_mask <= texture_mask;
   end
 
   for (genvar q = 0; q < QUADRANTS; q++) begin : g_sram
@@ -298,27 +319,25 @@ module vrf_texture_buffer
     );
   end
 
-  // Link of a new return
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      new_valid <= 1'b0;
-    end else begin
-      new_valid <= accept;
+  // Return in the input register. Its ops_ahead is the queue of its bank now plus an issue
+  // into that bank in the last cycle, so it counts first when both are zero.
+  always_comb begin
+    new_partial = 1'b0;
+    for (int q = 0; q < QUADRANTS; q++) begin
+      new_partial = new_partial | ((|new_mask[QUADRANT_LANES*q +: QUADRANT_LANES])
+                                 & ~(&new_mask[QUADRANT_LANES*q +: QUADRANT_LANES]));
     end
   end
 
-  always_ff @(posedge clk) begin
-    new_index <= free_index;
-    new_group <= texture_group;
-    new_register <= texture_register;
-  end
+  assign new_first = new_valid & (queue_count[new_group[1:0]] == 3'd0)
+                   & ~(issued & (new_group[1:0] == next_bank + 2'd2));
 
+  // Link behind the last held return of the register
   for (genvar i = 0; i < ENTRIES; i++) begin : g_tail
-    assign fresh[i] = new_valid & (new_index == INDEX_BITS'(i));
+    assign fresh[i] = new_valid & (input_index == INDEX_BITS'(i));
     assign tail_hit[i] = new_valid & entry_valid[i] & ~entry_draining[i] & ~entry_has_next[i]
-                       & (new_index != INDEX_BITS'(i))
                        & (entry_group[i] == new_group) & (entry_register[i] == new_register);
-    assign tail_block[i] = new_valid & (new_index == INDEX_BITS'(i)) & (|tail_hit);
+    assign tail_block[i] = fresh[i] & (|tail_hit);
   end
 
   // Entry metadata
@@ -331,19 +350,20 @@ module vrf_texture_buffer
 
     vrf_clock_gate u_clock_gate (
       .clk        (clk),
-      .enable     (vacant[i]),
+      .enable     (fresh[i]),
       .test_enable(scan_enable),
       .gated_clk  (metadata_clk)
     );
 
     always_ff @(posedge metadata_clk) begin
-      group <= texture_group;
-      register <= texture_register;
-      mask <= texture_mask;
+      group <= new_group;
+      register <= new_register;
+      mask <= new_mask;
       partial <= new_partial;
     end
 
     assign entry_group[i] = group;
+    assign entry_lag[i] = group[1:0] - next_bank;
     assign entry_register[i] = register;
     assign entry_mask[i] = mask;
     assign entry_partial[i] = partial;
@@ -364,9 +384,9 @@ module vrf_texture_buffer
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         entry_ops_ahead[i] <= '0;
-      end else if (vacant[i]) begin
-        entry_ops_ahead[i] <= ops_before[texture_group[1:0]];
-      end else if (issued && entry_group[i][1:0] == issued_bank && entry_ops_ahead[i] != 3'd0) begin
+      end else if (fresh[i]) begin
+        entry_ops_ahead[i] <= queue_count[new_group[1:0]];
+      end else if (issued && entry_lag[i] == 2'd2 && entry_ops_ahead[i] != 3'd0) begin
         entry_ops_ahead[i] <= entry_ops_ahead[i] - 3'd1;
       end
     end
@@ -391,35 +411,61 @@ module vrf_texture_buffer
 
     always_ff @(posedge clk) begin
       if (tail_hit[i]) begin
-        entry_next[i] <= new_index;
+        entry_next[i] <= input_index;
       end
     end
   end
 
   // Returns that count for a candidate: held, not yet draining, and accepted after every op
   // ahead of it. A return accepted in this cycle never counts for the next candidate, which
-  // was accepted before it.
+  // was accepted before it. The fresh entry's metadata lands at the end of this cycle, so its
+  // compares are made once on the input register.
+  logic new_candidate_match;
+  logic new_bypass_match;
+  logic new_eligible;
+  logic stored_bypass_match;
+
+  assign new_candidate_match = next_valid & new_first
+    & touches(new_group, new_register, next_group, next_destination,
+              next_source_0, next_source_1, next_source_2, next_source_used);
+
+  assign new_bypass_match = new_first
+    & touches(new_group, new_register, bypass_group, bypass_destination,
+              bypass_source_0, bypass_source_1, bypass_source_2, bypass_source_used);
+
+  assign new_eligible = new_first & (new_group[1:0] == next_bank)
+    & ~(pending_0_valid & ({new_group[3:2], new_register} == pending_0_row))
+    & ~(pending_1_valid & ({new_group[3:2], new_register} == pending_1_row));
+
+  // A stored entry's bank is compared once, as its lag behind the next decision's bank. Lag 0
+  // is the next decision and its candidate, lag 3 the decision now, which is the only bank
+  // whose bypass hazard is used, and lag 2 the bank of the last issue.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_compare
-    assign counts_first[i] = held[i] & ~entry_draining[i] & (entry_ops_ahead[i] == 3'd0);
+    logic counts_next;
 
-    assign candidate_match_next[i] = next_valid & counts_first[i]
-      & touches(entry_group[i], entry_register[i], next_group, next_destination,
-                next_source_0, next_source_1, next_source_2, next_source_used);
+    assign counts_first[i] = entry_valid[i] & ~entry_draining[i] & (entry_ops_ahead[i] == 3'd0);
+    assign counts_next = counts_first[i] & (entry_lag[i] == 2'd0);
 
-    assign bypass_match[i] = counts_first[i]
-      & touches(entry_group[i], entry_register[i], bypass_group, bypass_destination,
-                bypass_source_0, bypass_source_1, bypass_source_2, bypass_source_used);
+    assign candidate_match_next[i] = (fresh[i] & new_candidate_match)
+      | (next_valid & counts_next & (entry_group[i][3:2] == next_group[3:2])
+         & names(entry_register[i], next_destination,
+                 next_source_0, next_source_1, next_source_2, next_source_used));
+
+    assign bypass_match[i] = counts_first[i] & (entry_lag[i] == 2'd3)
+      & (entry_group[i][3:2] == bypass_group[3:2])
+      & names(entry_register[i], bypass_destination,
+              bypass_source_0, bypass_source_1, bypass_source_2, bypass_source_used);
 
     // Drain eligibility for the next decision
     assign unblock[i] = drain_0_valid & drain_0_has_next & (drain_0_next == INDEX_BITS'(i));
     assign blocked_next[i] = (entry_blocked[i] & ~unblock[i]) | tail_block[i];
     assign in_sram_next[i] = entry_in_sram[i] | (sram_write & (input_index == INDEX_BITS'(i)));
 
-    assign eligible_next[i] = held[i] & ~entry_draining[i] & ~blocked_next[i]
-      & in_sram_next[i] & (entry_ops_ahead[i] == 3'd0)
-      & (entry_group[i][1:0] == next_bank)
-      & ~(pending_0_valid & ({entry_group[i][3:2], entry_register[i]} == pending_0_row))
-      & ~(pending_1_valid & ({entry_group[i][3:2], entry_register[i]} == pending_1_row));
+    assign eligible_next[i] = ~blocked_next[i] & in_sram_next[i]
+      & ((fresh[i] & new_eligible)
+         | (counts_next
+            & ~(pending_0_valid & ({entry_group[i][3:2], entry_register[i]} == pending_0_row))
+            & ~(pending_1_valid & ({entry_group[i][3:2], entry_register[i]} == pending_1_row))));
   end
 
   always_ff @(posedge clk) begin
@@ -435,7 +481,8 @@ module vrf_texture_buffer
   end
 
   assign candidate_hazard = |candidate_match;
-  assign bypass_hazard = |bypass_match;
+  assign stored_bypass_match = |bypass_match;
+  assign bypass_hazard = new_bypass_match | stored_bypass_match;
 
   // Drain choice. A return that the candidate waits for goes first, and a partial return
   // needs slot B for its merge read, so it can't drain beside an issuing op with two sources.

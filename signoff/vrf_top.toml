@@ -29,8 +29,8 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "vrf_quadrant"
-lef = "build/vrf_quadrant/vrf_quadrant.lef"
-lib = { slow = "build/vrf_quadrant/vrf_quadrant_slow.lib", fast = "build/vrf_quadrant/vrf_quadrant_fast.lib", typical = "build/vrf_quadrant/vrf_quadrant_typical.lib" }
+lef = "build/vrf_quadrant/abstract.lef"
+lib = { slow = "build/vrf_quadrant/abstract_ss.lib" }
 gds = "build/vrf_quadrant/final.gds"
 
 [[inserted]]
