@@ -623,7 +623,7 @@ module vrf_sequencer
     end
   end
 
-  assign operand_valid = operand_valid_q & reset_n;
+  assign operand_valid = operand_valid_q;
 
   // Op port ready. Every queue must take the op in the input register and one more. We
   // register the room of each bank after this cycle's issue, and the op accepted now, which
@@ -660,7 +660,7 @@ module vrf_sequencer
     end
   end
 
-  assign op_ready = room_all & ~(input_valid & last_place[offered_bank]) & reset_n;
+  assign op_ready = room_all & ~(input_valid & last_place[offered_bank]);
 
   assign count_texture_stall = texture_stall;
 

@@ -268,7 +268,7 @@ module vrf_texture_buffer
 
   assign free_exists = next_exists | (kept_exists & ~new_valid);
   assign free_index = (kept_exists & ~new_valid) ? kept_index : next_index;
-  assign texture_ready = (new_valid ? ready_if_accept : ready_if_idle) & reset_n;
+  assign texture_ready = new_valid ? ready_if_accept : ready_if_idle;
 
   assign threshold_met = (held_count >= threshold);
 

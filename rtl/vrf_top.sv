@@ -102,6 +102,17 @@ module vrf_top
     .sync_reset_n(core_reset_n)
   );
 
+  // The ready and valid outputs fall as soon as rst_n asserts. They stand far from the west
+  // edge, so they take a synchronizer of their own that is placed beside them.
+  logic port_reset_n;
+
+  vrf_reset_sync u_port_reset_sync (
+    .clk         (core_clk),
+    .reset_n     (rst_n),
+    .test_mode   (test_mode),
+    .sync_reset_n(port_reset_n)
+  );
+
   vrf_reset_sync u_ring_reset_sync (
     .clk         (ring_core_clk),
     .reset_n     (ring_rst_n),
@@ -176,6 +187,14 @@ module vrf_top
   logic [1:0]                               next_operand_c_bank;
   logic [QUADRANTS-1:0][QUADRANT_BITS-1:0]  texture_write_data;
 
+  logic op_ready_unmasked;
+  logic texture_ready_unmasked;
+  logic operand_valid_unmasked;
+
+  assign op_ready = op_ready_unmasked & port_reset_n;
+  assign texture_ready = texture_ready_unmasked & port_reset_n;
+  assign operand_valid = operand_valid_unmasked & port_reset_n;
+
   vrf_sequencer u_sequencer (
     .clk                 (core_clk),
     .reset_n             (core_reset_n),
@@ -184,7 +203,7 @@ module vrf_top
     .enable              (enable),
     .configured          (configured),
     .op_valid            (op_valid),
-    .op_ready            (op_ready),
+    .op_ready            (op_ready_unmasked),
     .op_group            (op_group),
     .op_source_0         (op_source_0),
     .op_source_1         (op_source_1),
@@ -193,12 +212,12 @@ module vrf_top
     .op_destination      (op_destination),
     .op_mask             (op_mask),
     .texture_valid       (texture_valid),
-    .texture_ready       (texture_ready),
+    .texture_ready       (texture_ready_unmasked),
     .texture_group       (texture_group),
     .texture_register    (texture_register),
     .texture_mask        (texture_mask),
     .texture_data        (texture_data),
-    .operand_valid       (operand_valid),
+    .operand_valid       (operand_valid_unmasked),
     .operand_group       (operand_group),
     .operand_destination (operand_destination),
     .next_read           (next_read),

@@ -27,13 +27,18 @@ set_output_delay {*}$core -max 550 [get_ports texture_ready]
 set_output_delay {*}$core -min 0 [get_ports texture_ready]
 
 # Scan ports
-# The tester uses them only in shift, where they have its 1.6 ns. Outside shift no flop selects
-# SI and scan_out is not read, but a false path would leave the partitions' scan_in pins
-# without a constrained arrival, so they get a plain budget that keeps half the cycle, as every other port.
+# The tester uses them only in shift, where they have its 1.6 ns. Outside shift scan_enable is
+# held low, so no flop selects SI and scan_out is not read. A false path would leave the
+# partitions' scan_in pins without a constrained arrival, so the ports keep half the cycle,
+# as every other port, and scan_in gets a second cycle to reach partitions up to 700 um east.
+# The testbench asserts that scan_enable changes only with every clock stopped, so it is low
+# for the whole of any func or capture burst.
 set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_multicycle_path 2 -setup -from [get_ports scan_in*]
+set_multicycle_path 1 -hold -from [get_ports scan_in*]
 
 # Resets
 # Both resets are asserted asynchronously. Their paths to the synchronizers, and in test mode
