@@ -71,3 +71,44 @@ with that budget and a single cycle missed by 213 ps from ``scan_in[15]`` to
 
 That path matters only in shift, so it gets the multicycle with the clock
 controller's protocol as its reason.
+
+P4 and P5: top with registered inputs
+-------------------------------------
+
+P4 placed the netlist of run S4 (every top input registered before use). It
+missed by 114.6 ps at ``texture_ready``, but no longer inside the sequencer: the
+path started at the core reset synchronizer, which sits at the west end with the
+ring and clock logic, and ran about 400 um through the reset gating of the ready
+output to its pin at the mouth of the middle channel::
+
+    49.8   49.8 ^ u_core_reset_sync/stage2_n/QN (DFFASRHQNx1_ASAP7_75t_SL)
+   112.8  112.8 v u_core_reset_sync/_5_/Y (AO21x2_ASAP7_75t_SL)
+    ...   (three BUFx12f repeaters, then the gate and two more buffers)
+    19.4  534.6 v texture_ready (out)
+                -114.6   slack (VIOLATED)
+
+The three gated outputs (``op_ready``, ``texture_ready``, ``operand_valid``) now
+take a synchronizer of their own, ``u_port_reset_sync``, which the placer puts
+beside them. It releases on the same two edges as the core's, and the outputs are
+also held low until the first ring transfer has landed, so the two
+synchronizers can never open a port before the logic behind it.
+
+P5 is that change (commit e08d825):
+
+=====  ==========  ==========
+run    WNS         TNS
+=====  ==========  ==========
+P4     -114.6 ps   -0.32 ns
+P5     -16.6 ps    -0.06 ns
+=====  ==========  ==========
+
+The worst path is now ``texture_mask[29]`` into the texture input register, 550 ps
+of input budget plus about 360 ps of buffered wire from the south pin to the top
+strip, which is the texture bus's known climb. 3,972 of about 47,000 cells are
+SLVT (8.4%). The shift-mode ``scan_enable`` tree still has one slew of 1,092 ps
+over the 320 ps limit at its root buffer, fed 400 um from the west port, which the
+repair against the shift constraints must fix.
+
+The top's placed picture is ``vrf_top_place.png`` in this folder. At the block's
+scale the standard cells do not show, so it shows the floorplan: the partitions
+in a row on the south edge and the four texture SRAMs above them.

@@ -30,7 +30,6 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "vrf_quadrant"
 lef = "build/vrf_quadrant/abstract.lef"
-lib = { slow = "build/vrf_quadrant/abstract_ss.lib" }
 gds = "build/vrf_quadrant/final.gds"
 
 [[inserted]]
@@ -38,7 +37,3 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout, after synthesis"
-
-[[mutants.keep]]
-module = "vrf_clock_mux"
-reason = "a mutant gate on one clock path delays that clock by a delta in zero-delay simulation, so the partition behind it races the data from the top's registers"

@@ -1,0 +1,22 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS in func mode with ideal
+clocks (5% OCV, 10% on the SRAM views, 30 ps setup uncertainty). Hold, overflow
+and DRC wait for the clock tree and routing, so those columns stay empty until
+then. Area is standard-cell area without the SRAMs. The records are the
+synthesis, RTL timing and placement records of this folder.
+
+=====  ==============  ======  ===================  =========  =========  ====  ========  ===  ==========  ==========================================
+run    level           commit  stage reached        WNS        TNS        hold  overflow  DRC  area (um2)  decided
+=====  ==============  ======  ===================  =========  =========  ====  ========  ===  ==========  ==========================================
+S1     vrf_quadrant    3128281 synthesis            +341 ps    0          --    --        --   2,158       15,283 cells at 2 collector entries
+S2     vrf_quadrant    3128281 synthesis            +340 ps    0          --    --        --   2,484       18,017 cells at 3 entries, taken
+S3     vrf_top         3128281 synthesis            -6.8 ps    --         --    --        --   4,560       29,915 cells, texture_mask unregistered
+S4     vrf_top         4a467ab synthesis            +134.7 ps  0          --    --        --   4,529       inputs registered, 29,639 cells
+P1     vrf_quadrant    1997c0b placement            -17.3 ps   -0.28 ns   --    --        --   2,804       53.7% utilization, command fan-out
+P2     vrf_top         3128281 placement            -112 ps    -0.37 ns   --    --        --   --          texture_ready output, 16 chains 0.06%
+P3     vrf_top         fbd55bf constraint check     --         --         --    --        --   --          scan_in pins unconstrained, SDC changed
+P4     vrf_top         4a467ab placement            -114.6 ps  -0.32 ns   --    --        --   --          reset gating of the ready outputs
+P5     vrf_top         e08d825 placement            -16.6 ps   -0.06 ns   --    --        --   --          within -50 ps, texture_mask input wire
+=====  ==============  ======  ===================  =========  =========  ====  ========  ===  ==========  ==========================================
