@@ -38,6 +38,10 @@ The bench also checks ``operand_group`` and ``operand_destination``, that every
 accepted op of an enabled group leaves exactly once, and that the operands of
 each bank always leave in the same cycle of four.
 
+Source fields beyond ``op_source_count`` carry random registers, since the
+block must not read them. An op that names a register only there must neither
+wait for it nor see its data.
+
 The ALU model returns ``result_valid`` and ``result_data`` exactly
 ``vrf_pkg::ALU_LATENCY - 1`` cycles after the cycle with ``operand_valid``. For
 lane *l* it computes, from the operands it received, with unread sources taken
@@ -87,7 +91,9 @@ Runs
 ----
 
 Each run is one entry of plusargs. ``+period_ns`` sets the ``clk`` period, the
-ring clock runs at 10 ns, and the scan clocks at 4 ns.
+ring clock runs at 10.05 ns, and the scan clocks at 4 ns. The ring period is
+half a percent off ten core cycles, so the ring edges drift through every phase
+of ``clk`` and the crossings see every alignment in each run.
 
 =================================  ===============================================================  ==========
 plusargs                           what it checks                                                   finding
@@ -102,7 +108,17 @@ plusargs                           what it checks                               
                                    the four positions of the rotation. Every latency is at most
                                    12, one position always gives the same latency, and the four
                                    positions of a bank span four consecutive values. Prints
-                                   ``operand_latency_cycles`` (the worst).
+                                   ``operand_latency_cycles`` (the worst). Then 144 pairs of one
+                                   bank on an idle pipeline, the first at each position and the
+                                   second 1 to 4 cycles behind it: a second op that reads the
+                                   first one's destination through slot A, B or C (also with a
+                                   partial mask) or writes it leaves exactly 16 cycles after the
+                                   first, and one that only reads a register the first reads,
+                                   depends on a write with an empty mask, names the register in
+                                   an unread source field or belongs to another group of the
+                                   bank leaves exactly 4 cycles after it. A ring read must then
+                                   show ``hazard_stall`` at three per dependent pair. Last, one
+                                   return at a threshold of 1.
 ``+test=merge``                    ALU writes and returns with masks whose quadrant slices are
                                    empty, full or partial, ops with 0 to 3 sources and with an
                                    empty mask, at random rates. Read-back of every register used.
@@ -112,8 +128,9 @@ plusargs                           what it checks                               
                                    while other ops fill every issue slot, and a reader and a
                                    writer of the register either between T1 and T2 or after
                                    both. Ops accepted in the cycle of the return they read and
-                                   one cycle after it, and returns right behind an op that reads
-                                   or writes their register.
+                                   one cycle after it, reading it through slot A, B or C, and
+                                   returns right behind an op that reads or writes their
+                                   register.
 ``+test=merge +seed=3``,           the same programs with random idle cycles on both ports, so
 ``+test=hazard +seed=5``           ops and returns meet at other times
 ``+test=buffer``                   64 returns held while ops keep every issue slot:                 DR6
@@ -124,7 +141,15 @@ plusargs                           what it checks                               
                                    leave more than two slots in a row to returns while it has an
                                    op ready. Then 16 consumers of held returns at full load,
                                    prints ``issue_slots_lost_per_return`` (the worst consumer)
-                                   and fails above 4. Read-back of every register.
+                                   and fails above 4. Then every buffer entry in turn: behind
+                                   ops that keep bank 0 busy, one more return of bank 0 is held
+                                   at each step, and a return R of another bank takes the next
+                                   entry right behind an op that reads the old row. An op
+                                   accepted just in time to decide from the op input register
+                                   reads R. Last, a return that arrives while 62 held returns
+                                   drain one per cycle, with a reader right behind it, so its
+                                   arrival waits behind drain reads. Read-back of every
+                                   register.
 ``+test=ring``                     enables: ops of disabled groups are dropped and never stall
                                    the port, ops queued when their group is disabled complete,
                                    and around an update the outcome of each group's ops changes
@@ -143,7 +168,11 @@ plusargs                           what it checks                               
                                    traffic, with a ring access that reads the reset values in
                                    the first ring cycle after it. Then a ring reset at every
                                    ring cycle 0 to 9 after an update; the core must take the
-                                   reset values each time.
+                                   reset values each time. Last, in capture mode (``test_mode``
+                                   high, ``clk`` driving the ring), ``ring_rst_n`` must clear a
+                                   chain of ones at the next edge, and ones shifted in after the
+                                   release must reach ``ring_out`` exactly 103 edges later, as
+                                   the synchronizer is bypassed.
 ``+test=reset_both``               a random start (random state and random inputs on every          DR7
 ``+verilator+rand+reset+2``        functional port and the ring), both resets at their minimum
 ``+verilator+seed+11``             length with the inputs still random, both again in mid-
@@ -163,6 +192,18 @@ Checks in every run
 -------------------
 
 * Every operand of every read source equals the model, lane by lane.
+* The operands hold in every cycle without ``operand_valid``, since the operand
+  output register loads only with it.
+* Once the texture port has opened after a reset, ``texture_ready`` falls only
+  while 63 or more returns have been accepted since the reset, or while an
+  arrival may wait behind drain reads. Drains go one per cycle and need older
+  held returns, so such a wait lasts at most as many cycles as returns were
+  accepted, and the first return after a reset never waits.
+* At every ring read with exact counts, ``hazard_stall`` plus ``texture_slots``
+  equals the issue slots the bench saw left empty while the bank had an op
+  accepted at least 8 cycles before. An op is taken as waiting from then
+  because it can leave 8 cycles after its acceptance at the earliest. The
+  check is skipped after an op that may have been dropped.
 * While ``rst_n`` is low and in the first two cycles after it rises,
   ``op_ready``, ``texture_ready`` and ``operand_valid`` are low, and no transfer
   is taken.
@@ -202,7 +243,7 @@ Running
 reports the verdict, the time and the figures of each run. ``-l N`` builds with
 ``-DVRF_ALU_LATENCY=N``, and every run passes at latencies 7, 8, 9 and 10. After
 a change to the generator, ``python3 model/generate_cases.py`` writes the cases
-again. All twelve runs take about 2 s on one core.
+again. All twelve runs take about 3 s on one core.
 
 Limits
 ------
@@ -211,11 +252,17 @@ These are not checked by the bench:
 
 * counters stopping at 65,535, which takes over 65,000 cycles,
 * ``scan_out``, which is low in the RTL but not once the chains are stitched,
-  and the operands of unread slots, which are undefined,
-* the exact values of ``hazard_stall`` and ``texture_slots``, which depend on
-  the pipeline, so only zero against non-zero is checked,
-* capture mode and shifting through the chains, which the chain shift
-  simulation on the final netlist covers.
+  and the operands of unread slots, which are undefined, so a fault that only
+  loads a bank read register or a collector entry more often than needed goes
+  unseen,
+* how the empty slots split between ``hazard_stall`` and ``texture_slots``,
+  which depends on the pipeline, except for the dependent pairs of the latency
+  run, so otherwise only zero against non-zero is checked for each,
+* a stray pipeline write right after a core reset, since register contents are
+  undefined then and the ports reopen only later,
+* capture mode beyond the ring reset of the ring reset run, and shifting
+  through the chains, which the chain shift simulation on the final netlist
+  covers.
 
 Where the interface leaves timing open the bench assumes the following. The
 transfer that follows a ring reset has no stated bound, so the bench allows it
@@ -223,3 +270,38 @@ transfer that follows a ring reset has no stated bound, so the bench allows it
 counted from the ring edge that performs the update, so the core's copy at
 the opening of the ports is compared with ring registers that already hold the
 update.
+
+Mutants
+-------
+
+Sign-off draws mutants from the RTL as Yosys reads it and runs all twelve runs
+on each. At commit e130f57 with the row-select fix in the sequencer, the top's
+draw caught 27 of 30 mutants over all modules and 16 of 20 in control logic
+(``signoff run signoff/vrf_top.toml --only mutants``), and the partition's draw
+30 of 30 and 15 of 20. The survivors and what answers them:
+
+==========================  ===========================================================
+survivor                    reason
+==========================  ===========================================================
+top 9, partition 95 and 99  ``read_pending`` stuck at 1 reloads a bank read register
+                            every cycle, which changes only the slot C operand of ops
+                            with fewer than three sources, and that operand is undefined
+top 18                      ``merge_read`` forced in quadrant 1 changes only a read
+                            register that an undefined operand shows
+top 103, partition 90, 109  a collector ``collect`` stuck at 1 changes only an operand
+                            slot that the op does not read
+partition 110               collector B entry compare stuck at 1, the same for slot B
+top 24                      a constant of the write pipeline inverted gives one stray
+                            write within three cycles of a core reset, when register
+                            contents are undefined and the ports are still closed
+top 94, 105, 106            they change the order in which returns drain or how many
+                            slots they take, within what the interface allows. A test
+                            needs a cycle-exact model of the drain and fairness
+                            choices, which the bench does not have. Listed as open.
+==========================  ===========================================================
+
+The first top draw could not start, because the row select of the command
+registers was written as a part-select at a variable offset. Yosys turns that
+into a shift with a negative offset, and Verilator 5.046 reads the shift back
+wrongly, so every access to banks 1 to 3 used row 0 in the mutant simulation.
+The sequencer now builds each bank's row field with constant bounds.

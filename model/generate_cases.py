@@ -8,12 +8,13 @@ from pathlib import Path
 from vrf_model import (
     BURST_GAPS, BURST_NO_GAPS, ENABLE_RESET, FULL_MASK, GROUPS, LANES,
     OP_AMBIGUOUS, OP_BURST, OP_CONSUMER, OP_DROPPED, OP_ISOLATED, OP_LATENCY, OP_NO_STALL,
-    OP_POSITION, OP_STRICT, OP_WINDOW, REGISTERS, RESET_OFFER, RESET_RANDOM_INPUTS,
-    RESET_RING_ACCESS, RING_BACKGROUND, RING_EXACT_STALLS, RING_HAZARD_NONZERO, RING_NO_SHIFT,
-    RING_PRECEDENCE, RING_READ, RING_RELEASE, RING_SETTLE, RING_SLOTS_NONZERO, RING_SLOTS_ZERO,
-    RING_UPDATE, STEP_ARM_BUFFER, STEP_BOTH_RESET, STEP_CHECK_BUFFER, STEP_CHECK_BURST,
-    STEP_CORE_RESET, STEP_DRAIN, STEP_RANDOM_INPUTS, STEP_RING, STEP_RING_RESET, STEP_RING_WAIT,
-    STEP_TRANSFER_RESET, STEP_WAIT, THRESHOLD_RESET, Model, Program, config_word,
+    OP_POSITION, OP_SPACING, OP_STRICT, OP_WINDOW, REGISTERS, RESET_OFFER, RESET_RANDOM_INPUTS,
+    RESET_RING_ACCESS, RING_BACKGROUND, RING_EXACT_STALLS, RING_HAZARD_EXACT, RING_HAZARD_NONZERO,
+    RING_NO_SHIFT, RING_PRECEDENCE, RING_READ, RING_RELEASE, RING_SETTLE, RING_SLOTS_NONZERO,
+    RING_SLOTS_ZERO, RING_UPDATE, STEP_ARM_BUFFER, STEP_BOTH_RESET, STEP_CAPTURE_RING_RESET,
+    STEP_CHECK_BUFFER, STEP_CHECK_BURST, STEP_CORE_RESET, STEP_DRAIN, STEP_RANDOM_INPUTS, STEP_RING,
+    STEP_RING_RESET, STEP_RING_WAIT, STEP_TRANSFER_RESET, STEP_WAIT, THRESHOLD_RESET, Model, Program,
+    config_word,
 )
 
 COMMAND = "python3 model/generate_cases.py"
@@ -126,6 +127,54 @@ def latency():
         program.op(group, rng.sample(range(4), count), rng.randrange(4),
                    flags=OP_LATENCY | OP_ISOLATED | OP_POSITION,
                    delay=rng.randrange(3), position=(index // GROUPS + group) % 4)
+
+    # Pairs of one bank, the second offered 1 to 4 cycles behind the first,
+    # which starts at each rotation position on an idle pipeline. A second op
+    # that reads or overwrites the first one's destination waits for that
+    # write and leaves four rotations later, after three empty slots. Any
+    # other leaves in the next rotation. The first op waits out the writes of
+    # the pair before it.
+    pairs = [
+        # first: sources, destination, mask; second: sources, destination, spare fields,
+        # group offset; distance in cycles
+        (((0,), 2, FULL_MASK), ((1,), 2, None, 0), 16),
+        (((), 2, FULL_MASK), ((2,), 3, None, 0), 16),
+        (((), 2, FULL_MASK), ((0, 2), 3, None, 0), 16),
+        (((), 2, FULL_MASK), ((0, 1, 2), 3, None, 0), 16),
+        (((), 2, 0x00FF00F0), ((1, 2), 3, None, 0), 16),
+        (((2,), 3, FULL_MASK), ((0,), 2, None, 0), 4),
+        (((), 2, 0), ((2, 1, 0), 3, None, 0), 4),
+        (((), 2, FULL_MASK), ((0,), 3, (2, 2), 0), 4),
+        (((), 2, FULL_MASK), ((2, 1, 0), 2, None, 4), 4),
+    ]
+    stalls = 0
+    index = 0
+    for first, second, distance in pairs:
+        for position in range(4):
+            for delay in range(4):
+                group = index % GROUPS
+                index += 1
+                sources, destination, mask = first
+                program.op(group, sources, destination, mask, flags=OP_ISOLATED | OP_POSITION,
+                           delay=12, position=position)
+                sources, destination, spare, offset = second
+                program.op((group + offset) % GROUPS, sources, destination, spare=spare,
+                           flags=OP_SPACING, delay=delay, position=distance)
+                if distance == 16:
+                    stalls += 3
+    program.step(STEP_DRAIN, 20)
+    ring(program, RING_READ | RING_EXACT_STALLS | RING_HAZARD_EXACT | RING_SLOTS_ZERO | stalls << 16,
+         0, DEFAULTS)
+
+    # At a threshold of 1 a single held return takes issue slots, which the
+    # read compares with the empty slots the bench saw.
+    single = config_word(1, ENABLE_RESET)
+    ring(program, RING_UPDATE | RING_SETTLE, single)
+    start = len(program.ops)
+    program.ret(5, 20, FULL_MASK, random_row(rng), min_ops=start + 20)
+    stream(program, rng, 60, range(4))
+    program.step(STEP_DRAIN, 20)
+    ring(program, RING_READ | RING_EXACT_STALLS | RING_SLOTS_NONZERO, 0, single)
     return program
 
 
@@ -211,14 +260,19 @@ def hazard():
         program.op(group, (register, 0, 1), 2)
         stream(program, rng, 16, background)
 
-    # an op reading a return that is still in the texture input register:
-    # accepted in the same cycle, and one cycle later
-    for group, register, strict in ((1, 4, False), (6, 5, True), (11, 4, True), (12, 3, False)):
-        stream(program, rng, 8, background)
+    # an op reading a return that is still in the texture input register,
+    # accepted in the same cycle or one cycle later, through slot A, B or C
+    # and after streams of every length mod 4
+    scenes = [(1, 4, False), (6, 5, True), (11, 4, True), (12, 3, False)]
+    readers = [(scene, (scene[1], 0), 8) for scene in scenes]
+    readers += [(scene, (0, scene[1]), 8 + index) for index, scene in enumerate(scenes)]
+    readers += [(scene, (1, 0, scene[1]), 8 + index) for index, scene in enumerate(scenes + scenes)]
+    for (group, register, strict), sources, length in readers:
+        stream(program, rng, length, background)
         ops_before = len(program.ops)
         program.ret(group, register, rng.choice([FULL_MASK, quadrant_mask(rng)]), random_row(rng),
                     min_ops=ops_before)
-        program.op(group, (register, 0), 1, flags=OP_STRICT if strict else 0)
+        program.op(group, sources, 1, flags=OP_STRICT if strict else 0)
         program.op(group, (register,), register, quadrant_mask(rng))
     stream(program, rng, 8, background)
 
@@ -277,6 +331,78 @@ def buffer():
         stream(program, rng, 24, busy, start_group=(group - 24) % GROUPS)
         program.op(group, (register,) + tuple(rng.sample(busy, 2)), rng.choice(busy), flags=OP_CONSUMER)
         stream(program, rng, 40, busy, start_group=group + 1)
+
+    # Every buffer entry in turn. Each step holds one more return F to one
+    # register of bank 0, whose issue slots ops always take, so the Fs stay
+    # held. Before it a return R to another bank comes right behind an op O
+    # that reads its register and waits in the queue, and R takes the next
+    # entry. O must see the old row. In the next rotation an op P, accepted
+    # just in time to decide from the op input register, reads R through slot
+    # A, B or C and waits for it to drain. P's bank gets no other op while P
+    # waits. A group's ops come four rotations apart and the others never
+    # touch registers 0 to 3 or 8 to 15, so only the returns hold an op back.
+    def background(bank):
+        group = bank + BANKS * (turn // BANKS % BANKS)
+        program.op(group, (rng.randrange(4),), 4 + rng.randrange(4), delay=gap)
+
+    def queue_bank_0(count):
+        # ops that write nothing and touch only registers 0 to 3, so that bank 0
+        # keeps a queue across the waits for P's slot
+        for _ in range(count):
+            program.op(BANKS * rng.randrange(4), (rng.randrange(4),), rng.randrange(4), 0)
+
+    program.step(STEP_DRAIN, 100)
+    initialize(program, range(GROUPS), range(8, 16))
+    stream(program, rng, 8, range(4, 8))
+    queue_bank_0(2)
+    turn = 0
+    gap = 0
+    for index in range(64):
+        group = rng.choice([g for g in range(GROUPS) if g % BANKS])
+        reader_bank = group % BANKS
+        register = 8 + index % 8
+        stage = 0
+        while stage < 3:
+            bank = turn % BANKS
+            if bank != reader_bank:
+                background(bank)
+                gap = 0
+            elif stage == 0:
+                program.op(group, (register,), 0, 0, flags=OP_POSITION, position=1, delay=gap)
+                program.ret(group, register, rng.choice([FULL_MASK, quadrant_mask(rng)]), random_row(rng))
+                program.ret(0, 16, FULL_MASK, random_row(rng))
+                gap = 0
+                stage = 1
+            elif stage == 1:
+                program.op(group, ((register, 2), (2, register), (3, 2, register))[index % 3], 1,
+                           flags=OP_POSITION, position=0, delay=gap)
+                gap = 0
+                stage = 2
+                wait = turn + 16
+                queue_bank_0(2)
+            elif turn < wait:
+                gap += 1
+            else:
+                stage = 3
+                continue
+            turn += 1
+    program.step(STEP_DRAIN, 300)
+
+    # An arrival held back by drain reads. 62 returns are held behind a full op
+    # stream, and once it stops they drain one per cycle. A return R that
+    # arrives then takes entry 62 and waits in the texture input register
+    # while the drains go on, and an op P right behind it waits for R. R must
+    # reach the SRAM before its own drain read.
+    start = len(program.ops)
+    pairs = [(group, register) for group in range(GROUPS) for register in range(16, 24)]
+    rng.shuffle(pairs)
+    for group, register in pairs[:62]:
+        program.ret(group, register, FULL_MASK, random_row(rng), min_ops=start + 20)
+    stream(program, rng, 90, busy)
+    group = rng.randrange(GROUPS)
+    program.ret(group, 24, rng.choice([FULL_MASK, quadrant_mask(rng)]), random_row(rng), delay=30)
+    program.op(group, (24, 0, 1), 2)
+    program.step(STEP_DRAIN, 300)
     readback(program, range(GROUPS), range(REGISTERS))
     return program
 
@@ -428,6 +554,9 @@ def reset_ring():
     readback(program, range(GROUPS), range(REGISTERS))
     program.step(STEP_DRAIN, 40)
     ring(program, RING_READ, 0, DEFAULTS)
+
+    # ring reset in capture mode, where it bypasses the synchronizer
+    program.step(STEP_CAPTURE_RING_RESET)
     return program
 
 
@@ -510,6 +639,9 @@ def write_program(program, folder):
     Model().run(program)
     name = program.name
     header = f"// {COMMAND}\n"
+    # Source fields beyond the count get registers of their own, since the
+    # block must not read them.
+    spare_rng = random.Random(name)
 
     op_lines = []
     expect_lines = []
@@ -519,7 +651,8 @@ def write_program(program, folder):
         for slot, lanes in enumerate(op.operands):
             checks[slot] = defined_lanes(lanes)
             expect_lines.append(hex_line(row_value(lanes), 1024))
-        sources = list(op.sources) + [0] * (3 - len(op.sources))
+        spare = list(op.spare or ()) + [spare_rng.randrange(REGISTERS) for _ in range(3)]
+        sources = (list(op.sources) + spare)[:3]
         word = (op.flags << 240 | op.delay << 224 | op.returns_before << 208 | expect_index << 192
                 | op.position << 184 | op.group << 176 | len(op.sources) << 168
                 | sources[0] << 160 | sources[1] << 152 | sources[2] << 144 | op.destination << 136
@@ -539,7 +672,7 @@ def write_program(program, folder):
                 | (step.arg0 & 0xFFFFFF) << 64 | (step.arg1 & 0xFFFFFFFF) << 32 | (step.arg2 & 0xFFFFFFFF))
         step_lines.append(hex_line(word, 128))
 
-    limits = {"ops": (len(op_lines), 4096), "returns": (len(return_lines), 1024),
+    limits = {"ops": (len(op_lines), 8192), "returns": (len(return_lines), 1024),
               "expected rows": (len(expect_lines), 8192), "steps": (len(step_lines), 512)}
     for what, (count, limit) in limits.items():
         if count > limit:

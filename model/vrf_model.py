@@ -32,6 +32,7 @@ OP_NO_STALL = 1 << 6
 OP_CONSUMER = 1 << 7
 OP_POSITION = 1 << 8
 OP_BURST = 1 << 9
+OP_SPACING = 1 << 10
 
 # step actions, shared with the testbench
 STEP_END = 0
@@ -47,6 +48,7 @@ STEP_ARM_BUFFER = 9
 STEP_CHECK_BUFFER = 10
 STEP_CHECK_BURST = 11
 STEP_RING_WAIT = 12
+STEP_CAPTURE_RING_RESET = 13
 
 # STEP_RING flags (arg0)
 RING_READ = 1 << 0
@@ -59,6 +61,7 @@ RING_BACKGROUND = 1 << 6
 RING_PRECEDENCE = 1 << 7
 RING_HAZARD_ZERO = 1 << 8
 RING_HAZARD_NONZERO = 2 << 8
+RING_HAZARD_EXACT = 3 << 8
 RING_SLOTS_ZERO = 1 << 10
 RING_SLOTS_NONZERO = 2 << 10
 
@@ -105,6 +108,8 @@ class Op:
     delay: int = 0
     position: int = 0
     min_returns: int = 0
+    # source fields beyond the count, which the block must ignore
+    spare: tuple = None
     # filled in by Program.finish and Model.run
     returns_before: int = 0
     operands: list = field(default_factory=list)
@@ -268,6 +273,10 @@ class Model:
             self.core_enable = ENABLE_RESET
             if step.arg1 & RESET_RING_ACCESS:
                 self.pending_config = step.arg2
+        elif step.action == STEP_CAPTURE_RING_RESET:
+            self.ring_threshold = THRESHOLD_RESET
+            self.ring_enable = ENABLE_RESET
+            self.core_enable = ENABLE_RESET
         elif step.action == STEP_BOTH_RESET:
             self.clear_registers()
             self.ring_threshold = THRESHOLD_RESET

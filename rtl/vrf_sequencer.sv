@@ -560,12 +560,20 @@ module vrf_sequencer
   assign row_w = stage_valid[15] ? {stage_group[15][3:2], stage_destination[15]} : drain_3_row;
   assign write_mask = stage_valid[15] ? stage_mask[15] : drain_3_mask;
 
+  // One row field per bank, with constant bounds: a part-select at a variable offset reads
+  // back wrongly in Verilator once Yosys has turned it into a shift.
   always_comb begin
-    next_row = '0;
-    next_row[ROW_BITS*bank_a +: ROW_BITS] = row_a;
-    next_row[ROW_BITS*bank_b +: ROW_BITS] = row_b;
-    next_row[ROW_BITS*bank_c +: ROW_BITS] = row_c;
-    next_row[ROW_BITS*bank_w +: ROW_BITS] = row_w;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bank_a == bank) begin
+        next_row[ROW_BITS*bank +: ROW_BITS] = row_a;
+      end else if (bank_b == bank) begin
+        next_row[ROW_BITS*bank +: ROW_BITS] = row_b;
+      end else if (bank_c == bank) begin
+        next_row[ROW_BITS*bank +: ROW_BITS] = row_c;
+      end else begin
+        next_row[ROW_BITS*bank +: ROW_BITS] = row_w;
+      end
+    end
   end
 
   for (genvar q = 0; q < QUADRANTS; q++) begin : g_quadrant

@@ -9,7 +9,7 @@ module vrf_tb;
 
   localparam int ALU_LATENCY = vrf_pkg::ALU_LATENCY;
 
-  localparam int MAX_OPS = 4096;
+  localparam int MAX_OPS = 8192;
   localparam int MAX_RETURNS = 1024;
   localparam int MAX_EXPECT = 8192;
   localparam int MAX_STEPS = 512;
@@ -24,7 +24,9 @@ module vrf_tb;
   localparam int RESET_LANDING_RING_CYCLES = 24;
   localparam int SNAPSHOT_RING_CYCLES = 10;
   localparam int STALL_LIMIT = 3000;
-  localparam real RING_PERIOD_NS = 10.0;
+  // Half a percent off 10 ns, so that the ring edges walk through every phase
+  // of the core clock and the crossings see every alignment.
+  localparam real RING_PERIOD_NS = 10.05;
   localparam real SCAN_PERIOD_NS = 4.0;
   localparam int SHIFT_CYCLES = 1000;
   localparam logic [6:0] THRESHOLD_RESET = 7'd48;
@@ -41,6 +43,7 @@ module vrf_tb;
   localparam int OP_CONSUMER = 1 << 7;
   localparam int OP_POSITION = 1 << 8;
   localparam int OP_BURST = 1 << 9;
+  localparam int OP_SPACING = 1 << 10;
 
   localparam int STEP_END = 0;
   localparam int STEP_DRAIN = 1;
@@ -55,6 +58,7 @@ module vrf_tb;
   localparam int STEP_CHECK_BUFFER = 10;
   localparam int STEP_CHECK_BURST = 11;
   localparam int STEP_RING_WAIT = 12;
+  localparam int STEP_CAPTURE_RING_RESET = 13;
 
   localparam int RING_READ = 1 << 0;
   localparam int RING_UPDATE = 1 << 1;
@@ -64,6 +68,7 @@ module vrf_tb;
   localparam int RING_NO_SHIFT = 1 << 5;
   localparam int RING_BACKGROUND = 1 << 6;
   localparam int RING_PRECEDENCE = 1 << 7;
+  localparam int RING_HAZARD_EXACT = 3 << 8;
 
   localparam int RESET_OFFER = 1 << 0;
   localparam int RESET_RANDOM_INPUTS = 1 << 1;
@@ -273,7 +278,19 @@ module vrf_tb;
   int buffer_fall_count = -1;
   int buffer_fall_empty = 0;
   int buffer_empty_cycles = 0;
+  int buffer_low_cycles = 0;
+  int buffer_early_low = -1;
+  int returns_since_reset = 0;
+  // issue slots left empty while the bank had an op that could have taken them
+  int idle_waits = 0;
+  bit idle_unknown = 1'b0;
+  longint idle_history_cycle [64];
+  logic [3:0] idle_history_banks [64];
+  int idle_history_count = 0;
+  bit texture_open = 1'b0;
   int operands_checked = 0;
+  logic [1023:0] held_operand [3];
+  bit held_known = 1'b0;
   int lanes_checked = 0;
   int same_cycle_readers = 0;
   int next_cycle_readers = 0;
@@ -464,9 +481,23 @@ module vrf_tb;
     end
 
     // rotation: every bank's operands leave in its own cycle of four
-    if (rotation_phase < 0) rotation_phase = int'((cycle - bank) % 4);
+    if (rotation_phase < 0) begin
+      rotation_phase = int'((cycle - bank) % 4);
+      for (int entry = 0; entry < idle_history_count; entry++) begin
+        int slot_bank;
+        slot_bank = int'((idle_history_cycle[entry] - rotation_phase) % 4);
+        if (slot_bank < 0) slot_bank += 4;
+        if (idle_history_banks[entry][slot_bank]) idle_waits++;
+      end
+      idle_history_count = 0;
+    end
     else if (int'((cycle - bank) % 4) != rotation_phase)
       fail($sformatf("op %0d of bank %0d left out of its rotation slot", index, bank));
+
+    // exact distance to the bank's previous transfer, as the issue rules give it
+    if ((flags & OP_SPACING) && cycle - last_operand_cycle[bank] != longint'(op_position(index)))
+      fail($sformatf("op %0d of bank %0d left %0d cycles after the bank's previous op, expected %0d",
+                     index, bank, cycle - last_operand_cycle[bank], op_position(index)));
 
     latency = int'(cycle - accept_cycle);
     if (flags & OP_LATENCY) begin
@@ -554,6 +585,44 @@ module vrf_tb;
     dropped_count = 0;
     for (int bank = 0; bank < 4; bank++) last_operand_cycle[bank] = -1;
     rotation_phase = -1;
+    returns_since_reset = 0;
+    texture_open = 1'b0;
+    idle_waits = 0;
+    idle_unknown = 1'b0;
+    idle_history_count = 0;
+  endtask
+
+  // An op accepted in cycle x can leave at x + 8 at the earliest, so an empty
+  // slot whose operands would have left in cycle c had a waiting op when its
+  // bank's oldest pending op was accepted by c - 8. Until the first transfer
+  // after a reset shows the rotation, the slots are kept and counted then.
+  task automatic note_empty_slot();
+    logic [3:0] waiting;
+    logic [3:0] ambiguous;
+    waiting = 4'b0;
+    ambiguous = 4'b0;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (queue_head[bank] != queue_tail[bank]
+          && queue_cycle[bank][queue_head[bank] % QUEUE_SLOTS] <= cycle - 8) begin
+        waiting[bank] = 1'b1;
+        ambiguous[bank] = (op_flags(queue_op[bank][queue_head[bank] % QUEUE_SLOTS]) & OP_AMBIGUOUS) != 0;
+      end
+    end
+    if (rotation_phase >= 0) begin
+      int bank;
+      bank = int'((cycle - rotation_phase) % 4);
+      if (bank < 0) bank += 4;
+      if (ambiguous[bank]) idle_unknown = 1'b1;
+      if (waiting[bank]) idle_waits++;
+    end else if (waiting != 0) begin
+      if (ambiguous != 0 || idle_history_count >= 64) begin
+        idle_unknown = 1'b1;
+      end else begin
+        idle_history_cycle[idle_history_count] = cycle;
+        idle_history_banks[idle_history_count] = waiting;
+        idle_history_count++;
+      end
+    end
   endtask
 
   function automatic bit op_may_offer();
@@ -613,8 +682,18 @@ module vrf_tb;
     end else if (core_live && !in_reset_window && !random_inputs) begin
       if (operand_valid === 1'b1) check_operands();
       else if (operand_valid !== 1'b0) fail("operand_valid unknown");
+      else note_empty_slot();
       if (buffer_armed && operand_valid !== 1'b1) buffer_empty_cycles++;
+      // The operand output register loads only with operand_valid, so the
+      // operands hold in every other cycle.
+      if (held_known && operand_valid === 1'b0
+          && {operand_0, operand_1, operand_2} !== {held_operand[0], held_operand[1], held_operand[2]})
+        fail("operands changed in a cycle without operand_valid");
     end
+    held_operand[0] = operand_0;
+    held_operand[1] = operand_1;
+    held_operand[2] = operand_2;
+    held_known = core_live && !in_reset_window && !random_inputs;
 
     // core reset sequence: 1 while rst_n is low, then 3 and 4 for the two
     // synchronizer edges after release
@@ -700,6 +779,7 @@ module vrf_tb;
         last_return_register = return_register_of(returns_accepted);
         last_return_cycle = cycle;
         returns_accepted++;
+        returns_since_reset++;
         last_return_accept_cycle = cycle;
         progress_cycle = cycle;
       end
@@ -759,14 +839,27 @@ module vrf_tb;
       end
     end
 
+    // Once open after a reset, the texture port closes only for a full buffer
+    // or while an arrival waits behind drain reads. An arrival can wait only
+    // while older returns drain, at most one per cycle, and the first return
+    // after a reset has none ahead of it.
+    if (sampled_texture_ready === 1'b1 && core_counting) texture_open = 1'b1;
+    if (texture_open && core_counting && !in_reset_window && !random_inputs && sampled_texture_ready !== 1'b1
+        && returns_since_reset < HELD_RETURNS - 1
+        && !(returns_since_reset >= 2 && cycle - last_return_accept_cycle <= returns_since_reset))
+      fail($sformatf("texture_ready low with %0d returns accepted since the reset, the last %0d cycles ago",
+                     returns_since_reset, cycle - last_return_accept_cycle));
+
     // full texture buffer: the first long spell of texture_ready low
     if (buffer_armed && core_counting) begin
       if (sampled_texture_ready === 1'b0) begin
         if (buffer_low_run == 0) buffer_run_start = returns_accepted - buffer_arm_count;
         buffer_low_run++;
+        buffer_low_cycles++;
         if (buffer_low_run == 8 && buffer_fall_count < 0) begin
           buffer_fall_count = buffer_run_start;
           buffer_fall_empty = buffer_empty_cycles;
+          buffer_early_low = buffer_low_cycles - buffer_low_run;
         end
       end else begin
         buffer_low_run = 0;
@@ -903,6 +996,7 @@ module vrf_tb;
     dropped_ops = int'(ring_read_bits[102:87]);
     $display("ring %s: threshold %0d enable %04h op_stall %0d texture_stall %0d hazard_stall %0d texture_slots %0d dropped_ops %0d",
              where, threshold, enable, op_stall, texture_stall, hazard_stall, texture_slots, dropped_ops);
+    if (!idle_unknown) $display("ring %s: the bench saw %0d slots left empty with an op waiting", where, idle_waits);
     if (threshold != int'(expected_config[6:0]))
       fail($sformatf("ring %s: threshold %0d, expected %0d", where, threshold, expected_config[6:0]));
     if (enable != int'(expected_config[31:16]))
@@ -914,11 +1008,18 @@ module vrf_tb;
         fail($sformatf("ring %s: texture_stall %0d, bench counted %0d", where, texture_stall, texture_stall_count));
       if (dropped_ops != dropped_count)
         fail($sformatf("ring %s: dropped_ops %0d, bench counted %0d", where, dropped_ops, dropped_count));
+      // Every slot left empty with an op waiting counts once, as a hazard
+      // stall or as a slot given to returns.
+      if (!idle_unknown && hazard_stall + texture_slots != idle_waits)
+        fail($sformatf("ring %s: hazard_stall %0d and texture_slots %0d, but %0d slots were left empty with an op waiting",
+                       where, hazard_stall, texture_slots, idle_waits));
     end
     if ((flags >> 8 & 3) == EXPECT_ZERO && hazard_stall != 0)
       fail($sformatf("ring %s: hazard_stall %0d, expected none", where, hazard_stall));
     if ((flags >> 8 & 3) == EXPECT_NONZERO && hazard_stall == 0)
       fail($sformatf("ring %s: hazard_stall did not move", where));
+    if ((flags & RING_HAZARD_EXACT) == RING_HAZARD_EXACT && hazard_stall != (flags >> 16 & 255))
+      fail($sformatf("ring %s: hazard_stall %0d, expected %0d", where, hazard_stall, flags >> 16 & 255));
     if ((flags >> 10 & 3) == EXPECT_ZERO && texture_slots != 0)
       fail($sformatf("ring %s: texture_slots %0d, expected none", where, texture_slots));
     if ((flags >> 10 & 3) == EXPECT_NONZERO && texture_slots == 0)
@@ -1048,6 +1149,49 @@ module vrf_tb;
     wait_ports_open();
   endtask
 
+  // In capture mode the ring registers run on clk, and ring_rst_n reaches
+  // them without the synchronizer. We fill the chain with ones, then the
+  // chain must clear at the first edge of the reset, and ones must reach
+  // ring_out exactly 103 edges after the release.
+  task automatic capture_ring_reset();
+    int edges;
+    clk_running = 1'b0;
+    ring_running = 1'b0;
+    wait (clk === 1'b0 && ring_clk === 1'b0);
+    #(period_ns);
+    test_mode = 1'b1;
+    #(period_ns);
+    ring_in = 1'b1;
+    ring_in_shift = 1'b1;
+    ring_in_capture = 1'b0;
+    ring_in_update = 1'b0;
+    clk_running = 1'b1;
+    repeat (CHAIN_BITS + 2) @(negedge clk);
+    if (ring_out !== 1'b1) fail("capture mode: the ring chain did not shift on clk");
+    ring_rst_n = 1'b0;
+    @(negedge clk);
+    if (ring_out !== 1'b0) fail("capture mode: ring_rst_n did not clear the chain at the next clk edge");
+    @(negedge clk);
+    ring_rst_n = 1'b1;
+    edges = 0;
+    while (ring_out !== 1'b1 && edges <= CHAIN_BITS + 4) begin
+      @(negedge clk);
+      edges++;
+    end
+    if (edges != CHAIN_BITS)
+      fail($sformatf("capture mode: ones reached ring_out %0d clk edges after ring_rst_n rose, expected %0d",
+                     edges, CHAIN_BITS));
+    ring_in = 1'b0;
+    ring_in_shift = 1'b0;
+    clk_running = 1'b0;
+    wait (clk === 1'b0);
+    #(period_ns);
+    test_mode = 1'b0;
+    #(period_ns);
+    clk_running = 1'b1;
+    ring_running = 1'b1;
+  endtask
+
   // steps
 
   task automatic run_step(input int step);
@@ -1144,6 +1288,8 @@ module vrf_tb;
         end
       end
 
+      STEP_CAPTURE_RING_RESET: capture_ring_reset();
+
       STEP_RANDOM_INPUTS: begin
         random_inputs = 1'b1;
         clk_running = 1'b1;
@@ -1157,12 +1303,19 @@ module vrf_tb;
         buffer_low_run = 0;
         buffer_fall_count = -1;
         buffer_empty_cycles = 0;
+        buffer_low_cycles = 0;
+        buffer_early_low = -1;
       end
 
       STEP_CHECK_BUFFER: begin
         buffer_armed = 1'b0;
-        $display("texture buffer: ready fell after %0d returns, %0d cycles without operands",
-                 buffer_fall_count, buffer_fall_empty);
+        $display("texture buffer: ready fell after %0d returns, %0d cycles without operands, low %0d cycles before",
+                 buffer_fall_count, buffer_fall_empty, buffer_early_low);
+        // Before the buffer fills, only a drain read can hold an arrival back,
+        // and each drain needs an issue slot without an op.
+        if (buffer_early_low > 2 * buffer_fall_empty)
+          fail($sformatf("texture_ready was low %0d cycles before the buffer filled, with %0d free issue slots",
+                         buffer_early_low, buffer_fall_empty));
         if (buffer_fall_count < 0) fail("texture_ready never stayed low with the buffer filling");
         if (buffer_fall_count < HELD_RETURNS)
           fail($sformatf("texture_ready fell after %0d returns, before %0d were held", buffer_fall_count, HELD_RETURNS));
@@ -1202,6 +1355,8 @@ module vrf_tb;
     if (step_total >= MAX_STEPS) fail({"no END step in ", base, ".steps.hex"});
     op_total = step_op_gate(step_total);
     return_total = step_return_gate(step_total);
+    // a missing or empty case file would otherwise pass as an empty program
+    if (op_total == 0) fail({"no ops in ", base, ".ops.hex"});
     $display("program %s: %0d ops, %0d returns, %0d steps, ALU_LATENCY %0d", test_name, op_total, return_total,
              step_total, ALU_LATENCY);
   endtask
