@@ -275,7 +275,7 @@ Mutants
 -------
 
 Sign-off draws mutants from the RTL as Yosys reads it and runs all twelve runs
-on each. At commit e130f57 with the row-select fix in the sequencer, the top's
+on each. At commit c2ac7fa, the top's
 draw caught 27 of 30 mutants over all modules and 16 of 20 in control logic
 (``signoff run signoff/vrf_top.toml --only mutants``), and the partition's draw
 30 of 30 and 15 of 20. The survivors and what answers them:
