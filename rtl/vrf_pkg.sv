@@ -31,4 +31,21 @@ package vrf_pkg;
 
   localparam logic [6:0] THRESHOLD_RESET = 7'd48;
 
+  // An op names a register as its destination or as one of the sources it reads
+  function automatic logic names_register(
+    input logic [4:0] register,
+    input logic [4:0] destination,
+    input logic [4:0] source_0,
+    input logic [4:0] source_1,
+    input logic [4:0] source_2,
+    input logic [2:0] source_used
+  );
+    logic hit;
+    hit = (register == destination);
+    hit = hit | (source_used[0] & (register == source_0));
+    hit = hit | (source_used[1] & (register == source_1));
+    hit = hit | (source_used[2] & (register == source_2));
+    return hit;
+  endfunction
+
 endpackage

@@ -84,12 +84,8 @@ module vrf_sequencer
     input logic [4:0]  source_2,
     input logic [2:0]  source_used
   );
-    logic hit;
-    hit = (older_destination == destination);
-    hit = hit | (source_used[0] & (older_destination == source_0));
-    hit = hit | (source_used[1] & (older_destination == source_1));
-    hit = hit | (source_used[2] & (older_destination == source_2));
-    return older_valid & (|older_mask) & (older_group == group) & hit;
+    return older_valid & (|older_mask) & (older_group == group)
+         & vrf_pkg::names_register(older_destination, destination, source_0, source_1, source_2, source_used);
   endfunction
 
   function automatic logic [2:0] used_sources(input logic [1:0] source_count);

@@ -115,22 +115,6 @@ module vrf_texture_buffer
     return index;
   endfunction
 
-  function automatic logic names(
-    input logic [4:0] entry_register,
-    input logic [4:0] destination,
-    input logic [4:0] source_0,
-    input logic [4:0] source_1,
-    input logic [4:0] source_2,
-    input logic [2:0] source_used
-  );
-    logic hit;
-    hit = (entry_register == destination);
-    hit = hit | (source_used[0] & (entry_register == source_0));
-    hit = hit | (source_used[1] & (entry_register == source_1));
-    hit = hit | (source_used[2] & (entry_register == source_2));
-    return hit;
-  endfunction
-
   function automatic logic touches(
     input logic [3:0] entry_group,
     input logic [4:0] entry_register,
@@ -142,7 +126,7 @@ module vrf_texture_buffer
     input logic [2:0] source_used
   );
     return (entry_group == group)
-         & names(entry_register, destination, source_0, source_1, source_2, source_used);
+         & vrf_pkg::names_register(entry_register, destination, source_0, source_1, source_2, source_used);
   endfunction
 
   // Entry state
@@ -448,12 +432,12 @@ module vrf_texture_buffer
 
     assign candidate_match_next[i] = (fresh[i] & new_candidate_match)
       | (next_valid & counts_next & (entry_group[i][3:2] == next_group[3:2])
-         & names(entry_register[i], next_destination,
+         & vrf_pkg::names_register(entry_register[i], next_destination,
                  next_source_0, next_source_1, next_source_2, next_source_used));
 
     assign bypass_match[i] = counts_first[i] & (entry_lag[i] == 2'd3)
       & (entry_group[i][3:2] == bypass_group[3:2])
-      & names(entry_register[i], bypass_destination,
+      & vrf_pkg::names_register(entry_register[i], bypass_destination,
               bypass_source_0, bypass_source_1, bypass_source_2, bypass_source_used);
 
     // Drain eligibility for the next decision
