@@ -138,7 +138,10 @@ Second review
      - medium
      - A bank refused for collector space gets the slot before its next slot
        left empty.
-     - testbench run with ``COLLECTOR_ENTRIES`` = 1 (outside sign-off)
+     - fairness phases of ``test=latency``, in the testbench built with
+       ``COLLECTOR_ENTRIES`` = 1 (CI, outside sign-off). Past the threshold a
+       return can still take the slot that fairness kept free, so a refused
+       bank can wait up to six slots there (listed as open)
    * - SR5
      - The plan did not say what a thread-group enable does. Gating issue lets a
        disabled group's op block its bank queue and then the op port.
@@ -153,4 +156,4 @@ Second review
      - medium
      - (2 - ALU_LATENCY) mod 4 stages, which is 10 - ALU_LATENCY for the
        supported 7 to 10.
-     - testbench at ``ALU_LATENCY`` 7, 8, 9 and 10 (outside sign-off)
+     - testbench at ``ALU_LATENCY`` 7, 8, 9 and 10 (CI, outside sign-off)

@@ -102,7 +102,8 @@ plusargs                           what it checks                               
                                    random registers (so dependent ops occur), threshold 127 and     DR10
                                    128 returns offered throughout to registers the window does
                                    not touch. Prints ``issue_rate_pct`` over the window and
-                                   fails below 99.5. Ends with a read-back of all 512 registers.
+                                   fails below 99.5 (see One collector entry for that build).
+                                   Ends with a read-back of all 512 registers.
                                    Its activity is the functional power workload.
 ``+test=latency``                  64 single ops after an idle pipeline, each bank at each of       
                                    the four positions of the rotation. Every latency is at most
@@ -117,8 +118,15 @@ plusargs                           what it checks                               
                                    depends on a write with an empty mask, names the register in
                                    an unread source field or belongs to another group of the
                                    bank leaves exactly 4 cycles after it. A ring read must then
-                                   show ``hazard_stall`` at three per dependent pair. Last, one
-                                   return at a threshold of 1.
+                                   show ``hazard_stall`` at three per dependent pair (the
+                                   first writes of the run go five cycles apart, so that they
+                                   leave no slot empty even with one collector entry). Then
+                                   collector fairness: banks 0 and 2 are kept full of ready
+                                   three-source ops, with one or two ops of bank 1 after
+                                   every eight of theirs, and in a second phase of bank 3.
+                                   Each op of bank 1 or 3 must leave from the first slot it
+                                   can take, or with one entry at most 8 cycles after it.
+                                   Last, one return at a threshold of 1.
 ``+test=merge``                    ALU writes and returns with masks whose quadrant slices are
                                    empty, full or partial, ops with 0 to 3 sources and with an
                                    empty mask, at random rates. Read-back of every register used.
@@ -219,6 +227,57 @@ Checks in every run
 The last printed line is ``BENCH PASS``, or a ``BENCH FAIL`` line names the
 check, the op, lane or counter, and the cycle.
 
+One collector entry
+-------------------
+
+The bench reads the collector size as ``vrf_pkg::COLLECTOR_ENTRIES``, which the
+macro ``VRF_COLLECTOR_ENTRIES`` sets (1 to 3). With two or three entries an op
+never waits for collector space, and every check is as described above. With
+one entry an op issued for slot A at edge *a* blocks slot *a + 1*. If banks 0
+and 2 kept their queues full, every slot of bank 1 would follow an issue of
+bank 0, and bank 1 would starve. The fairness rule of the specification
+prevents this: a bank refused for collector space gets the slot just before its
+next slot left empty, so it issues in that next slot. Four busy banks then
+settle at 2 ops in 5 cycles, and the checks that assume the full rate change.
+
+=========================================  ===============================  ===============================
+check                                      2 or 3 entries                   1 entry
+=========================================  ===============================  ===============================
+workload issue rate                        ``issue_rate_pct`` at least      ``issue_rate_one_entry_pct``
+                                           99.5                             at least 40
+operand latency on an idle pipeline        at most 12                       at most 12
+ops of banks 1 and 3 in the fairness       leave from the first slot they   leave at most 8 cycles after
+phases of the latency run                  can take                         that slot
+slots lost per consumed return             ``issue_slots_lost_per_return``  ``issue_slots_lost_one_entry``
+                                           at most 4                        at most 5
+empty slots in a row while a burst op      at most 2                        at most 6
+could issue
+burst below the threshold                  no empty slot                    at least 40% of its cycles
+                                                                            carry operands
+buffer run, 64 returns held                ``texture_ready`` low from 64    the buffer need not fill, and
+                                           held until the ops stop          ``texture_ready`` is low at
+                                                                            most twice as many cycles as
+                                                                            carry no operands
+``texture_slots`` past the threshold       must move                        not checked
+=========================================  ===============================  ===============================
+
+The first slot an op can take is the first of its bank's rotation that is at
+least 8 cycles after its acceptance and 4 cycles after its bank's previous
+operands. With one entry a bank can lose the slot right after its own issue,
+which is left empty for the next bank's fairness, and then be refused once for
+collector space, after which fairness gives it the following slot. That makes
+the 8 cycles of the fairness phases. Without the rule the ops of bank 1 would
+wait until its queue filled, the op port stalled and bank 0 ran dry, which takes
+at least four rotations. With one entry the first slot of every op of bank 1 or
+3 follows an issue of bank 0 or 2, so every one of them takes the fairness path,
+and the log line of the run counts them. A consumer of a held return can
+likewise be refused once when it could issue after its return, hence 5 slots.
+Past the threshold the issue rules let the threshold take a slot that fairness
+has just kept free, so a bank with a ready op can lose one slot to the next
+bank's fairness and three to collector space around its two slots for returns,
+which makes 6. At least half of the write slots are free with one entry, so
+returns drain without taking issue slots and the buffer need not fill.
+
 Figures
 -------
 
@@ -232,6 +291,9 @@ figure                            run        definition
 ``operand_latency_cycles``        latency    worst cycles from acceptance to ``operand_valid``
 ``issue_slots_lost_per_return``   buffer     worst gap before a consumer in its bank's operand
                                              stream, in issue slots beyond the one it takes
+``issue_rate_one_entry_pct``,     workload,  ``issue_rate_pct`` and ``issue_slots_lost_per_return``
+``issue_slots_lost_one_entry``    buffer     of a build with one collector entry, printed instead
+                                             of them
 ``cycles``                        all        core cycles of the run
 ================================  =========  ======================================================
 
@@ -239,11 +301,14 @@ Running
 -------
 
 ``tb/run_bench.sh`` builds the bench with Verilator (``--binary --timing``) into
-``build/tb/`` and runs every entry, or the entries given on its command line. It
-reports the verdict, the time and the figures of each run. ``-l N`` builds with
-``-DVRF_ALU_LATENCY=N``, and every run passes at latencies 7, 8, 9 and 10. After
-a change to the generator, ``python3 model/generate_cases.py`` writes the cases
-again. All twelve runs take about 3 s on one core.
+``build/tb/``, or the folder given with ``-b``, and runs every entry, or the
+entries given on its command line. It reports the verdict, the time and the
+figures of each run. ``-l N`` builds with ``-DVRF_ALU_LATENCY=N`` and ``-D``
+passes another define, such as ``-D VRF_COLLECTOR_ENTRIES=1``. Each latency and
+set of defines gets a build of its own. Every run passes at latencies 7, 8, 9
+and 10 and at 1, 2 and 3 collector entries. After a change to the generator,
+``python3 model/generate_cases.py`` writes the cases again. All twelve runs
+take about 3 s on one core.
 
 Limits
 ------

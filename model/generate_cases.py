@@ -6,8 +6,8 @@ import random
 from pathlib import Path
 
 from vrf_model import (
-    BURST_GAPS, BURST_NO_GAPS, ENABLE_RESET, FULL_MASK, GROUPS, LANES,
-    OP_AMBIGUOUS, OP_BURST, OP_CONSUMER, OP_DROPPED, OP_ISOLATED, OP_LATENCY, OP_NO_STALL,
+    BURST_GAPS, BURST_NO_GAPS, ENABLE_RESET, FULL_MASK, GROUPS, LANES, OP_AMBIGUOUS,
+    OP_BURST, OP_CONSUMER, OP_DROPPED, OP_FAIRNESS, OP_ISOLATED, OP_LATENCY, OP_NO_STALL,
     OP_POSITION, OP_SPACING, OP_STRICT, OP_WINDOW, REGISTERS, RESET_OFFER, RESET_RANDOM_INPUTS,
     RESET_RING_ACCESS, RING_BACKGROUND, RING_EXACT_STALLS, RING_HAZARD_EXACT, RING_HAZARD_NONZERO,
     RING_NO_SHIFT, RING_PRECEDENCE, RING_READ, RING_RELEASE, RING_SETTLE, RING_SLOTS_NONZERO,
@@ -120,7 +120,12 @@ def workload():
 def latency():
     rng = random.Random(2)
     program = Program("latency")
-    initialize(program, range(GROUPS), range(4))
+    # Banks in turn, five cycles apart, so that each op takes the first slot
+    # it can even with one collector entry and no slot is left empty while an
+    # op waits. The hazard count read below is then the pairs' alone.
+    for register in range(4):
+        for group in range(GROUPS):
+            program.op(group, (), register, delay=4)
     for index in range(64):
         group = index % GROUPS
         count = 3 if index % 4 else 1 + index % 3
@@ -165,6 +170,26 @@ def latency():
     program.step(STEP_DRAIN, 20)
     ring(program, RING_READ | RING_EXACT_STALLS | RING_HAZARD_EXACT | RING_SLOTS_ZERO | stalls << 16,
          0, DEFAULTS)
+
+    # Collector fairness. Banks 0 and 2 are kept full of ready three-source
+    # ops, and one or two ops of bank 1 (then bank 3) come after every eight
+    # of theirs. With one collector entry every slot of the bank between them
+    # follows an issue, so only the fairness rule lets its ops through. Each
+    # bank takes its four groups in turn, so no op waits for a write.
+    counts = [0] * BANKS
+
+    def next_group(bank):
+        counts[bank] += 1
+        return bank + BANKS * (counts[bank] % 4)
+
+    for target in (1, 3):
+        program.step(STEP_DRAIN, 4)
+        for index in range(24):
+            for turn in range(8):
+                program.op(next_group(2 * (turn % 2)), rng.sample(range(4), 3), rng.randrange(4))
+            for _ in range(1 + index % 2):
+                program.op(next_group(target), rng.sample(range(4), 3), rng.randrange(4), flags=OP_FAIRNESS)
+    program.step(STEP_DRAIN, 20)
 
     # At a threshold of 1 a single held return takes issue slots, which the
     # read compares with the empty slots the bench saw.

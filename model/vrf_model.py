@@ -33,6 +33,7 @@ OP_CONSUMER = 1 << 7
 OP_POSITION = 1 << 8
 OP_BURST = 1 << 9
 OP_SPACING = 1 << 10
+OP_FAIRNESS = 1 << 11
 
 # step actions, shared with the testbench
 STEP_END = 0

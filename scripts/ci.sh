@@ -41,10 +41,11 @@ step "signoff function vrf_quadrant" signoff_step quadrant_function signoff/vrf_
 step "signoff function vrf_top" signoff_step top_function signoff/vrf_top.toml \
   --only lock,design,bench,mutants --out build/signoff/ci_top_function
 
-# The bench at the other supported ALU latencies, outside sign-off
+# The bench at the other supported ALU latencies and collector sizes, outside sign-off
 for latency in 7 9 10; do
   step "bench at ALU latency $latency" tb/run_bench.sh -l $latency
 done
+step "bench at one collector entry" tb/run_bench.sh -D VRF_COLLECTOR_ENTRIES=1
 
 # Flow through global placement of the partition, and the top's synthesis
 step "synthesis and placement of vrf_quadrant" make place-quadrant

@@ -7,10 +7,11 @@ cd "$root"
 
 usage() {
   cat <<'TEXT'
-tb/run_bench.sh [-l LATENCY] [-f "RTL FILES"] [-D MACRO=VALUE] [-n] [RUN ...]
+tb/run_bench.sh [-l LATENCY] [-f "RTL FILES"] [-D MACRO=VALUE] [-b FOLDER] [-n] [RUN ...]
   -l  build with VRF_ALU_LATENCY (7 to 10), default the package's value
   -f  RTL files instead of those of designs/vrf_top.json
   -D  another define for Verilator
+  -b  build folder, default build/tb
   -n  run the last build again without building
   RUN is a plusargs entry such as "+test=merge +seed=3"; default every run
 TEXT
@@ -20,11 +21,13 @@ latency=""
 files=""
 extra_defines=""
 rebuild=1
-while getopts "l:f:D:nh" option; do
+folder=build/tb
+while getopts "l:f:D:b:nh" option; do
   case $option in
     l) latency=$OPTARG ;;
     f) files=$OPTARG ;;
     D) extra_defines="$extra_defines -D$OPTARG" ;;
+    b) folder=$OPTARG ;;
     n) rebuild=0 ;;
     *) usage; exit 2 ;;
   esac
@@ -61,20 +64,21 @@ if [ -z "$files" ]; then
 fi
 
 # Kit cells used in the RTL get plain models here; sign-off brings its own.
-mkdir -p build/tb
+mkdir -p "$folder"
 if grep -q "ICGx1_ASAP7_75t_R" $files && ! grep -q "module ICGx1_ASAP7_75t_R" $files; then
-  cat > build/tb/kit_cells.sv <<'CELLS'
+  cat > "$folder/kit_cells.sv" <<'CELLS'
 module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
   logic enable_latched;
   always_latch if (!CLK) enable_latched = ENA | SE;
   assign GCLK = CLK & enable_latched;
 endmodule
 CELLS
-  files="$files build/tb/kit_cells.sv"
+  files="$files $folder/kit_cells.sv"
 fi
 
 defines="$extra_defines"
-build=build/tb/latency_${latency:-default}
+# every set of defines gets a build of its own
+build=$folder/latency_${latency:-default}$(echo "$extra_defines" | sed 's/ -D/_/g; s/[^A-Za-z0-9_]/_/g')
 if [ -n "$latency" ]; then
   defines="$defines -DVRF_ALU_LATENCY=$latency"
 fi

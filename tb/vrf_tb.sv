@@ -8,6 +8,8 @@
 module vrf_tb;
 
   localparam int ALU_LATENCY = vrf_pkg::ALU_LATENCY;
+  localparam int COLLECTOR_ENTRIES = vrf_pkg::COLLECTOR_ENTRIES;
+  localparam bit ONE_ENTRY = COLLECTOR_ENTRIES == 1;
 
   localparam int MAX_OPS = 8192;
   localparam int MAX_RETURNS = 1024;
@@ -18,7 +20,18 @@ module vrf_tb;
   localparam int CHAIN_BITS = 103;
   localparam int HELD_RETURNS = 64;
   localparam int LATENCY_BOUND = 12;
-  localparam int LOST_SLOTS_BOUND = 4;
+
+  // Rates and slot bounds. With one collector entry an op blocks the next
+  // cycle's slot, so four busy banks settle at 2 ops in 5 cycles, and a
+  // waiting bank can lose one slot to the next bank's fairness right after
+  // its own issue and one to collector space, after which fairness lets it
+  // issue. The issue rules let the threshold take that slot all the same, so
+  // with returns past the threshold a run of empty slots can be one for
+  // fairness and three refusals around two return slots.
+  localparam real ISSUE_RATE_MIN = ONE_ENTRY ? 40.0 : 99.5;
+  localparam int LOST_SLOTS_BOUND = ONE_ENTRY ? 5 : 4;
+  localparam int RETURN_RUN_BOUND = ONE_ENTRY ? 6 : 2;
+  localparam int FAIRNESS_SLACK = ONE_ENTRY ? 8 : 0;
   localparam int READY_RING_CYCLES = 16;
   localparam int LANDING_RING_CYCLES = 9;
   localparam int RESET_LANDING_RING_CYCLES = 24;
@@ -44,6 +57,7 @@ module vrf_tb;
   localparam int OP_POSITION = 1 << 8;
   localparam int OP_BURST = 1 << 9;
   localparam int OP_SPACING = 1 << 10;
+  localparam int OP_FAIRNESS = 1 << 11;
 
   localparam int STEP_END = 0;
   localparam int STEP_DRAIN = 1;
@@ -268,6 +282,9 @@ module vrf_tb;
   int lost_worst = -1;
   int lost_sum = 0;
   int consumers = 0;
+  int fairness_ops = 0;
+  int fairness_late = 0;
+  int fairness_worst = 0;
   longint burst_first = -1;
   longint burst_last = -1;
   int burst_ops = 0;
@@ -532,9 +549,27 @@ module vrf_tb;
       burst_last = cycle;
       burst_ops++;
       if (last_operand_cycle[bank] >= 0 && accept_cycle + 8 <= last_operand_cycle[bank] + 4
-          && (cycle - last_operand_cycle[bank]) / 4 - 1 > 2)
-        fail($sformatf("bank %0d left %0d issue slots in a row empty while op %0d could issue",
-                       bank, (cycle - last_operand_cycle[bank]) / 4 - 1, index));
+          && (cycle - last_operand_cycle[bank]) / 4 - 1 > RETURN_RUN_BOUND)
+        fail($sformatf("bank %0d left %0d issue slots in a row empty while op %0d could issue, bound %0d",
+                       bank, (cycle - last_operand_cycle[bank]) / 4 - 1, index, RETURN_RUN_BOUND));
+    end
+
+    // The first slot an op can take is 8 cycles after its acceptance and a
+    // rotation after its bank's previous op. Nothing else holds these ops, so
+    // they leave there, or at one entry within FAIRNESS_SLACK of it.
+    if (flags & OP_FAIRNESS) begin
+      longint first;
+      int late;
+      first = accept_cycle + 8;
+      if (last_operand_cycle[bank] >= 0 && last_operand_cycle[bank] + 4 > first) first = last_operand_cycle[bank] + 4;
+      while ((first - bank - rotation_phase) % 4 != 0) first++;
+      late = int'(cycle - first);
+      if (late > fairness_worst) fairness_worst = late;
+      if (late > 0) fairness_late++;
+      fairness_ops++;
+      if (late < 0 || late > FAIRNESS_SLACK)
+        fail($sformatf("op %0d of bank %0d left %0d cycles after its first slot, allowed %0d with %0d collector entries",
+                       index, bank, late, FAIRNESS_SLACK, COLLECTOR_ENTRIES));
     end
 
     // Slots lost by a consumer of a held return are the gap in its bank's
@@ -1022,7 +1057,9 @@ module vrf_tb;
       fail($sformatf("ring %s: hazard_stall %0d, expected %0d", where, hazard_stall, flags >> 16 & 255));
     if ((flags >> 10 & 3) == EXPECT_ZERO && texture_slots != 0)
       fail($sformatf("ring %s: texture_slots %0d, expected none", where, texture_slots));
-    if ((flags >> 10 & 3) == EXPECT_NONZERO && texture_slots == 0)
+    // At one entry at least half of the write slots are free, so a return
+    // need not take an issue slot.
+    if ((flags >> 10 & 3) == EXPECT_NONZERO && !ONE_ENTRY && texture_slots == 0)
       fail($sformatf("ring %s: texture_slots did not move", where));
   endtask
 
@@ -1309,18 +1346,32 @@ module vrf_tb;
 
       STEP_CHECK_BUFFER: begin
         buffer_armed = 1'b0;
-        $display("texture buffer: ready fell after %0d returns, %0d cycles without operands, low %0d cycles before",
-                 buffer_fall_count, buffer_fall_empty, buffer_early_low);
+        if (buffer_fall_count >= 0)
+          $display("texture buffer: ready fell after %0d returns, %0d cycles without operands, low %0d cycles before",
+                   buffer_fall_count, buffer_fall_empty, buffer_early_low);
+        else
+          $display("texture buffer: never full, ready low %0d cycles, %0d cycles without operands",
+                   buffer_low_cycles, buffer_empty_cycles);
         // Before the buffer fills, only a drain read can hold an arrival back,
         // and each drain needs an issue slot without an op.
         if (buffer_early_low > 2 * buffer_fall_empty)
           fail($sformatf("texture_ready was low %0d cycles before the buffer filled, with %0d free issue slots",
                          buffer_early_low, buffer_fall_empty));
-        if (buffer_fall_count < 0) fail("texture_ready never stayed low with the buffer filling");
-        if (buffer_fall_count < HELD_RETURNS)
-          fail($sformatf("texture_ready fell after %0d returns, before %0d were held", buffer_fall_count, HELD_RETURNS));
-        if (buffer_fall_count > HELD_RETURNS + buffer_fall_empty + 1)
-          fail($sformatf("texture_ready fell only after %0d returns", buffer_fall_count));
+        // At one entry the ops leave at least half of the write slots free, so
+        // the returns drain and the buffer need not fill. Every spell of
+        // texture_ready low must then be a drain read.
+        if (buffer_fall_count >= 0) begin
+          if (buffer_fall_count < HELD_RETURNS)
+            fail($sformatf("texture_ready fell after %0d returns, before %0d were held", buffer_fall_count, HELD_RETURNS));
+          if (buffer_fall_count > HELD_RETURNS + buffer_fall_empty + 1)
+            fail($sformatf("texture_ready fell only after %0d returns", buffer_fall_count));
+        end else if (ONE_ENTRY) begin
+          if (buffer_low_cycles > 2 * buffer_empty_cycles)
+            fail($sformatf("texture_ready was low %0d cycles with %0d free issue slots and the buffer never full",
+                           buffer_low_cycles, buffer_empty_cycles));
+        end else begin
+          fail("texture_ready never stayed low with the buffer filling");
+        end
         if (texture_ready !== 1'b1) fail("texture_ready did not rise again after the buffer drained");
       end
 
@@ -1329,8 +1380,13 @@ module vrf_tb;
         gaps = int'(burst_last - burst_first + 1) - burst_ops;
         $display("burst: %0d ops over %0d cycles, %0d empty issue slots", burst_ops, burst_last - burst_first + 1, gaps);
         if (burst_ops == 0) fail("burst: no ops seen");
-        if (arg0 == EXPECT_ZERO && gaps != 0)
+        // At one entry the collector leaves slots empty anyway, so below the
+        // threshold the burst must keep the rate of 2 ops in 5 cycles.
+        if (arg0 == EXPECT_ZERO && !ONE_ENTRY && gaps != 0)
           fail($sformatf("burst: %0d issue slots taken below the threshold", gaps));
+        if (arg0 == EXPECT_ZERO && ONE_ENTRY && 100.0 * burst_ops / real'(burst_ops + gaps) < ISSUE_RATE_MIN)
+          fail($sformatf("burst: %0d ops over %0d cycles below the threshold, under %.1f%%",
+                         burst_ops, burst_ops + gaps, ISSUE_RATE_MIN));
         if (arg0 == EXPECT_NONZERO && gaps == 0)
           fail("burst: no issue slot went to returns past the threshold");
         burst_first = -1;
@@ -1357,8 +1413,8 @@ module vrf_tb;
     return_total = step_return_gate(step_total);
     // a missing or empty case file would otherwise pass as an empty program
     if (op_total == 0) fail({"no ops in ", base, ".ops.hex"});
-    $display("program %s: %0d ops, %0d returns, %0d steps, ALU_LATENCY %0d", test_name, op_total, return_total,
-             step_total, ALU_LATENCY);
+    $display("program %s: %0d ops, %0d returns, %0d steps, ALU_LATENCY %0d, COLLECTOR_ENTRIES %0d", test_name,
+             op_total, return_total, step_total, ALU_LATENCY, COLLECTOR_ENTRIES);
   endtask
 
   task automatic run_program();
@@ -1380,11 +1436,13 @@ module vrf_tb;
       real rate;
       rate = 100.0 * window_ops / real'(window_last - window_first + 1);
       $display("workload: %0d ops issued over %0d cycles", window_ops, window_last - window_first + 1);
-      $display("FIGURE issue_rate_pct %.2f", rate);
+      // The sign-off figure holds for the planned collector only.
+      if (ONE_ENTRY) $display("FIGURE issue_rate_one_entry_pct %.2f", rate);
+      else $display("FIGURE issue_rate_pct %.2f", rate);
       $display("FIGURE workload_start_ns %.1f", window_start_time);
       $display("FIGURE workload_end_ns %.1f", window_end_time);
       if (window_ops < 1000) fail("workload window shorter than 1,000 ops");
-      if (rate < 99.5) fail($sformatf("issue rate %.2f%% below 99.5%%", rate));
+      if (rate < ISSUE_RATE_MIN) fail($sformatf("issue rate %.2f%% below %.1f%%", rate, ISSUE_RATE_MIN));
     end
     if (latency_ops > 0) begin
       for (int bank = 0; bank < 4; bank++) begin
@@ -1405,10 +1463,14 @@ module vrf_tb;
     end
     if (consumers > 0) begin
       $display("texture consumers: %0d, %0d issue slots lost in all", consumers, lost_sum);
-      $display("FIGURE issue_slots_lost_per_return %0d", lost_worst);
+      if (ONE_ENTRY) $display("FIGURE issue_slots_lost_one_entry %0d", lost_worst);
+      else $display("FIGURE issue_slots_lost_per_return %0d", lost_worst);
       if (lost_worst > LOST_SLOTS_BOUND)
         fail($sformatf("a consumed return cost its bank %0d issue slots, bound %0d", lost_worst, LOST_SLOTS_BOUND));
     end
+    if (fairness_ops > 0)
+      $display("fairness: %0d ops with %0d collector entries, %0d left after their first slot, the latest %0d cycles after",
+               fairness_ops, COLLECTOR_ENTRIES, fairness_late, fairness_worst);
     if (ops_accepted != op_total || returns_accepted != return_total)
       fail("program did not finish");
     $display("checked %0d operand transfers (%0d lanes), %0d returns, %0d ops dropped",

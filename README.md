@@ -23,7 +23,7 @@ and the test plan.
 
 Each figure names its run. The runs table (`runs/runs.rst`) gives the commit of
 every synthesis and placement run. The bench figures come from
-`signoff run --only lock,design,bench` at commit e130f57.
+`signoff run --only lock,design,bench,mutants` at commit c2ac7fa.
 
 | target | goal | measured | run |
 |---|---|---|---|
@@ -55,14 +55,19 @@ Open:
 - One slew in each level's shift-mode `scan_enable` tree is over the 320 ps
   limit at placement (P1, P5); the repair against the shift constraints is not
   in the placement stage yet.
-- Mutants run on the partition (15 of 20 control mutants caught, 5 survivors
-  waiting for better tests); on the top the mutant check can't start yet,
-  because its no-mutant baseline fails on the Yosys reading of the RTL (see
-  `signoff/pending`).
+- Mutant survivors: the top's draw catches 27 of 30 and 16 of 20 in control
+  logic, the partition's 30 of 30 and 15 of 20 (both above the bars). Three top
+  survivors (drain order and slot counting) need a cycle-exact model of the
+  drain choices and are open; the others change only undefined operands. The
+  test plan lists each.
+- With one collector entry (an accepted size, not the built one) the fairness
+  rule holds, but past the threshold a return can take the slot that fairness
+  kept free, so a refused bank waits up to six slots there instead of four.
 - Clock trees, routing, GDS, full sign-off in every mode, flat timing, the scan
   shift simulation, IR maps and the other own scripts of the sign-off stage.
-- The top is about twice its planned cell count, mostly in the texture buffer's
-  per-entry ordering state.
+- The top is about twice its planned cell count (29,639 against 16,000), mostly
+  in the texture buffer's per-entry ordering state and compares.
+- Every check that needs the routed layout stands in `signoff/pending`.
 
 Nothing is signed off: no `signoff run` has given SIGNOFF PASS at either level.
 
