@@ -112,3 +112,67 @@ repair against the shift constraints must fix.
 The top's placed picture is ``vrf_top_place.png`` in this folder. At the block's
 scale the standard cells do not show, so it shows the floorplan: the partitions
 in a row on the south edge and the four texture SRAMs above them.
+
+P6 and P7: slew on held nets
+----------------------------
+
+The slews left over in P1 and P5 were on nets that func holds by case analysis:
+``scan_enable`` in both levels, and ``test_mode`` and ``scan_clock_select`` in the
+top. ``repair_design`` passes over any net whose driver is constant, so the long
+wire from the top's west port to ``scan_enable_tier3_0`` and the partition's
+inverted enable (``_14135_``, driven by ``_27656_``) were never buffered. Read
+with ``-violators``, P5's placement also had 44 more pins over the limit, from
+``test_mode`` at 396 ps to live nets that legalisation had pushed up to 412 ps.
+The stage's own report shows only the worst pin, so these had not been seen.
+
+The placement script now looks up the held inputs after the ``scan_enable`` tree
+is built, takes their case analysis off around each ``repair_design`` and sets it
+again afterwards. Timing repair still runs with the func holds in place. After
+the first legalisation the nets are repaired once more, this time with a 10% slew
+margin, and the new buffers are legalised. The top's port wire now carries three
+repeaters (``wire18058`` to ``wire18060``) ahead of the tree's root.
+
+Both levels were placed again with ``make place-quadrant`` and then ``make
+place-top``. The top was placed from its existing scan database. Slews were read
+in new sessions on ``place.odb`` with each mode's SDC and the flow's placement
+parasitics (``report_check_types -max_slew -max_capacitance -violators``). They
+are the same in every mode, because every input keeps the same driving cell and
+OpenSTA computes slews on held nets too.
+
+============  =======  =====================================  =========================
+level         mode     worst slew before (P1, P5)             worst slew after (P6, P7)
+============  =======  =====================================  =========================
+vrf_quadrant  func     666.6 ps, ``_27707_/C``                282.8 ps, ``place5634/A``
+vrf_quadrant  capture  666.6 ps, ``_27707_/C``                282.8 ps, ``place5634/A``
+vrf_quadrant  shift    666.6 ps, ``_27707_/C``                282.8 ps, ``place5634/A``
+vrf_top       func     1,092.0 ps, ``scan_enable_tier3_0/A``  315.9 ps, ``place16603/A``
+vrf_top       capture  1,092.0 ps, ``scan_enable_tier3_0/A``  315.9 ps, ``place16603/A``
+vrf_top       shift    1,092.0 ps, ``scan_enable_tier3_0/A``  315.9 ps, ``place16603/A``
+============  =======  =====================================  =========================
+
+Before, in shift mode::
+
+    _27707_/C                             320.00  666.63 -346.63 (VIOLATED)
+    scan_enable_tier3_0/A                 320.00 1092.00 -772.00 (VIOLATED)
+    u_port_reset_sync/_5_/A2              320.00  396.18  -76.18 (VIOLATED)
+
+After, from the stages' own reports (the ``-violators`` listings are empty in
+all three modes)::
+
+    place5634/A                           320.00  282.79   37.21 (MET)
+    place16603/A                          320.00  315.91    4.09 (MET)
+
+Setup at SS in func did not get worse:
+
+============  ==========  ==========  ==========  ==========
+level         WNS before  WNS after   TNS before  TNS after
+============  ==========  ==========  ==========  ==========
+vrf_quadrant  -17.3 ps    -17.3 ps    -0.28 ns    -0.28 ns
+vrf_top       -16.6 ps    -15.5 ps    -0.06 ns    -0.09 ns
+============  ==========  ==========  ==========  ==========
+
+The top gained 165 cells (131,464 um2 of design area against 131,415). Its worst
+path is still the texture bus's climb, now ending at ``input_data[430]``. The top's
+slew margin is only 4 ps, so any later move of ``place16603`` should be checked.
+Shift-mode setup is unchanged (-17.3 ps in the partition, met in the top). Hold
+was not judged here.

@@ -19,4 +19,9 @@ P2     vrf_top         3128281 placement            -112 ps    -0.37 ns   --    
 P3     vrf_top         fbd55bf constraint check     --         --         --    --        --   --          scan_in pins unconstrained, SDC changed
 P4     vrf_top         4a467ab placement            -114.6 ps  -0.32 ns   --    --        --   --          reset gating of the ready outputs
 P5     vrf_top         e08d825 placement            -16.6 ps   -0.06 ns   --    --        --   --          within -50 ps, texture_mask input wire
+P6     vrf_quadrant    e08d825 placement            -17.3 ps   -0.28 ns   --    --        --   --          shift slew repaired, worst 282.8 ps
+P7     vrf_top         e08d825 placement            -15.5 ps   -0.09 ns   --    --        --   --          shift slew repaired, worst 315.9 ps
 =====  ==============  ======  ===================  =========  =========  ====  ========  ===  ==========  ==========================================
+
+P6 and P7 placed the netlists of S2 and of commit e08d825 with the
+slew-repair change of the placement stage, which was committed after them.

@@ -35,11 +35,11 @@ signoff_step() {
   [ $status -eq 0 ] && tail -n 1 "$log" | grep -q '^SIGNOFF \(PARTIAL\|PASS\)'
 }
 
-# Function: lock, design, bench and mutants of both levels
+# Function: lock, design, bench, coverage and mutants of both levels
 step "signoff function vrf_quadrant" signoff_step quadrant_function signoff/vrf_quadrant.toml \
-  --only lock,design,bench,mutants --out build/signoff/ci_quadrant_function
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci_quadrant_function
 step "signoff function vrf_top" signoff_step top_function signoff/vrf_top.toml \
-  --only lock,design,bench,mutants --out build/signoff/ci_top_function
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
 # The bench at the other supported ALU latencies and collector sizes, outside sign-off
 for latency in 7 9 10; do

@@ -117,16 +117,39 @@ foreach load $loads {
 }
 global_connect
 
+# Design repair with the func holds lifted
+# repair_design passes over any net whose driver is held by case analysis. That left the top's
+# scan_enable port wire at 1,092 ps and the partition's inverted enable at 667 ps, though both
+# switch in shift, so the holds are taken off for each repair and set again after it.
+set held_ports {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value ne "X"} { dict set held_ports [get_full_name $port] $value }
+}
+puts "Held in $mode: $held_ports"
+
+proc repair_design_unheld {args} {
+  global held_ports
+  dict for {port value} $held_ports { unset_case_analysis [get_ports $port] }
+  repair_design {*}$args
+  dict for {port value} $held_ports { set_case_analysis $value [get_ports $port] }
+}
+
 estimate_parasitics -placement
-repair_design
+repair_design_unheld
 
 # Setup repair at SS
 report_wns
 report_tns
 repair_timing -setup -repair_tns 100
-repair_design
+repair_design_unheld
 
 # Legal placement
+# Legalisation pushes a few dozen of the top's nets back over the slew limit. They are repaired
+# once more with 10% margin, because without it the second legalisation left one at 322 ps.
+detailed_placement
+estimate_parasitics -placement
+repair_design_unheld -slew_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -33,11 +33,13 @@ every synthesis and placement run. The bench figures come from
 | partition cells | planned 21,000, at most 63,000 | 18,017 at synthesis | S2 |
 | top's own cells | planned 16,000, at most 48,000 | 29,639 at synthesis | S4 |
 | partition utilization | 53% at RTL freeze | 53.7% placed | P1 |
-| partition setup WNS at SS, placed, func | no worse than -50 ps | -17.3 ps | P1 |
-| top setup WNS at SS, placed, func | no worse than -50 ps | -16.6 ps | P5 |
+| partition setup WNS at SS, placed, func | no worse than -50 ps | -17.3 ps | P6 |
+| top setup WNS at SS, placed, func | no worse than -50 ps | -15.5 ps | P7 |
 | scan chains | 16, lengths within 2% | 16, 0.06% spread (placement stage) | P2 |
 | setup and hold, every mode, routed | met | not yet run | |
 | SLVT share of cells | at most 35% | partition 0.01%, top 8.4% at placement | P1, P5 |
+| slew at placement, every mode | at most 320 ps | 282.8 ps partition, 315.9 ps top | P6, P7 |
+| RTL line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, commit 44d4c4e |
 | hold buffers | under 10% of cell area | not yet run | |
 | static IR drop | 0.8% partition, 1.6% top | not yet run | |
 | shift clock arrivals | 100 ps spread, 1.0 ns +/- 100 ps offsets | not yet run (no clock tree) | |
@@ -52,9 +54,6 @@ OpenROAD-flow-scripts; our own floorplan, pin, power-grid, scan and placement
 stages for both levels.
 
 Open:
-- One slew in each level's shift-mode `scan_enable` tree is over the 320 ps
-  limit at placement (P1, P5); the repair against the shift constraints is not
-  in the placement stage yet.
 - Mutant survivors: the top's draw catches 27 of 30 and 16 of 20 in control
   logic, the partition's 30 of 30 and 15 of 20 (both above the bars). Three top
   survivors (drain order and slot counting) need a cycle-exact model of the
@@ -75,7 +74,8 @@ Nothing is signed off: no `signoff run` has given SIGNOFF PASS at either level.
 
     bash .ci/run
 
-It runs `make ci`: `signoff run --only lock,design,bench,mutants` on both levels,
+It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` on both
+levels, the bench at ALU latencies 7, 9 and 10 and at one collector entry,
 synthesis and placement of `vrf_quadrant` (failing on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an unconnected supply),
 synthesis of `vrf_top`, `signoff run --early` on the placed partition and on the
