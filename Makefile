@@ -56,3 +56,8 @@ synth-top: $(BUILD)/vrf_top/synth.v
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Sign-off: both levels to GDS, the signoff command in every workload, and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

@@ -337,6 +337,13 @@ ports                   func      shift     derivation
 With these, the partition keeps 620 ps of the cycle for the command fan-out to
 the SRAM pins, which is its tightest path.
 
+The earliest arrival is 0 ps on every input except ``texture_write_data`` in
+func and capture, which gets 100 ps. Its data cannot change before the texture
+SRAM's clock to output (218 ps less 10%, 196 ps), and that SRAM's clock reaches
+it up to about 50 ps ahead of the top's mean, which leaves 46 ps of margin. The
+top's own hold check on that path, and the flat timing of both levels, confirm
+the figure.
+
 Floorplan
 ---------
 

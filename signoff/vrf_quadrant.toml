@@ -47,7 +47,7 @@ input_ns = [0.0, 3.35]
 [[timing.port]]
 name = "texture_write_data*"
 modes = ["func", "capture"]
-input_ns = [0.0, 0.30]
+input_ns = [0.10, 0.30]
 
 [[timing.port]]
 name = "texture_write_data*"

@@ -1,5 +1,5 @@
 # The block: sequencer, texture buffer, control ring and four hardened partitions
-include = ["signoff/vrf_top.limits.toml", "signoff/vrf_top.$variant.toml"]
+include = ["signoff/vrf_top.limits.toml", "signoff/vrf_top.$variant.toml", "signoff/vrf_top.bumps.toml"]
 name = "vrf_top-$variant"
 design = "designs/vrf_top.json"
 
@@ -31,6 +31,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "vrf_quadrant"
 lef = "build/vrf_quadrant/abstract.lef"
 gds = "build/vrf_quadrant/final.gds"
+lib = { slow = "build/vrf_quadrant/abstract_ss.lib", typical = "build/vrf_quadrant/abstract_tt.lib", fast = "build/vrf_quadrant/abstract_ff.lib" }
 
 [[inserted]]
 hold = { scan_enable = 0 }

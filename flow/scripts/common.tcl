@@ -10,10 +10,23 @@ file mkdir $build_dir
 # Kit
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
+# The kit's NLDM views, one release of each group (the FF corner also ships a later SIMPLE release)
+proc kit_libs {corner vt_name} {
+  global platform_dir
+  set libs {}
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt_name $corner]
+  }
+  return $libs
+}
 set slow_libs {}
+set fast_libs {}
+set typical_libs {}
 foreach vt {R L SL} vt_name {RVT LVT SLVT} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  lappend slow_libs {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt_name}_SS_nldm_2*.lib*]]
+  lappend slow_libs {*}[kit_libs SS $vt_name]
+  lappend fast_libs {*}[kit_libs FF $vt_name]
+  lappend typical_libs {*}[kit_libs TT $vt_name]
 }
 set sram_master fakeram7_64x256
 set sram_lef $platform_dir/lef/$sram_master.lef
@@ -64,6 +77,7 @@ set pin_order_file flow/pins/$level.pins
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth.v"}]
 set quadrant_lef $quadrant_dir/abstract.lef
 set quadrant_lib $quadrant_dir/abstract_ss.lib
+set quadrant_corner_libs [dict create slow $quadrant_dir/abstract_ss.lib fast $quadrant_dir/abstract_ff.lib typical $quadrant_dir/abstract_tt.lib]
 set quadrant_chains $quadrant_dir/scan_chains.json
 
 proc read_views {} {
@@ -77,6 +91,58 @@ proc read_views {} {
   foreach lib $slow_libs { read_liberty $lib }
   read_liberty $sram_lib
   if {$level eq "vrf_top"} { read_liberty $quadrant_lib }
+}
+
+# Slow and fast corners in one session, for the stages that repair hold
+# The SRAM has one typical view, which stands in at both corners.
+proc read_corner_views {} {
+  global tech_lef cell_lefs sram_lef slow_libs fast_libs sram_lib level quadrant_lef quadrant_corner_libs
+  if {[[ord::get_db] getTech] eq "NULL"} {
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    read_lef $sram_lef
+    if {$level eq "vrf_top"} { read_lef $quadrant_lef }
+  }
+  define_corners slow fast
+  foreach corner {slow fast} libs [list $slow_libs $fast_libs] {
+    foreach lib $libs { read_liberty -corner $corner $lib }
+    read_liberty -corner $corner $sram_lib
+    if {$level eq "vrf_top"} { read_liberty -corner $corner [dict get $quadrant_corner_libs $corner] }
+  }
+}
+
+# One corner alone, for the timing views and reports
+proc read_corner_view {corner} {
+  global slow_libs fast_libs typical_libs sram_lib level quadrant_corner_libs
+  foreach lib [dict get [dict create slow $slow_libs fast $fast_libs typical $typical_libs] $corner] { read_liberty $lib }
+  read_liberty $sram_lib
+  if {$level eq "vrf_top"} { read_liberty [dict get $quadrant_corner_libs $corner] }
+}
+
+# Constraints of one mode; a constraint that names no object fails the stage
+proc read_mode_sdc {mode} {
+  global sdc_dir level
+  set sdc $sdc_dir/${level}_$mode.sdc
+  if {![file exists $sdc]} {
+    stage_error "no constraints for $mode ($sdc)"
+  }
+  utl::teeStringBegin
+  read_sdc $sdc
+  set sdc_log [utl::teeStringEnd]
+  if {[regexp -nocase {not found|matched? no|no match} $sdc_log]} {
+    stage_error "$sdc names objects that do not exist"
+  }
+}
+
+# Hold repair with the kit's RVT hold buffers, which the platform's don't-use list bars with
+# every other fractional-drive cell. One HB4xp67 gives the delay of several BUFx2, and BUFx2
+# alone took over 10% of the partition's cell area for hold.
+set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold {margin} {
+  global hold_buffers
+  unset_dont_use $hold_buffers
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 20
+  set_dont_use $hold_buffers
 }
 
 proc stage_error {message} {

@@ -82,23 +82,51 @@ proc stitch {cells input_net} {
   return $net
 }
 
-# A chain may end only on a flop whose QN net has no port and that is no synchronizer stage
-proc fit_tail {cells} {
+# A chain may end only on a flop whose QN net has no port and that is no synchronizer stage.
+# At the top it must also be a flop with a synchronous reset, so that scan_out is known once
+# the core is out of reset in functional use.
+proc can_end {cell reset_only} {
   global synchronizer_pattern
+  set inst [lindex $cell 0]
+  set net [[$inst findITerm QN] getNet]
+  if {[regexp -nocase $synchronizer_pattern [$inst getName]]} { return 0 }
+  if {$net ne "NULL" && [llength [$net getBTerms]]} { return 0 }
+  if {$reset_only && ![string match {*$_SDFF*} [$inst getName]]} { return 0 }
+  return 1
+}
+
+proc fit_tail {cells} {
   for {set i [expr {[llength $cells] - 1}]} {$i >= 0} {incr i -1} {
-    set inst [lindex $cells $i 0]
-    set net [[$inst findITerm QN] getNet]
-    if {[regexp -nocase $synchronizer_pattern [$inst getName]]} { continue }
-    if {$net ne "NULL" && [llength [$net getBTerms]]} { continue }
+    if {![can_end [lindex $cells $i] 0]} continue
     set tail [lindex $cells $i]
     return [concat [lreplace $cells $i $i] [list $tail]]
   }
   stage_error "no flop can end a chain"
 }
 
+# The port leaves the RTL's constant behind, and that driver is removed with its net
+proc remove_dead {net} {
+  if {[llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] { remove_dead $input }
+}
+
 proc drive_port {bterm net} {
+  set old [$bterm getNet]
   $bterm disconnect
   $bterm connect $net
+  if {$old ne "NULL"} { remove_dead $old }
 }
 
 proc names {cells} {
@@ -143,6 +171,21 @@ if {$level eq "vrf_quadrant"} {
     }
   }
 
+  # Chain ends: the reset flops nearest the west edge, where the scan_out ports are
+  set tails {}
+  set pool {}
+  foreach cell [lsort -real -index 1 $flops] {
+    if {[llength $tails] < $chain_count && [can_end $cell 1]} {
+      lappend tails $cell
+    } else {
+      lappend pool $cell
+    }
+  }
+  if {[llength $tails] < $chain_count} {
+    stage_error "only [llength $tails] reset flops can end a top chain"
+  }
+  set flops $pool
+
   # Top segments west to east, the spare flops behind the shorter quadrant chains
   set segment_sizes {}
   set chain_quadrant_lengths {}
@@ -160,7 +203,7 @@ if {$level eq "vrf_quadrant"} {
     set q [expr {$j / $chains_per_quadrant}]
     set k [expr {$j % $chains_per_quadrant}]
     set size [lindex $segment_sizes $j]
-    set cells [fit_tail [snake [lrange $ordered $start [expr {$start + $size - 1}]] 0]]
+    set cells [concat [snake [lrange $ordered $start [expr {$start + $size - 1}]] 0] [list [lindex $tails $j]]]
     incr start $size
     set quadrant [dict get $quadrants $q]
 

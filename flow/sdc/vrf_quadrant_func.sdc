@@ -21,9 +21,10 @@ set_input_delay {*}$core -min 0 $commands
 # Texture write data
 # It comes straight from the texture SRAM's read data pins above us. The SRAM's 218 ps clock to
 # output plus 10% is 240 ps, and up to 100 um of unbuffered wire adds about 25 ps, so the top
-# gets 300 ps.
+# gets 300 ps. The data cannot change before the SRAM's clock to output less 10% (196 ps), and
+# that SRAM is clocked up to about 50 ps ahead of the mean, so the earliest arrival is 100 ps.
 set_input_delay {*}$core -max 300 [get_ports texture_write_data*]
-set_input_delay {*}$core -min 0 [get_ports texture_write_data*]
+set_input_delay {*}$core -min 100 [get_ports texture_write_data*]
 
 # ALU result
 # The block's 450 ps input budget, plus about 45 ps for the top's port buffer and the few um of

@@ -1,0 +1,123 @@
+# Clock trees, then setup and hold repair against the propagated clocks
+
+source flow/scripts/common.tcl
+read_db $build_dir/place.odb
+read_corner_views
+set block [ord::get_db_block]
+read_mode_sdc func
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_max_fanout 24 [current_design]
+
+# The top's trunks and leaf muxes come first, so the tree builder only sees the leaf nets
+set tree_nets {}
+if {$level eq "vrf_top"} {
+  source flow/scripts/clock_trunk.tcl
+}
+
+# Register trees
+# LVT buffers on M5 keep the leaves under the 60 ps clock-pin slew at TT.
+repair_clock_inverters
+set cts_args [list -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 40 -repair_clock_nets -dont_use_dummy_load]
+if {[llength $tree_nets]} {
+  lappend cts_args -clk_nets [join [lmap net $tree_nets { $net getName }] " "]
+}
+clock_tree_synthesis {*}$cts_args
+if {$level eq "vrf_top"} {
+  balance_core_tree
+}
+
+# SRAM clock pins
+# Each SRAM hangs alone on the clock gate of its wrapper, so its clock pin had 357 ps of slew at
+# SS and an edge up to 175 ps ahead of the registers, and the command paths into the SRAMs lost
+# the whole difference. A BUFx12f at each pin mends the slew, and BUFx4 stages behind it bring
+# the edge to within one stage of the registers' mean arrival at SS.
+proc insert_clock_buffer {pin master name} {
+  set block [ord::get_db_block]
+  set net [$pin getNet]
+  set box [$pin getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  $pin disconnect
+  $pin connect $out
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation [expr {[$box xMin] - [dbu 2.0]}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# Rising-edge arrival at SS, midway between early and late, as the mean is counted
+proc slow_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_pin_error pin $pin_name] vertices] 0]
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
+}
+
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set label [string map {/ _ . _ \\ "" \[ _ \] _} [$inst getName]]
+  insert_clock_buffer [$inst findITerm clk] BUFx12f_ASAP7_75t_L ${label}_clock
+  lappend sram_pins [list $inst $label]
+}
+global_connect
+set ::clock_tree_built 1
+read_mode_sdc func
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+foreach entry $sram_pins {
+  lassign $entry inst label
+  set pin_name [$inst getName]/clk
+  set stages 0
+  set arrival [slow_arrival $pin_name]
+  set first $arrival
+  while {$arrival < $mean - 12.0 && $stages < 10} {
+    insert_clock_buffer [$inst findITerm clk] BUFx4_ASAP7_75t_L ${label}_clock_delay_$stages
+    incr stages
+    estimate_parasitics -placement
+    set arrival [slow_arrival $pin_name]
+  }
+  puts [format "SRAM %s: clock at %.1f ps, %d delay stages, now %.1f ps against a mean of %.1f ps" [$inst getName] $first $stages $arrival $mean]
+}
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+write_db $build_dir/cts_tree.odb
+
+# Budgets against the propagated clocks
+set ::clock_tree_built 1
+read_mode_sdc func
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Repair with scan_enable free
+# Shift hops between neighbouring flops need hold buffers, and func holds scan_enable at 0,
+# which would hide them, so the case analysis is lifted here and the hops timed at the core clock.
+unset_case_analysis [get_ports scan_enable]
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_hold 12
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area
+
+write_db $build_dir/cts.odb

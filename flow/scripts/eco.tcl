@@ -1,0 +1,74 @@
+# Timing ECO on the routed database: repair against extracted parasitics, then route the changes
+
+source flow/scripts/common.tcl
+read_db $build_dir/route.odb
+read_corner_views
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_mode_sdc func
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+proc extract {} {
+  global platform_dir build_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_input.spef
+  foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco_input.spef }
+}
+extract
+
+# Repair with scan_enable free, as after the tree
+unset_case_analysis [get_ports scan_enable]
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "Routed: worst setup %.1f ps, worst hold %.1f ps" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+if {$setup >= 0 && $hold >= 0} {
+  puts "No repair needed"
+  write_db $build_dir/eco.odb
+  exit 0
+}
+
+# Pins of every net before the repair, to find the nets it touches
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation] }]]
+  }
+  return $pins
+}
+set before [net_pins]
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_hold 10
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+set after [net_pins]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr touched
+  }
+}
+puts "Nets touched by the repair: $touched"
+global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+set_thread_count 8
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  stage_error "unrouted nets remain after the ECO"
+}
+global_connect
+
+extract
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $build_dir/eco.odb

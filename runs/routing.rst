@@ -1,0 +1,92 @@
+Clock trees and routing
+=======================
+
+These runs take the placed partition and top through our own clock-tree,
+global-route, detailed-route, ECO and final stages (``flow/scripts/cts.tcl``
+to ``final.tcl``). Slack is at SS for setup and at SS and FF for hold, in func
+with scan_enable free, against propagated clocks.
+
+C1: partition tree and hold repair with BUFx2
+---------------------------------------------
+
+The stock tree builder put every register behind one of the partition's 25
+clock gates and then padded the ungated branch with a chain of 15 delay
+buffers. The padding overshot, so the ungated registers sat about 60 ps after
+the gated ones at FF, and the partition's input registers (``result_data``,
+``texture_write_data``) sat up to 70 ps after the mean clock arrival that their
+0 ps minimum input delay counts from::
+
+    [INFO RSZ-0046] Found 2938 endpoints with hold violations.
+        0 |  -106.110 | -39369.082 | u_write_path.g_align.stage_load[0]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 4304 hold buffers.
+
+With the platform's don't-use list, hold repair can only use BUFx2, about
+10 ps a stage at FF. The hold buffers came to 12.2% of the cell area, over the
+10% bar. Three changes followed:
+
+* Hold repair may use the kit's RVT hold buffers (HB1xp67 to HB4xp67), which
+  the platform bars with every fractional-drive cell. One HB4xp67 gives about
+  90 ps at FF.
+* ``texture_write_data`` gets a 100 ps minimum input delay, because it comes
+  from the texture SRAM's clock to output (196 ps less 10%). The derivation is in
+  the specification, section Partition budgets.
+* A try at cutting the tree builder's delay chains by hand made things worse
+  (the chains are nested, so cutting an upper one moved every branch below it),
+  and ``-no_insertion_delay`` gave 173 ps of hold skew against 151. Neither was
+  kept.
+
+=============================  ===============  ===============
+figure                         C1               C2
+=============================  ===============  ===============
+hold buffers                   4,306 BUFx2      2,589 (HB4xp67)
+hold-buffer share of cells     12.2%            7.7%
+setup WNS after the tree       +1.6 ps          -13.8 ps
+hold WNS after repair          +9.7 ps          +9.9 ps
+=============================  ===============  ===============
+
+C2 also carried the SRAM clock buffers of C3's first form (two BUFx12f at each
+SRAM clock pin), which is why its setup is worse.
+
+C3: SRAM clock pins
+-------------------
+
+Each SRAM hangs alone on its wrapper's clock gate, an ICGx1. The flat-timing
+script read 357 ps of slew at SS (220 ps at TT) on those pins, against sign-off's
+60 ps clock-pin limit at TT, and after global routing the SRAMs' clock came up
+to 175 ps ahead of the registers' mean. The command paths into the SRAM write
+data take the whole difference::
+
+    477.9  477.9   clock network delay (propagated)
+    350.0  827.9 v input external delay
+    ...
+    303.4 1303.4   clock network delay (propagated)
+    1273.4 ^ g_bank[0].u_bank.g_sram[0].u_sram.u_ram/clk (fakeram7_64x256)
+    -134.7   slack (VIOLATED)
+
+The tree stage now puts a BUFx12f at every SRAM clock pin and then adds BUFx4
+stages until the pin's rising edge is within 12 ps of the registers' mean at SS.
+On the placed partition that took 3 to 5 stages a pin and moved the pins from
+289 to 318 ps to 411 to 432 ps against a mean of 422 ps.
+
+G1: partition global routing
+----------------------------
+
+With the stock 25% of every layer held back, global routing stalled in its
+overflow passes: 2,448 overflows after 42 passes (11 minutes) on the
+timing-driven placement, and 8,750 after two passes on the routability-driven
+one. The overflow sits in the two channels between the SRAM columns, where the
+write data, masks and read data of four SRAMs run vertically past the
+registers (picture: the congestion map shows both channels saturated from the
+south band to the top of the lower SRAMs).
+
+=================================  ==============================  ==========
+try                                held back                       overflow
+=================================  ==============================  ==========
+timing-driven placement            25% on M2 to M6                 2,448
+routability-driven placement       25% on M2 to M6                 8,750 (2 passes)
+routability-driven placement       10% on M2 to M6                 742 (2 passes), 0 after 9
+core at 48% utilization            10% on M2 to M6                 0 (2 passes)
+=================================  ==============================  ==========
+
+The stage now holds back 10%. The 48% core (channels of 37 um instead of 27)
+routes at once and stays a fallback for the outline at RTL freeze.
