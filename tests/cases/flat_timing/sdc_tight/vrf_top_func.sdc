@@ -1,0 +1,14 @@
+# The small test design at 10 GHz with 300 ps of hold uncertainty, which must fail setup and hold
+
+create_clock -name clk -period 100 [get_ports clk]
+set_case_analysis 0 [get_ports test_mode]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 300 [all_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk din}]
+set_load 4 [all_outputs]
+
+set_input_delay -clock clk -max 30 [get_ports din]
+set_input_delay -clock clk -min 0 [get_ports din]
+set_output_delay -clock clk -max 30 [get_ports dout*]
+set_output_delay -clock clk -min 0 [get_ports dout*]
