@@ -156,7 +156,6 @@ module vrf_texture_buffer
   logic                  input_waiting;
   logic [INDEX_BITS-1:0] input_index;
   logic [1023:0]         input_data;
-  logic                  input_clk;
   logic                  sram_write;
   logic                  sram_read;
 
@@ -276,19 +275,17 @@ module vrf_texture_buffer
 
   assign input_valid = new_valid | input_waiting;
 
-  vrf_clock_gate u_input_clock_gate (
-    .clk        (clk),
-    .enable     (accept),
-    .test_enable(scan_enable),
-    .gated_clk  (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
-    input_index <= free_index;
-    input_data <= texture_data;
-    new_group <= texture_group;
-    new_register <= texture_register;
-    new_mask <= texture_mask;
+  // The input register loads through an enable, not a clock gate. Its enable comes straight
+  // from texture_valid, and a gate spanning the strip needs its enable 80 ps before a clock
+  // edge that runs 130 ps ahead of the registers, which the 550 ps input budget cannot give.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      input_index <= free_index;
+      input_data <= texture_data;
+      new_group <= texture_group;
+      new_register <= texture_register;
+      new_mask <= texture_mask;
+    end
   end
 
   for (genvar q = 0; q < QUADRANTS; q++) begin : g_sram

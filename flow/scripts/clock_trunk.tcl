@@ -188,60 +188,6 @@ foreach clock {clk scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
   }
 }
 
-# Clock gate cloning
-# One gate clocks the texture buffer's input register along the whole strip, and its tree came out
-# 400 ps behind the other registers. A gate whose registers spread over more than 250 um gets a
-# copy for every 200 um of the span, each at the middle of its own registers.
-proc clone_wide_gates {} {
-  set block [ord::get_db_block]
-  set clones 0
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated eq "NULL"} continue
-    set sinks {}
-    foreach iterm [$gated getITerms] {
-      if {[$iterm isInputSignal]} { lappend sinks [list $iterm {*}[iterm_center $iterm]] }
-    }
-    if {[llength $sinks] < 2} continue
-    set sinks [lsort -real -index 1 $sinks]
-    set span [expr {[lindex $sinks end 1] - [lindex $sinks 0 1]}]
-    if {$span <= 250.0} continue
-    set groups [split_even $sinks [expr {int(ceil($span / 200.0))}]]
-    set k 0
-    foreach group $groups {
-      set x 0.0
-      set y 0.0
-      foreach sink $group {
-        set x [expr {$x + [lindex $sink 1] / [llength $group]}]
-        set y [expr {$y + [lindex $sink 2] / [llength $group]}]
-      }
-      if {$k == 0} {
-        place_at $inst $x $y
-      } else {
-        set name [$inst getName]_clone_$k
-        set clone [odb::dbInst_create $block [$inst getMaster] $name]
-        foreach pin {CLK ENA SE} {
-          [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        [$clone findITerm GCLK] connect $net
-        foreach sink $group {
-          [lindex $sink 0] disconnect
-          [lindex $sink 0] connect $net
-        }
-        place_at $clone $x $y
-        incr clones
-      }
-      incr k
-    }
-    puts [format "Clock gate %s: %d registers over %.0f um, %d copies" [$inst getName] [llength $sinks] $span [expr {[llength $groups] - 1}]]
-  }
-  return $clones
-}
-puts "Clock gate copies: [clone_wide_gates]"
-
 # Nets the tree builder takes: the core and ring clocks and every gated net below them
 proc tree_below {net} {
   set nets [list $net]

@@ -145,6 +145,59 @@ proc repair_hold {margin} {
   set_dont_use $hold_buffers
 }
 
+# Clock buffers at a pin, and the SRAM clock pins brought to the registers' mean at SS
+proc insert_clock_buffer {pin master name} {
+  set block [ord::get_db_block]
+  set net [$pin getNet]
+  set box [$pin getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  $pin disconnect
+  $pin connect $out
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation [expr {[$box xMin] - [dbu 2.0]}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# Rising-edge arrival at SS, midway between early and late, as the mean is counted
+proc slow_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_pin_error pin $pin_name] vertices] 0]
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
+}
+
+# Placement estimates in the tree stage; after routing the extracted parasitics stay as read
+proc estimate_parasitics_for_balance {} {
+  if {![info exists ::parasitics_extracted]} { estimate_parasitics -placement }
+}
+
+# The SRAMs are clocked 30 ps after the mean, because the command inputs count from the mean
+# at the late derate while the SRAM captures at the early one, which costs about 85 ps on a
+# 430 ps tree. Their read data has over 600 ps to spare.
+proc balance_sram_clocks {} {
+  global sram_master
+  set mean [expr {[mean_clock_arrival clk slow] + 30.0}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set label [string map {/ _ . _ \\ "" \[ _ \] _} [$inst getName]]
+    set pin_name [$inst getName]/clk
+    set first [slow_arrival $pin_name]
+    set arrival $first
+    set stages 0
+    while {$arrival < $mean - 12.0 && $stages < 10} {
+      set name ${label}_clock_delay_$stages
+      while {[[ord::get_db_block] findInst $name] ne "NULL"} { append name _eco }
+      insert_clock_buffer [$inst findITerm clk] BUFx4_ASAP7_75t_L $name
+      incr stages
+      estimate_parasitics_for_balance
+      set arrival [slow_arrival $pin_name]
+    }
+    puts [format "SRAM %s: clock at %.1f ps, %d delay stages, now %.1f ps against a target of %.1f ps" [$inst getName] $first $stages $arrival $mean]
+  }
+}
+
 proc stage_error {message} {
   puts "ERROR: $message"
   exit 1

@@ -36,55 +36,17 @@ if {$level eq "vrf_top"} {
 # Each SRAM hangs alone on the clock gate of its wrapper, so its clock pin had 357 ps of slew at
 # SS and an edge up to 175 ps ahead of the registers, and the command paths into the SRAMs lost
 # the whole difference. A BUFx12f at each pin mends the slew, and BUFx4 stages behind it bring
-# the edge to within one stage of the registers' mean arrival at SS.
-proc insert_clock_buffer {pin master name} {
-  set block [ord::get_db_block]
-  set net [$pin getNet]
-  set box [$pin getBBox]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set out [odb::dbNet_create $block ${name}_net]
-  $out setSigType CLOCK
-  $pin disconnect
-  $pin connect $out
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out
-  $buffer setLocation [expr {[$box xMin] - [dbu 2.0]}] [$box yMin]
-  $buffer setPlacementStatus PLACED
-}
-
-# Rising-edge arrival at SS, midway between early and late, as the mean is counted
-proc slow_arrival {pin_name} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[sta::get_pin_error pin $pin_name] vertices] 0]
-  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
-}
-
-set sram_pins {}
+# the edge to 30 ps after the registers' mean arrival at SS.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   set label [string map {/ _ . _ \\ "" \[ _ \] _} [$inst getName]]
   insert_clock_buffer [$inst findITerm clk] BUFx12f_ASAP7_75t_L ${label}_clock
-  lappend sram_pins [list $inst $label]
 }
 global_connect
 set ::clock_tree_built 1
 read_mode_sdc func
 estimate_parasitics -placement
-set mean [mean_clock_arrival clk slow]
-foreach entry $sram_pins {
-  lassign $entry inst label
-  set pin_name [$inst getName]/clk
-  set stages 0
-  set arrival [slow_arrival $pin_name]
-  set first $arrival
-  while {$arrival < $mean - 12.0 && $stages < 10} {
-    insert_clock_buffer [$inst findITerm clk] BUFx4_ASAP7_75t_L ${label}_clock_delay_$stages
-    incr stages
-    estimate_parasitics -placement
-    set arrival [slow_arrival $pin_name]
-  }
-  puts [format "SRAM %s: clock at %.1f ps, %d delay stages, now %.1f ps against a mean of %.1f ps" [$inst getName] $first $stages $arrival $mean]
-}
+balance_sram_clocks
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

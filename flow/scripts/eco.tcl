@@ -10,25 +10,15 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+define_process_corner -ext_model_index 0 X
 proc extract {} {
   global platform_dir build_dir
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/eco_input.spef
   foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco_input.spef }
 }
 extract
-
-# Repair with scan_enable free, as after the tree
-unset_case_analysis [get_ports scan_enable]
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts [format "Routed: worst setup %.1f ps, worst hold %.1f ps" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
-if {$setup >= 0 && $hold >= 0} {
-  puts "No repair needed"
-  write_db $build_dir/eco.odb
-  exit 0
-}
+set ::parasitics_extracted 1
 
 # Pins of every net before the repair, to find the nets it touches
 proc net_pins {} {
@@ -39,10 +29,19 @@ proc net_pins {} {
   }
   return $pins
 }
-set before [net_pins]
 
+# SRAM clock pins again, since the routed trees came out later than the placement estimate
 remove_fillers
 global_route -start_incremental
+set before [net_pins]
+balance_sram_clocks
+
+# Repair with scan_enable free, as after the tree
+unset_case_analysis [get_ports scan_enable]
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "Routed: worst setup %.1f ps, worst hold %.1f ps" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_hold 10
 set_placement_padding -global -left 1 -right 1
@@ -59,6 +58,10 @@ dict for {name pins} $after {
   }
 }
 puts "Nets touched by the repair: $touched"
+if {!$touched} {
+  write_db $build_dir/eco.odb
+  exit 0
+}
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 set_thread_count 8
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
