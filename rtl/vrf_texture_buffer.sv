@@ -153,6 +153,7 @@ module vrf_texture_buffer
 
   // Input register
   logic                  input_valid;
+  logic                  input_load;
   logic                  input_waiting;
   logic [INDEX_BITS-1:0] input_index;
   logic [1023:0]         input_data;
@@ -275,11 +276,14 @@ module vrf_texture_buffer
 
   assign input_valid = new_valid | input_waiting;
 
-  // The input register loads through an enable, not a clock gate. Its enable comes straight
-  // from texture_valid, and a gate spanning the strip needs its enable 80 ps before a clock
-  // edge that runs 130 ps ahead of the registers, which the 550 ps input budget cannot give.
+  // The input register loads in every cycle except those in which it holds a return that waits
+  // for the SRAM, and no return is accepted then. Its enable so comes from registers alone: one
+  // taken from texture_valid has to fan out to 1,100 flops along the strip after the 550 ps input
+  // budget, and missed by 99 ps at placement. Contents without new_valid are never used.
+  assign input_load = ~(input_valid & drain_2_valid);
+
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (input_load) begin
       input_index <= free_index;
       input_data <= texture_data;
       new_group <= texture_group;

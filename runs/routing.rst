@@ -90,3 +90,49 @@ core at 48% utilization            10% on M2 to M6                 0 (2 passes)
 
 The stage now holds back 10%. The 48% core (channels of 37 um instead of 27)
 routes at once and stays a fallback for the outline at RTL freeze.
+
+R1: partition detailed routing
+------------------------------
+
+The first detailed route of the partition (the tree of C2, global routing at
+10% held back) started from 12,051 violations and came down to 10 after six
+passes, in about 25 minutes on 8 threads::
+
+    [INFO DRT-0199]   Number of violations = 12051.
+    [INFO DRT-0199]   Number of violations = 2029.
+    [INFO DRT-0199]   Number of violations = 1585.
+    [INFO DRT-0199]   Number of violations = 29.
+    [INFO DRT-0199]   Number of violations = 10.
+
+It was stopped there, since its tree predates C3 and its global-route slack
+was -134.7 ps. The tight channels route, which the 27 um channels of the plan
+needed to show.
+
+T1: the top's trunk and tree, on the placed partition's views
+-------------------------------------------------------------
+
+The top was taken through its tree stage with timing views written from the
+partition's tree-stage database, to try the trunk before the partition was
+routed. The trunk buffers reach the four partition clock pins at 477 to 479 ps
+at SS, the partition adds 372 ps to its registers, and ten BUFx4 stages in front
+of the core tree put the top's registers at 847.8 ps against the partitions'
+849.8 ps.
+
+Two faults showed. The texture buffer's input register sat behind one clock
+gate whose registers spread over 677 um of the strip, and its tree arrived
+400 ps after the other registers (hold -555 ps). Cloning the gate for every
+200 um mended the skew but moved the problem to the gate's enable, which comes
+straight from ``texture_valid``::
+
+    550.0 1440.8 v input external delay
+    ...
+    2022.9   data arrival time
+    1736.1   u_input_clock_gate.u_icg_clone_3/CLK
+     -76.0   library setup time
+    -370.4   slack (VIOLATED)
+
+A clock gate needs its enable about 80 ps before an edge that runs ahead of
+the registers by the depth of its own tree, and the 550 ps input budget cannot
+give that. The input register now loads through an enable instead (RTL change
+of commit 5af234c, all 12 bench runs pass), and the cloning was taken out
+again.
