@@ -370,3 +370,39 @@ registers was written as a part-select at a variable offset. Yosys turns that
 into a shift with a negative offset, and Verilator 5.046 reads the shift back
 wrongly, so every access to banks 1 to 3 used row 0 in the mutant simulation.
 The sequencer now builds each bank's row field with constant bounds.
+
+After layout
+------------
+
+``make signoff`` runs the project's own checks on the final databases and
+netlists of both levels, after ``signoff`` itself. Each prints what it read and
+exits non-zero on a miss or when it cannot run, and ``tests/test_*.sh`` shows
+each one failing on a bad input in CI.
+
+=================================  ==========================================================
+check                              what it judges
+=================================  ==========================================================
+``scan_chain_description.py``      16 chains, lengths within 2%, partition segment first,
+                                   phases as planned; writes the hand-off chain file
+``scan_shift_sim.sh``              load, capture and unload through all 16 chains on the final
+                                   netlists with the four shift phases (Icarus), every bit
+``four_state.py``                  no control output of ``vrf_top`` unknown after reset, from
+                                   an all-X start on the final netlists (Icarus)
+``flat_timing.py``                 setup at SS and hold at SS and FF in func, capture and shift
+                                   with both netlists and their parasitics linked flat, with
+                                   the worst paths across the partition boundary
+``clock_arrivals.py``              shift clock spread within each phase at most 100 ps and
+                                   phase offsets of 1.0 ns plus or minus 100 ps, at every corner
+``clock_tree.py``                  insertion delay and skew at each level, and the clock-tree
+                                   slew against any clock-path limit in the constraints
+``layout_metrics.py``              SLVT share at most 35%, hold buffers under 10% of cell area,
+                                   partition utilization in its window
+``ir_maps.py``                     IR drop maps of both workloads at both levels from
+                                   sign-off's solver files, with the 1.25 scaling
+``check_floorplan.py``             macro places, pin sides and layers, chain tracing
+=================================  ==========================================================
+
+The scan simulation compares a flop that sits behind a closed clock gate during
+capture against its loaded value, which covers 30% of the flops with one random
+pattern. It is zero-delay with a 10 ps output delay on the flop models, because
+bits are lost behind the clock tree's buffers without it.

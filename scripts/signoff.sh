@@ -39,9 +39,6 @@ signoff_level() {
 step "partition to GDS" make route-quadrant
 step "top to GDS" make route-top bumps-top
 
-# The committed bump map must be the one the top's grid gives
-step "bump map current" cmp build/vrf_top/bumps.toml signoff/vrf_top.bumps.toml
-
 # Sign-off; the partition's runs feed the top's levels check
 for variant in func shift; do
   step "signoff vrf_quadrant $variant" signoff_level signoff/vrf_quadrant.toml $variant

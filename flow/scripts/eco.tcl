@@ -58,20 +58,9 @@ dict for {name pins} $after {
   }
 }
 puts "Nets touched by the repair: $touched"
-if {!$touched} {
-  write_db $build_dir/eco.odb
-  exit 0
-}
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
-set_thread_count 8
-detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  stage_error "unrouted nets remain after the ECO"
-}
 global_connect
 
-extract
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-write_db $build_dir/eco.odb
+# The changed nets are routed in a session of their own: detailed_route in this one crashed
+# (a segmentation fault after dumping vias) once the extracted parasitics had been read.
+write_db $build_dir/eco_placed.odb
