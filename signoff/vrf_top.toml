@@ -38,3 +38,8 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout, after synthesis"
+
+# The bump map is committed so that the configuration reads without a build
+[[rebuilt]]
+committed = "signoff/vrf_top.bumps.toml"
+built = "build/vrf_top/bumps.toml"
