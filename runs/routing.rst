@@ -136,3 +136,63 @@ the registers by the depth of its own tree, and the 550 ps input budget cannot
 give that. The input register now loads through an enable instead (RTL change
 of commit 5af234c, all 12 bench runs pass), and the cloning was taken out
 again.
+
+R2: the partition routed to GDS
+-------------------------------
+
+The partition of record was built with the tree of C3 (SRAM pins at the
+registers' mean) and global routing at 10% held back (0 overflow after 9
+passes). Detailed routing went from 11,536 violations to 4 in six passes and
+kept those 4 to the end of its 64 passes. They are M4 spacing markers where
+read-data wires leave the SRAM pins. At global route the command paths into the
+SRAM write data were at -82.0 ps with the SRAM clocks at the mean, which led to
+the 30 ps offset of the SRAM clocks now in the tree and ECO stages.
+
+The ECO stage did not complete. With the extracted parasitics it found setup
+at -22.3 ps and hold at -11.0 ps, added 1 or 2 delay stages at seven SRAM clock
+pins, repaired setup to +5.5 ps on its estimate and inserted 37 hold buffers,
+touching 175 nets. Its detailed route then stopped with a segmentation fault
+after dumping vias. Routed in a fresh session from the database written after
+the incremental global route, the same nets gave 1,145,100 violations, so that
+run was stopped too. The partition of record is therefore the detailed route
+without the ECO, filled and streamed to GDS, and the ECO stays open.
+
+Sign-off (``signoff run signoff/vrf_quadrant.toml``, func workload) on that
+database:
+
+=================================  ==================================================
+check                              result
+=================================  ==================================================
+equivalence, structure, crossings  pass
+placement, macros, grid, power     pass (55.5% utilization)
+IR drop                            0.459% on VSS, 0.434% on VDD (limit 0.8%)
+DRC and LVS                        pass (DRC on 64 of 320 windows)
+routing                            4 M4 spacing markers
+setup                              -62.1 ps at SS, 171 endpoints, -2.31 ns in all
+hold                               -46.2 ps at SS and -41.4 ps at FF, shift only
+clock-pin slew at TT               114.0 ps on 12 of 4,362 pins (limit 60 ps)
+port register skew                 60.7 ps at SS on 4 registers (limit 50 ps)
+slew                               44 pins over 320 ps at SS, worst 428.8 ps
+gate-level simulation              22 of 24; reset_both with random start values
+                                   fails a sequencer assertion on both netlists
+=================================  ==================================================
+
+Our layout metrics on the same database: SLVT 0.42% of cells, hold buffers
+11.61% of cell area (4,054 buffers, over the 10% bar), utilization 55.5%. The
+setup misses are the ``command_write_texture`` fan-out to all 2,048 SRAM write
+data selects. The hold misses in shift are the texture write data, whose 100 ps
+earliest arrival holds only in func and capture, where the texture SRAM reads.
+
+R3: the top to global route
+---------------------------
+
+The top of commit c142566 was placed on timing views of the partition's
+global-route database (mean clock latency 385 ps at SS, 241 ps at FF) and
+reached -26.9 ps at placement. The trunk put the four leaf pins at 478 to
+480 ps at SS, and 8 delay stages brought the top's registers to 873.0 ps
+against the partitions' 863.7 ps. After the tree and its repair, setup was
+-86.4 ps (``result_valid`` into ``u_quadrant3``) and hold -43.6 ps, with 2,370
+hold buffers. Global routing converged to 0 overflow after about 20 passes, at
+-706.1 ps setup and -136.4 ps hold before repair. The repair at global route
+had not finished after an hour and was stopped, so the top has no detailed
+route, GDS or sign-off run yet.

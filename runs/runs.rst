@@ -7,30 +7,35 @@ and DRC wait for the clock tree and routing, so those columns stay empty until
 then. Area is standard-cell area without the SRAMs. The records are the
 synthesis, RTL timing and placement records of this folder.
 
-===  ============  =======  ==================  =========  ========  ====  ========  ===  ==========  ========================================
-run  level         commit   stage reached       WNS        TNS       hold  overflow  DRC  area (um2)  decided
-===  ============  =======  ==================  =========  ========  ====  ========  ===  ==========  ========================================
-S1   vrf_quadrant  3128281  synthesis           +341 ps    0         --    --        --   2,158       15,283 cells at 2 collector entries
-S2   vrf_quadrant  3128281  synthesis           +340 ps    0         --    --        --   2,484       18,017 cells at 3 entries, taken
-S3   vrf_top       3128281  synthesis           -6.8 ps    --        --    --        --   4,560       29,915 cells, texture_mask unregistered
-S4   vrf_top       4a467ab  synthesis           +134.7 ps  0         --    --        --   4,529       inputs registered, 29,639 cells
-P1   vrf_quadrant  1997c0b  placement           -17.3 ps   -0.28 ns  --    --        --   2,804       53.7% utilization, command fan-out
-P2   vrf_top       3128281  placement           -112 ps    -0.37 ns  --    --        --   --          texture_ready output, 16 chains 0.06%
-P3   vrf_top       fbd55bf  constraint check    --         --        --    --        --   --          scan_in pins unconstrained, SDC changed
-P4   vrf_top       4a467ab  placement           -114.6 ps  -0.32 ns  --    --        --   --          reset gating of the ready outputs
-P5   vrf_top       e08d825  placement           -16.6 ps   -0.06 ns  --    --        --   --          within -50 ps, texture_mask input wire
-P6   vrf_quadrant  e08d825  placement           -17.3 ps   -0.28 ns  --    --        --   --          shift slew repaired, worst 282.8 ps
-P7   vrf_top       e08d825  placement           -15.5 ps   -0.09 ns  --    --        --   --          shift slew repaired, worst 315.9 ps
-C1   vrf_quadrant  wip      clock tree          +1.6 ps    0         +9.7  --        --   3,617       4,306 BUFx2 hold buffers, 12.2% of cells
-C2   vrf_quadrant  wip      clock tree          -13.8 ps   -0.19 ns  +9.9  --        --   3,425       HB4xp67 for hold, 7.7%; texture min 100
-G1   vrf_quadrant  wip      global route        --         --        --    8,750     --   --          25% held back stalls: hold back 10%
-R1   vrf_quadrant  wip      detailed route      -134.7 ps  -8.25 ns  +7.7  0         10   --          channels route; SRAM clocks 175 ps early
-T1   vrf_top       wip      clock tree (trial)  -370 ps    --        -555  --        --   --          texture input clock gate: RTL change
-===  ============  =======  ==================  =========  ========  ====  ========  ===  ==========  ========================================
+===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
+run  level         commit   stage reached       WNS        TNS       hold   overflow  DRC  area (um2)  decided
+===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
+S1   vrf_quadrant  3128281  synthesis           +341 ps    0         --     --        --   2,158       15,283 cells at 2 collector entries
+S2   vrf_quadrant  3128281  synthesis           +340 ps    0         --     --        --   2,484       18,017 cells at 3 entries, taken
+S3   vrf_top       3128281  synthesis           -6.8 ps    --        --     --        --   4,560       29,915 cells, texture_mask unregistered
+S4   vrf_top       4a467ab  synthesis           +134.7 ps  0         --     --        --   4,529       inputs registered, 29,639 cells
+P1   vrf_quadrant  1997c0b  placement           -17.3 ps   -0.28 ns  --     --        --   2,804       53.7% utilization, command fan-out
+P2   vrf_top       3128281  placement           -112 ps    -0.37 ns  --     --        --   --          texture_ready output, 16 chains 0.06%
+P3   vrf_top       fbd55bf  constraint check    --         --        --     --        --   --          scan_in pins unconstrained, SDC changed
+P4   vrf_top       4a467ab  placement           -114.6 ps  -0.32 ns  --     --        --   --          reset gating of the ready outputs
+P5   vrf_top       e08d825  placement           -16.6 ps   -0.06 ns  --     --        --   --          within -50 ps, texture_mask input wire
+P6   vrf_quadrant  e08d825  placement           -17.3 ps   -0.28 ns  --     --        --   --          shift slew repaired, worst 282.8 ps
+P7   vrf_top       e08d825  placement           -15.5 ps   -0.09 ns  --     --        --   --          shift slew repaired, worst 315.9 ps
+C1   vrf_quadrant  wip      clock tree          +1.6 ps    0         +9.7   --        --   3,617       4,306 BUFx2 hold buffers, 12.2% of cells
+C2   vrf_quadrant  wip      clock tree          -13.8 ps   -0.19 ns  +9.9   --        --   3,425       HB4xp67 for hold, 7.7%; texture min 100
+G1   vrf_quadrant  wip      global route        --         --        --     8,750     --   --          25% held back stalls: hold back 10%
+R1   vrf_quadrant  wip      detailed route      -134.7 ps  -8.25 ns  +7.7   0         10   --          channels route; SRAM clocks 175 ps early
+T1   vrf_top       wip      clock tree (trial)  -370 ps    --        -555   --        --   --          texture input clock gate: RTL change
+R2   vrf_quadrant  aa830b7  GDS, sign-off       -62.1 ps   -2.31 ns  -46.2  0         4    3,552       ECO crashed; 11.6% hold buffers
+S5   vrf_top       c142566  synthesis           --         --        --     --        --   4,591       32,204 cells, enable from registers
+R3   vrf_top       c142566  global route        -706.1 ps  --        -136   0         --   7,418       repair at global route too slow
+===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
 slew-repair change of the placement stage, which was committed after them.
 Runs marked wip used the working tree between commits e2d0a19 and aa830b7, whose
 stage scripts their records describe. From C1 on, WNS is at SS with propagated
 clocks and hold at SS and FF, both in func with scan_enable free. The clock-tree
-and routing runs are recorded in the clock trees and routing record.
+and routing runs are recorded in the clock trees and routing record. R2 ran the
+stages of commit aa830b7 up to detailed routing and the final stage of commit
+c65226c on that route, without the ECO.
