@@ -84,8 +84,11 @@ Open:
   sequencer assertion with the partition's netlists, and passes on the RTL.
 - The partition outline at 53% is 196.99 x 154.17 um, wider than the built
   187.92 um, which also eases the SRAM channels (run G1).
-- Mutant survivors: three top survivors (drain order and slot counting) need a
-  cycle-exact model of the drain choices; the test plan lists each.
+- Mutant survivors: the draw on the RTL of commit c142566 kills 26 of 30 top
+  mutants (14 of 20 in control logic) and 30 of 30 partition mutants (15 of 20),
+  above the bars. The survivors of this new top draw have not been analysed yet;
+  those of the earlier draw are in the test plan, three of them (drain order and
+  slot counting) waiting for a cycle-exact model of the drain choices.
 - With one collector entry a threshold steal can take the slot that fairness
   kept free, so a refused bank waits up to six slots there instead of four.
 - The top is about twice its planned cell count and 204 cells over its bar
