@@ -177,6 +177,9 @@ gate-level simulation              22 of 24; reset_both with random start values
                                    fails a sequencer assertion on both netlists
 =================================  ==================================================
 
+The shift workload run gives the same misses, 11.1 mW against 27.4 mW in func,
+and 0.146% of IR drop.
+
 Our layout metrics on the same database: SLVT 0.42% of cells, hold buffers
 11.61% of cell area (4,054 buffers, over the 10% bar), utilization 55.5%. The
 setup misses are the ``command_write_texture`` fan-out to all 2,048 SRAM write

@@ -53,7 +53,7 @@ c142566 (the partition's RTL is unchanged since commit 195059e).
 | SLVT share of cells | at most 35% | partition 0.42% routed | R2 |
 | hold buffers | under 10% of cell area | partition 11.61% (miss) | R2 |
 | clock-pin slew at TT | at most 60 ps | partition 114.0 ps on 12 of 4,362 pins (miss) | R2 |
-| static IR drop, func | 0.8% partition, 1.6% top | partition 0.459% (0.574% at 1.25x) | R2 |
+| static IR drop | 0.8% partition, 1.6% top | partition 0.459% in func (0.574% at 1.25x), 0.146% in shift | R2 |
 | partition DRC and LVS | clean | pass (DRC on 64 of 320 windows) | R2 |
 | RTL line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, CI |
 | shift clock arrivals | 100 ps spread, 1.0 ns +/- 100 ps offsets | not measured: the top is not routed | |
