@@ -4,6 +4,13 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build
 export TMPDIR ?= /tmp
 
+# A kept build folder is judged by the content of the committed inputs, not by their dates,
+# since a fresh checkout dates every file anew (scripts/input_times.py).
+INPUT_TIMES := $(shell python3 scripts/input_times.py $(BUILD) 2>&1 || echo INPUT_TIMES_FAILED)
+ifneq ($(findstring INPUT_TIMES_FAILED,$(INPUT_TIMES)),)
+$(error $(INPUT_TIMES))
+endif
+
 .PHONY: synth synth-quadrant synth-top
 
 synth: synth-quadrant synth-top

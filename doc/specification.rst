@@ -337,12 +337,14 @@ ports                   func      shift     derivation
 With these, the partition keeps 620 ps of the cycle for the command fan-out to
 the SRAM pins, which is its tightest path.
 
-The earliest arrival is 0 ps on every input except ``texture_write_data`` in
-func and capture, which gets 100 ps. Its data cannot change before the texture
+The earliest arrival is 0 ps on every input except ``texture_write_data``,
+which gets 100 ps in every mode. Its data cannot change before the texture
 SRAM's clock to output (218 ps less 10%, 196 ps), and that SRAM's clock reaches
-it up to about 50 ps ahead of the top's mean, which leaves 46 ps of margin. The
-top's own hold check on that path, and the flat timing of both levels, confirm
-the figure.
+it up to about 50 ps ahead of the top's mean, which leaves 46 ps of margin. In
+shift the texture SRAMs run on phase 0, the phase of partition 0, so the same
+figure holds there; partitions 1 to 3 see the data a whole phase or more later.
+The top's own hold check on that path and the flat timing of both levels are
+the checks of this figure.
 
 Floorplan
 ---------

@@ -52,7 +52,7 @@ input_ns = [0.10, 0.30]
 [[timing.port]]
 name = "texture_write_data*"
 modes = ["shift"]
-input_ns = [0.0, 3.30]
+input_ns = [0.10, 3.30]
 
 [[timing.port]]
 name = "result_*"

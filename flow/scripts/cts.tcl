@@ -32,6 +32,74 @@ if {$level eq "vrf_top"} {
   balance_core_tree
 }
 
+# Far sinks of small trees
+# A tree of a few registers spread over the block gets only its H-tree buffers: in the partition
+# the ungated registers hung 65 um from their leaf buffer, with 114 ps of clock-pin slew at TT
+# against the 60 ps limit. Each group of registers that far away gets a buffer of its own beside
+# it. Clock buffers, gates and SRAMs are left alone, since the tree's upper levels span the block
+# by design.
+proc split_far_clock_sinks {far_um group_um master} {
+  set block [ord::get_db_block]
+  set far [dbu $far_um]
+  set span [dbu $group_um]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
+    }
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    set origin [[$driver getInst] getLocation]
+    set remote {}
+    foreach sink $sinks {
+      if {![regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]]} continue
+      set at [[$sink getInst] getLocation]
+      if {abs([lindex $at 0] - [lindex $origin 0]) + abs([lindex $at 1] - [lindex $origin 1]) > $far} {
+        lappend remote $sink
+      }
+    }
+    while {[llength $remote]} {
+      set seed [[[lindex $remote 0] getInst] getLocation]
+      set group {}
+      set rest {}
+      foreach sink $remote {
+        set at [[$sink getInst] getLocation]
+        if {abs([lindex $at 0] - [lindex $seed 0]) <= $span && abs([lindex $at 1] - [lindex $seed 1]) <= $span} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set remote $rest
+      set x 0
+      set y 0
+      foreach sink $group {
+        set at [[$sink getInst] getLocation]
+        incr x [lindex $at 0]
+        incr y [lindex $at 1]
+      }
+      set name farbuf_${added}_[$net getName]
+      set name [string map {/ _ . _ \\ "" \[ _ \] _} $name]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set out [odb::dbNet_create $block ${name}_net]
+      $out setSigType CLOCK
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $out
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "split_far_clock_sinks: $added buffers for sink groups over $far_um um from their clock buffer"
+}
+split_far_clock_sinks 40 15 BUFx8_ASAP7_75t_L
+
 # SRAM clock pins
 # Each SRAM hangs alone on the clock gate of its wrapper, so its clock pin had 357 ps of slew at
 # SS and an edge up to 175 ps ahead of the registers, and the command paths into the SRAMs lost

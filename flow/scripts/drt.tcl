@@ -6,7 +6,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count 8
 
 detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/maze.log \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 24 -verbose 1
 check_antennas
 if {![design_is_routed]} {
   stage_error "unrouted nets remain"

@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: repair against extracted parasitics, then route the changes
+# Timing ECO on the routed database: repair against the extracted parasitics, then route the changes
 
 source flow/scripts/common.tcl
 read_db $build_dir/route.odb
@@ -7,17 +7,11 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_mode_sdc func
 source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/scripts/grt_layers.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-  global platform_dir build_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_input.spef
-  foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco_input.spef }
-}
-extract
+# Parasitics extracted from the detailed route in a session of their own
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/route.spef }
 set ::parasitics_extracted 1
 
 # Pins of every net before the repair, to find the nets it touches
@@ -42,6 +36,8 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "Routed: worst setup %.1f ps, worst hold %.1f ps" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
 
+# Slew and capacitance first: routing left 44 pins over the 320 ps slew limit at SS.
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_hold 10
 set_placement_padding -global -left 1 -right 1
@@ -61,6 +57,17 @@ puts "Nets touched by the repair: $touched"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 global_connect
 
-# The changed nets are routed in a session of their own: detailed_route in this one crashed
-# (a segmentation fault after dumping vias) once the extracted parasitics had been read.
-write_db $build_dir/eco_placed.odb
+# Detailed routing, in this session
+# Routing only the changed nets stopped four minutes in with DRT-1231 (no access point) on the
+# scan-enable pin of a flop that the repair had not touched, so every signal wire is taken out
+# and the block is routed again on its updated guides.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count 8
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1
+if {![design_is_routed]} {
+  stage_error "unrouted nets remain after the ECO"
+}
+write_db $build_dir/eco.odb

@@ -8,15 +8,14 @@ set ::clock_tree_built 1
 read_mode_sdc func
 
 source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/scripts/grt_layers.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_max_fanout 24 [current_design]
 
 # Routing
 # The channels between the SRAM columns carry most of the partition's vertical wiring. With
 # the stock 25% of each layer held back, the router stayed at about 8,700 overflows there and
-# did not converge; holding back 10% left 742 after two passes.
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.10
+# did not converge; holding back 10% (flow/scripts/grt_layers.tcl) left 742 after two passes.
 pin_access
 global_route -congestion_report_file $build_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -147,6 +147,45 @@ report_tns
 repair_timing -setup -repair_tns 100
 repair_design_unheld
 
+# Input port buffers
+# Repair buffers most inputs by itself, but 27 command inputs of small fanout still met logic
+# straight from the pin, which sign-off counts against each port. Each input whose net reaches
+# a cell other than a buffer or inverter gets a BUFx4 beside its pin. Clock inputs keep their
+# own trees.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match *clk* [$bterm getName]]} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  set logic 0
+  foreach iterm $loads {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+  }
+  if {!$logic} continue
+  set name portbuf_$port_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [dbu 1.0])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [dbu 1.0])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "Input port buffers added: $port_buffers"
+global_connect
+estimate_parasitics -placement
+repair_design_unheld
+
 # Legal placement
 # Legalisation pushes a few dozen of the top's nets back over the slew limit. They are repaired
 # once more with 10% margin, because without it the second legalisation left one at 322 ps.

@@ -29,7 +29,9 @@ set commands [get_ports command_*]
 set_input_delay {*}$shift -max 3350 $commands
 set_input_delay {*}$shift -min 0 $commands
 set_input_delay {*}$shift -max 3300 [get_ports texture_write_data*]
-set_input_delay {*}$shift -min 0 [get_ports texture_write_data*]
+# The texture SRAM's read data cannot change before its clock to output less 10% in any mode, and
+# partition 0 shifts on phase 0 with the SRAMs, so the earliest arrival is the functional 100 ps.
+set_input_delay {*}$shift -min 100 [get_ports texture_write_data*]
 set results [get_ports result_*]
 set_input_delay {*}$shift -max 2050 $results
 set_input_delay {*}$shift -min 0 $results
