@@ -181,11 +181,17 @@ plusargs                           what it checks                               
                                    chain of ones at the next edge, and ones shifted in after the
                                    release must reach ``ring_out`` exactly 103 edges later, as
                                    the synchronizer is bypassed.
-``+test=reset_both``               a random start (random state and random inputs on every          DR7
-``+verilator+rand+reset+2``        functional port and the ring), both resets at their minimum
-``+verilator+seed+11``             length with the inputs still random, both again in mid-
-                                   traffic with the core reset the longer, and a core reset at a
-                                   random point of random traffic.
+``+test=reset_both``               a random start (random state, one short core reset as at         DR7
+``+verilator+rand+reset+2``        power-on, then random inputs on every functional port and the
+``+verilator+seed+11``             ring), both resets at their minimum length with the inputs
+                                   still random, both again in mid-traffic with the core reset
+                                   the longer, and a core reset at a random point of random
+                                   traffic. Without the power-on reset the core synchronizer
+                                   could start released, since it asserts only when ``rst_n``
+                                   falls, and the sequencer's assertions then judged flops that
+                                   had never been reset. That made the run depend on the seed:
+                                   the gate-level runs of sign-off, which set their own seeds,
+                                   failed it, and 16 of 40 seeds failed it on the RTL.
 ``+test=shift``                    ``test_mode``, ``scan_clock_select`` and ``scan_enable`` high,   DR1, DR3,
                                    ``clk`` stopped, 1,000 shift cycles of the four scan clocks      DR10
                                    (4.0 ns, rising at 0, 1, 2 and 3 ns) with random ``scan_in``
@@ -340,30 +346,41 @@ Mutants
 -------
 
 Sign-off draws mutants from the RTL as Yosys reads it and runs all twelve runs
-on each. At commit c2ac7fa, the top's
-draw caught 27 of 30 mutants over all modules and 16 of 20 in control logic
-(``signoff run signoff/vrf_top.toml --only mutants``), and the partition's draw
-30 of 30 and 15 of 20. The survivors and what answers them:
+on each. On the RTL of commit c142566 the top's draw first caught 26 of 30
+mutants over all modules and 14 of 20 in control logic. Four of the survivors
+now get a test, and the draw catches 27 of 30 and 17 of 20
+(``signoff run signoff/vrf_top.toml --only mutants`` with the bench of this
+commit). The partition's draw catches 30 of 30 and 15 of 20.
 
 ==========================  ===========================================================
-survivor                    reason
+top mutant                  answer
 ==========================  ===========================================================
-top 9, partition 95 and 99  ``read_pending`` stuck at 1 reloads a bank read register
-                            every cycle, which changes only the slot C operand of ops
-                            with fewer than three sources, and that operand is undefined
-top 18                      ``merge_read`` forced in quadrant 1 changes only a read
-                            register that an undefined operand shows
-top 103, partition 90, 109  a collector ``collect`` stuck at 1 changes only an operand
-                            slot that the op does not read
-partition 110               collector B entry compare stuck at 1, the same for slot B
-top 24                      a constant of the write pipeline inverted gives one stray
-                            write within three cycles of a core reset, when register
-                            contents are undefined and the ports are still closed
-top 94, 105, 106            they change the order in which returns drain or how many
-                            slots they take, within what the interface allows. A test
-                            needs a cycle-exact model of the drain and fairness
-                            choices, which the bench does not have. Listed as open.
+23, ``snapshot[71]``        after each ring read with exact stall counts, seven more
+inverted                    captures 123 ring cycles apart must return the same counters
+                            while the core is quiet (``ring_check_steady``)
+103, source 2 compare       three hazard cases accept an op and the return it reads in
+stuck at 0                  the same cycle, reading it through slot A, B and C
+107, sequencer ``ready``    a latency case in which an op gives up exactly two slots to
+stuck at 1                  returns after its bank sat idle, its operands 24 cycles
+                            after the previous op of the bank
+106, reset of               the first returns that fill the buffer come every other
+``kept_exists`` inverted    cycle, and this mutant loses one at 63 held
+10 and 19, a bank read      they reload a bank read register after a cycle with no
+register reloaded           read, which changes only operands of sources the op does
+                            not read, and those are undefined
+102, ``command_collect_b``  the extra loads go to the entry that the next op will use,
+stuck at 1                  never to one in use
+26, a write-pipeline        one stray write three cycles after a core reset, when
+constant                    register contents are undefined and the ports still closed
+94 and 101, one buffer      ``entry_draining`` of entry 40 stuck at 0 and ``fresh`` of
+entry each                  entry 54 forced on mostly move an op by a slot. A test needs
+                            directed cases timed to those entries or a cycle-exact model
+                            of the drain choices, which the bench does not have. Open.
 ==========================  ===========================================================
+
+The earlier draw, at commit c2ac7fa, left the same kinds of survivors in the
+partition (95 and 99 reload a read register, 90, 109 and 110 collect an entry
+that the op does not read), all answered in the same way.
 
 The first top draw could not start, because the row select of the command
 registers was written as a part-select at a variable offset. Yosys turns that

@@ -199,6 +199,18 @@ def latency():
     program.ret(5, 20, FULL_MASK, random_row(rng), min_ops=start + 20)
     stream(program, rng, 60, range(4))
     program.step(STEP_DRAIN, 20)
+
+    # The two slots a ready op gives to returns count from its own first
+    # slot. Q leaves on an idle pipeline, eight returns of its bank arrive
+    # right behind it, and P comes four rotations after Q. The returns drain
+    # in the free write slots before P, and P still gives up exactly two
+    # slots, so its operands leave 24 cycles after Q's.
+    program.op(1, (), 0, flags=OP_ISOLATED | OP_POSITION, delay=16, position=0)
+    start = len(program.ops)
+    for register in range(8, 16):
+        program.ret(1 + BANKS * (register % 4), register, FULL_MASK, random_row(rng), min_ops=start)
+    program.op(5, (2,), 3, flags=OP_SPACING, delay=15, position=24, min_returns=len(program.returns))
+    program.step(STEP_DRAIN, 20)
     ring(program, RING_READ | RING_EXACT_STALLS | RING_SLOTS_NONZERO, 0, single)
     return program
 
@@ -310,6 +322,16 @@ def hazard():
         program.op(group, (register,), 3)
         stream(program, rng, 6, background)
 
+    # An op accepted with a return that it reads, deciding from the op input
+    # register while the return still stands in the texture input register.
+    # K, in bank 0, sets the cycle: the return follows it at once, and the op
+    # of bank 1 comes with it at the position that decides at the next edge.
+    for register, sources in ((20, (20,)), (21, (0, 21)), (22, (1, 0, 22))):
+        program.step(STEP_DRAIN, 4)
+        program.op(4, (), 16, flags=OP_ISOLATED | OP_POSITION, delay=40, position=0)
+        program.ret(9, register, FULL_MASK, random_row(rng), min_ops=len(program.ops))
+        program.op(9, sources, 2)
+
     readback(program, range(GROUPS), range(16))
     return program
 
@@ -321,12 +343,13 @@ def buffer():
     busy = list(range(8))
     initialize(program, range(GROUPS), busy)
 
-    # 64 returns held while ops keep every issue slot
+    # 64 returns held while ops keep every issue slot. They come every other
+    # cycle, so that the port idles once at every fill level.
     program.step(STEP_ARM_BUFFER)
     start = len(program.ops)
     for _ in range(80):
         program.ret(rng.randrange(GROUPS), rng.randrange(16, 24), rng.choice([FULL_MASK, quadrant_mask(rng)]),
-                    random_row(rng), min_ops=start)
+                    random_row(rng), min_ops=start, delay=1)
     stream(program, rng, 300, busy)
     program.step(STEP_DRAIN, 100)
     program.step(STEP_CHECK_BUFFER)

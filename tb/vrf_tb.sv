@@ -36,6 +36,11 @@ module vrf_tb;
   localparam int LANDING_RING_CYCLES = 9;
   localparam int RESET_LANDING_RING_CYCLES = 24;
   localparam int SNAPSHOT_RING_CYCLES = 10;
+  // A read takes 104 ring cycles, so repeated captures stand 123 apart. The
+  // ring clock slips one core cycle in 20 ring cycles, so seven captures step
+  // through that slip in threes and meet every phase of the handshake round.
+  localparam int STEADY_READS = 7;
+  localparam int STEADY_GAP_RING_CYCLES = 19;
   localparam int STALL_LIMIT = 3000;
   // Half a percent off 10 ns, so that the ring edges walk through every phase
   // of the core clock and the crossings see every alignment.
@@ -1063,6 +1068,22 @@ module vrf_tb;
       fail($sformatf("ring %s: texture_slots did not move", where));
   endtask
 
+  // With the core quiet its counters stand still, so every later capture
+  // must return the counters of the first. The chain is shifted back to the
+  // same contents for a later update.
+  task automatic ring_check_steady(input logic [31:0] config_word, input string where);
+    logic [CHAIN_BITS-1:0] first;
+    first = ring_read_bits;
+    for (int read_index = 1; read_index <= STEADY_READS; read_index++) begin
+      repeat (STEADY_GAP_RING_CYCLES) @(negedge ring_clk);
+      ring_build(1'b1, 1'b1, 1'b0, chain_of(config_word));
+      ring_run(1'b1);
+      if (ring_read_bits[CHAIN_BITS-1:23] != first[CHAIN_BITS-1:23])
+        fail($sformatf("ring %s: capture %0d of a quiet core read counters %h, the first read %h",
+                       where, read_index, ring_read_bits[CHAIN_BITS-1:23], first[CHAIN_BITS-1:23]));
+    end
+  endtask
+
   // Capture beats update and update beats shift. We load a pattern without
   // update, then raise all three: the read-out must show the registers. Then
   // update and shift together must load the registers and leave the chain.
@@ -1258,6 +1279,8 @@ module vrf_tb;
             ring_run(1'b1);
             if (arg0 & RING_RELEASE) open_gates(step + 1);
             if (arg0 & RING_READ) ring_check_read(arg2, arg0, $sformatf("step %0d", step));
+            if ((arg0 & RING_READ) && (arg0 & RING_EXACT_STALLS) && !(arg0 & RING_RELEASE))
+              ring_check_steady(arg1, $sformatf("step %0d", step));
             if (arg0 & RING_SETTLE) ring_settle();
           end
         end
@@ -1422,7 +1445,17 @@ module vrf_tb;
     for (int step = 0; step < MAX_STEPS; step++) step_memory[step] = '0;
     load_program();
 
-    if (step_action(0) != STEP_RANDOM_INPUTS) power_on();
+    // A random start still takes one short core reset. The synchronizer asserts only when
+    // rst_n falls, and the sequencer's invariants hold from its reset on; the flops without
+    // a reset and the whole ring domain keep their random start.
+    if (step_action(0) != STEP_RANDOM_INPUTS) begin
+      power_on();
+    end else begin
+      rst_n = 1'b0;
+      clk_running = 1'b1;
+      repeat (2) @(negedge clk);
+      rst_n = 1'b1;
+    end
 
     for (int step = 0; step < step_total; step++) begin
       wait_gates(step);
