@@ -199,3 +199,114 @@ hold buffers. Global routing converged to 0 overflow after about 20 passes, at
 -706.1 ps setup and -136.4 ps hold before repair. The repair at global route
 had not finished after an hour and was stopped, so the top has no detailed
 route, GDS or sign-off run yet.
+
+R4: the partition with port buffers, local clock buffers and the ECO
+---------------------------------------------------------------------
+
+The partition was built again from synthesis with the stages of commit
+954a3e3, which take four findings of R2 into the flow:
+
+- 561 inputs whose pin met logic directly got a BUFx4 beside the pin
+  (``Input port buffers added: 561`` in the placement log); R2's sign-off
+  counted 27 command ports against the port-buffer rule.
+- The ungated registers hung 65 um from their H-tree buffers, which gave the
+  114 ps clock-pin slew at TT. Registers more than 40 um from their clock buffer
+  now get a BUFx8 of their own, 28 of them in the partition.
+- The SRAM clock pins stand 30 ps after the registers' mean, and texture write
+  data keeps its 100 ps earliest arrival in shift too.
+- The ECO reads parasitics extracted in a session of their own. In R2, the
+  extraction in the ECO's session had changed the database under the router.
+
+The first ECO routed only the 104 nets that the repair touched, and stopped
+four minutes into detailed routing::
+
+  [ERROR DRT-1231] Pin g_bank\[3\].u_bank.read_data\[174\]$_DFF_P_/SE does not have access point
+
+That flop was not touched, so the ECO now takes out every signal wire after its
+incremental global route and routes the block again on the updated guides
+(4 violations after 24 passes, the same M4 markers as in R2).
+
+==========================  ==============  ===============
+figure                      R2              R4
+==========================  ==============  ===============
+global route, before repair -82.0 ps        -129.8 ps
+global route, after repair  --              -24.6 ps
+routed, before the ECO      -22.3 ps        -21.9 ps
+ECO repair estimate         +5.5 ps         +5.2 ps
+final, own report at SS     -62.1 ps        -4.9 ps, hold +9.5 ps
+cells, cell area            24,940, 3,552   26,263, 3,692 um2
+hold buffers                11.61%          13.03% (4,725)
+DRC markers after routing   4               4
+==========================  ==============  ===============
+
+The ECO gave 28 slew repairs, 37 resized cells and 9 hold buffers, and its
+route took about 20 minutes. The hold buffers grew by 671 against R2, mostly
+on SRAM inputs, since the SRAM clocks now stand 30 ps later. The partition's
+clock latency is 362.8 ps at SS and 226.4 ps at FF (R2: 359.3 and 223.6).
+
+Sign-off of R4 (``signoff run signoff/vrf_quadrant.toml``, func and shift
+workloads, 22 checks passed in each):
+
+=================================  ==================================================
+check                              result
+=================================  ==================================================
+equivalence, structure, crossings  pass
+placement, macros, grid, power     pass (56.0% utilization)
+bench, coverage, mutants           pass; gate-level runs 24 of 24
+IR drop                            0.457% func, 0.161% shift (limit 0.8%)
+power                              27.7 mW func, 11.3 mW shift
+DRC and LVS                        pass
+routing                            4 M4 spacing markers
+setup                              met, +41.2 ps at SS in every mode
+hold                               -9.9 ps at FF on 2 endpoints (``command_write[0]``
+                                   to an SRAM ``we_in``)
+clock-pin slew at TT               met (R2: 114.0 ps on 12 pins)
+port register skew                 84.9 ps at SS on 16 registers (limit 50 ps)
+slew                               1 pin at 338.1 ps at SS (R2: 44 pins)
+port buffers                       ``scan_out[0]`` and ``[1]`` meet logic directly
+=================================  ==================================================
+
+The gate-level check fails only because its pending row from R2 is now
+empty. The read_upper and read_pending registers, which hang on the tree of the
+ungated clock, are late by up to 84.9 ps, since their local buffers came
+after the tree builder had balanced the latency. Both workloads give the same
+timing misses.
+
+R5: the top to detailed route
+-----------------------------
+
+The top of commit c142566 was placed on the timing views of R2 with the stages
+of commit 954a3e3. Its global route in R3 had sent 985 of the 1,024
+``texture_data`` nets round the partitions through the 12 um channels on M2 and
+M3 (about 450 um for a 160 um climb), which gave the -706 ps. The global router
+counts the top layer as shut in over a block whose obstructions reach the layer
+below, so with M7 as its top layer it never used M7 over a partition. With M8
+in its range at no capacity, M7's resources went from 1.56 to 2.77 million,
+205 M7 guides cross quadrant 0, and the routing time fell from 9:31 to 1:22.
+
+================================  =================  =================
+figure                            R3                 R5
+================================  =================  =================
+placement WNS at SS               -26.9 ps           -15.6 ps
+after the tree and repair         -86.4 ps, -43.6    -84.0 ps, -59.3
+global route, before repair       -706.1 ps          -150.3 ps
+global route, after repair        not finished       -156.6 ps, -71.4
+hold buffers after the tree       2,370              3,017
+================================  =================  =================
+
+The worst setup path is ``result_valid`` into ``u_quadrant0``. The top's
+registers sit at 950 ps at SS on the global-route parasitics, against the
+partitions' 452 ps pins plus 363 ps inside, although the tree stage balanced
+them to 812.8 and 817.5 ps on its own estimate. Two causes are visible in the
+clock paths: the far-register buffers (177 at the top) come after the core
+tree's balancing, and the core tree's deep register branch (ten levels, with
+two long-wire repeaters from the design repair) came out slower on the routed
+estimate than on the M5 wire model. Both belong to the next top run.
+
+Detailed routing went from 18,632 violations to 2 in five passes (31, 36, 18,
+14 and 6 minutes) and to 0 in the seventh, 2 hours 6 minutes in all on 8
+threads. The top's ECO was not run, since its full reroute would take about as
+long again: the final stage filled the detailed route as it stood, at -128.0 ps
+setup and -57.2 ps hold on R2's views (our own report at SS and FF). The GDS
+holds the partition of R4, whose pins and outline are those of R2 and whose
+clock latency is 3.5 ps longer, and sign-off reads R4's views.

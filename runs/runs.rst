@@ -29,6 +29,8 @@ T1   vrf_top       wip      clock tree (trial)  -370 ps    --        -555   --  
 R2   vrf_quadrant  aa830b7  GDS, sign-off       -62.1 ps   -2.31 ns  -46.2  0         4    3,552       ECO crashed; 11.6% hold buffers
 S5   vrf_top       c142566  synthesis           --         --        --     --        --   4,591       32,204 cells, enable from registers
 R3   vrf_top       c142566  global route        -706.1 ps  --        -136   0         --   7,418       repair at global route too slow
+R4   vrf_quadrant  954a3e3  GDS, sign-off       +41.2 ps   0         -9.9   0         4    3,692       ECO routes; port and local clock buffers
+R5   vrf_top       954a3e3  GDS, sign-off       -128.0 ps  -3.89 ns  -57.2  0         0    --          M7 over partitions; no ECO at the top
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -38,4 +40,7 @@ stage scripts their records describe. From C1 on, WNS is at SS with propagated
 clocks and hold at SS and FF, both in func with scan_enable free. The clock-tree
 and routing runs are recorded in the clock trees and routing record. R2 ran the
 stages of commit aa830b7 up to detailed routing and the final stage of commit
-c65226c on that route, without the ECO.
+c65226c on that route, without the ECO. R4 and R5 ran the stages of commit
+954a3e3 on the RTL of commit c142566; R4's figures are sign-off's, R5's come
+from our final-stage report on R2's timing views (sign-off reads R4's). R5 went
+from detailed route straight to the final stage.

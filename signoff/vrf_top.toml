@@ -3,6 +3,9 @@ include = ["signoff/vrf_top.limits.toml", "signoff/vrf_top.$variant.toml", "sign
 name = "vrf_top-$variant"
 design = "designs/vrf_top.json"
 
+# The four scan clocks share one 4 ns period at fixed 1 ns offsets
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
 [vars]
 variant = "func"
 
@@ -43,3 +46,26 @@ reason = "scan flops are swapped and stitched in the layout, after synthesis"
 [[rebuilt]]
 committed = "signoff/vrf_top.bumps.toml"
 built = "build/vrf_top/bumps.toml"
+
+# Ring and core domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_ring.request", "u_ring_core.acknowledge"]
+reason = "the two levels of the four-phase handshake, each into a two-flop synchronizer of the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_ring.transfer_threshold", "u_control_ring.transfer_enable", "u_ring_core.snapshot"]
+reason = "held through the handshake and loaded on the other side only after its synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion and two-stage synchronous release in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture", "shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly and holds them while the clocks run"
