@@ -310,3 +310,52 @@ long again: the final stage filled the detailed route as it stood, at -128.0 ps
 setup and -57.2 ps hold on R2's views (our own report at SS and FF). The GDS
 holds the partition of R4, whose pins and outline are those of R2 and whose
 clock latency is 3.5 ps longer, and sign-off reads R4's views.
+
+Our own checks on the final netlists of R4 and R5 (``make signoff``'s steps,
+run one by one on the same build):
+
+==============================  ===============================================
+check                           result
+==============================  ===============================================
+scan chain description          16 chains, 1,558 to 1,559 flops (0.06%)
+scan shift simulation           103,870 bits compared, 0 mismatches (700 s)
+four-state reset                pass, every control output 0 or 1
+flat timing                     setup -190.9 ps at SS in func; hold -37.1 ps
+                                at FF in func, -66.9 ps at SS in capture and
+                                shift
+shift clock arrivals            17 misses: phase 0 spreads over 202.7 ps at
+                                SS, offsets 827.7 to 1,140.1 ps
+clock tree                      reported; worst tree slew 134.8 ps at SS on
+                                scan_clk0 (a long-wire repeater at the top)
+layout metrics                  SLVT 0.84% partition, 10.18% top; hold
+                                buffers 13.03% partition, 7.84% top, 11.33%
+                                whole design
+==============================  ===============================================
+
+The flat setup miss is the command register of quadrant 0 into its SRAM
+addresses, and the worst flat holds are ``result_data`` into the partitions'
+alignment registers and the top's texture inputs, all on the clock skew
+between the top's late registers and the partitions described above.
+
+Sign-off of R5 (``signoff run signoff/vrf_top.toml``, func and shift) was
+stopped at the end of the session, 60 minutes in. It had passed equivalence,
+structure, placement, grid, power, LVS, bench, gate-level runs, coverage and
+mutants, each with a pending row from R3 that is now removed. Three checks
+failed:
+
+- rtl: 9 outputs and 1,758 registers differ from the RTL. Synthesis widens the
+  sequencer's stage arrays (16 x 4 bits to 8 x 8, for example) and the texture
+  buffer's, and names each flop after its widened word, so the check pairs the
+  wrong bits. The gate-level runs of the same netlist pass. Mapping the arrays
+  to flops in the canonicalization step keeps the names (tried on a copy: no
+  unmatched flop names, the same 7,495 flops).
+- crossings: no ``[[crossing]]`` entry existed for the top. With the handshake
+  synchronizers, the held transfer and snapshot data, the reset synchronizers
+  and the test-mode reset bypass listed, and the scan clocks declared related,
+  a run of that check alone passes.
+- macros: the partition's LEF differs from R2's, with which the top was laid
+  out, in 12 obstruction items.
+
+The bump map passed its rebuilt check once written from ``build/vrf_top``
+(only its header line had differed). Timing, routing, IR and DRC of the top
+were not reported.

@@ -30,7 +30,7 @@ core that gives 53% utilization are in the table below and in the runs table.
 | level | cells at synthesis | standard-cell area | core | utilization | run |
 |---|---|---|---|---|---|
 | `vrf_quadrant` | 18,009 | 3,692.2 um2 routed (26,263 cells), with 76.1 um2 of taps and 12,448.8 um2 of SRAM | 187.92 x 154.17 um built; 196.99 x 154.17 um gives 53% | 56.0% built | R4 |
-| `vrf_top` | 32,204 | about 6,650 um2 placed, 7,420 um2 after the tree (top's own cells, without partitions and SRAMs) | 797.04 x 227.93 um | -- | S5, R3 |
+| `vrf_top` | 32,204 | 7,193.9 um2 routed (47,647 cells of its own, without partitions and SRAMs) | 797.04 x 227.88 um | 73.0% with the partitions and SRAMs | S5, R5 |
 
 ## Targets and measured figures
 
@@ -51,17 +51,19 @@ our own scripts on the final netlists of R4 and R5 (commit 954a3e3 stages).
 | partition utilization | 53% at RTL freeze | 56.0% routed | R4 |
 | partition setup at SS, routed | met | +41.2 ps in every mode | R4 |
 | partition hold at SS and FF, routed | met | -9.9 ps at FF on 2 endpoints | R4 |
+| top setup and hold, routed | met | -128.0 ps and -57.2 ps (our final report, on R2's views) | R5 |
 | flat setup at SS | met | -190.9 ps (top command register to a partition SRAM address) | R4, R5 |
 | flat hold at SS and FF | met | -37.1 ps func, -66.9 ps capture and shift | R4, R5 |
 | scan chains | 16, lengths within 2% | 16, 1,558 to 1,559 flops (0.06%) | R5 |
 | shift clock arrivals | 100 ps spread, 1.0 ns +/- 100 ps offsets | spread up to 202.7 ps (phase 0 at SS), offsets 827.7 to 1,140.1 ps: 17 misses | R4, R5 |
-| SLVT share of cells | at most 35% | partition 0.84% | R4 |
-| hold buffers | under 10% of cell area | partition 13.03% (miss) | R4 |
+| SLVT share of cells | at most 35% | partition 0.84%, top 10.18%, whole design 3.75% | R4, R5 |
+| hold buffers | under 10% of cell area | partition 13.03%, top 7.84%, whole design 11.33% (miss) | R4, R5 |
 | clock-pin slew at TT | at most 60 ps | partition met | R4 |
 | partition port register skew | at most 50 ps | 84.9 ps on 16 registers (miss) | R4 |
 | static IR drop | 0.8% partition, 1.6% top | partition 0.457% in func (0.571% at 1.25x), 0.161% in shift | R4 |
 | partition DRC and LVS | clean | pass | R4 |
 | four-state reset check | no unknown control output | pass | R4, R5 |
+| scan shift simulation, final netlists | every bit | 103,870 bits, 0 mismatches | R4, R5 |
 | RTL line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, CI |
 | mutants caught, all and control | 85% and 70% | top 90% and 85%, partition 100% and 75% | signoff mutants |
 
@@ -84,9 +86,17 @@ Open:
   address) and -66.9 ps hold. The top's registers came out about 130 ps later
   than the partitions' on routed parasitics, although the tree stage balanced
   them on its own estimate, and the local clock buffers of far registers were
-  added after that balancing. The shift clock arrivals miss their bars 17 times
-  for the same reason (phase 0 spreads over 202.7 ps at SS).
-- The top's sign-off runs and the rows of `signoff/pending` give its figures.
+  added after that balancing. The shift clock arrivals miss their bars 17 times,
+  largely for the same reasons (phase 0 spreads over 202.7 ps at SS).
+- The top's whole sign-off runs (func and shift) were stopped at the end of the
+  session. Before that they passed equivalence, structure, placement, grid,
+  power, LVS, the bench, the gate-level runs, coverage and mutants, and the
+  crossings passed in a run of their own once the ring handshake and resets
+  were listed. The rtl check fails because synthesis widens the sequencer's
+  arrays into wider memory words, so flop names pair the wrong RTL bits
+  (mapping the arrays in the canonicalization step cures it, with the top laid
+  out again), and the macros check finds the partition's LEF changed since R2.
+  Timing, routing, IR and DRC of the top were not reported.
 - Partition misses (run R4): hold -9.9 ps at FF on two SRAM write enables,
   port register skew 84.9 ps on 16 registers, one pin at 338.1 ps slew,
   `scan_out[0]` and `[1]` without port buffers, 4 M4 spacing markers, and
