@@ -338,7 +338,7 @@ alignment registers and the top's texture inputs, all on the clock skew
 between the top's late registers and the partitions described above.
 
 Sign-off of R5 (``signoff run signoff/vrf_top.toml``, func and shift) was
-stopped at the end of the session, 60 minutes in. It had passed equivalence,
+stopped at the end of the session, about 70 minutes in. It had passed equivalence,
 structure, placement, grid, power, LVS, bench, gate-level runs, coverage and
 mutants, each with a pending row from R3 that is now removed. Three checks
 failed:
@@ -356,6 +356,10 @@ failed:
 - macros: the partition's LEF differs from R2's, with which the top was laid
   out, in 12 obstruction items.
 
-The bump map passed its rebuilt check once written from ``build/vrf_top``
-(only its header line had differed). Timing, routing, IR and DRC of the top
-were not reported.
+The timing checks, reached just before the stop, give setup -95.4 ps at SS
+(``texture_data`` into the texture input register, 64 endpoints), hold -38.4
+ps at SS and -70.7 ps at FF in func, and -710.8 ps in shift (``result_data``
+into partition 2, which captures on another phase). 106 pins break the slew
+limit, worst 1.868 ns at the inputs of quadrant 3's clock mux. The bump map
+passed its rebuilt check once written from ``build/vrf_top`` (only its header
+line had differed). Routing, IR and DRC of the top were not reported.

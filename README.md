@@ -51,7 +51,7 @@ our own scripts on the final netlists of R4 and R5 (commit 954a3e3 stages).
 | partition utilization | 53% at RTL freeze | 56.0% routed | R4 |
 | partition setup at SS, routed | met | +41.2 ps in every mode | R4 |
 | partition hold at SS and FF, routed | met | -9.9 ps at FF on 2 endpoints | R4 |
-| top setup and hold, routed | met | -128.0 ps and -57.2 ps (our final report, on R2's views) | R5 |
+| top setup and hold, routed | met | sign-off: setup -95.4 ps, hold -70.7 ps in func and -710.8 ps in shift | R5 |
 | flat setup at SS | met | -190.9 ps (top command register to a partition SRAM address) | R4, R5 |
 | flat hold at SS and FF | met | -37.1 ps func, -66.9 ps capture and shift | R4, R5 |
 | scan chains | 16, lengths within 2% | 16, 1,558 to 1,559 flops (0.06%) | R5 |
@@ -96,7 +96,11 @@ Open:
   arrays into wider memory words, so flop names pair the wrong RTL bits
   (mapping the arrays in the canonicalization step cures it, with the top laid
   out again), and the macros check finds the partition's LEF changed since R2.
-  Timing, routing, IR and DRC of the top were not reported.
+  Its timing checks give setup -95.4 ps at SS (texture data into the texture
+  input register) and hold -70.7 ps at FF in func and -710.8 ps in shift
+  (result data into partition 2), and 106 pins over the slew limit, worst
+  1.868 ns at quadrant 3's clock mux. Routing, IR and DRC of the top were not
+  reported.
 - Partition misses (run R4): hold -9.9 ps at FF on two SRAM write enables,
   port register skew 84.9 ps on 16 registers, one pin at 338.1 ps slew,
   `scan_out[0]` and `[1]` without port buffers, 4 M4 spacing markers, and
