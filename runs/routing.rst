@@ -362,4 +362,7 @@ ps at SS and -70.7 ps at FF in func, and -710.8 ps in shift (``result_data``
 into partition 2, which captures on another phase). 106 pins break the slew
 limit, worst 1.868 ns at the inputs of quadrant 3's clock mux. The bump map
 passed its rebuilt check once written from ``build/vrf_top`` (only its header
-line had differed). Routing, IR and DRC of the top were not reported.
+line had differed). IR drop passes in both workloads, 1.059% on VSS in func
+(1.324% at 1.25 times the power, against 2.0%) and 0.777% in shift, from the
+bump map as supplies (``runs/vrf_top_ir_func_vss.png``). Routing and DRC of
+the top were not reported.

@@ -60,7 +60,7 @@ our own scripts on the final netlists of R4 and R5 (commit 954a3e3 stages).
 | hold buffers | under 10% of cell area | partition 13.03%, top 7.84%, whole design 11.33% (miss) | R4, R5 |
 | clock-pin slew at TT | at most 60 ps | partition met | R4 |
 | partition port register skew | at most 50 ps | 84.9 ps on 16 registers (miss) | R4 |
-| static IR drop | 0.8% partition, 1.6% top | partition 0.457% in func (0.571% at 1.25x), 0.161% in shift | R4 |
+| static IR drop | 0.8% partition, 1.6% top | partition 0.457% in func (0.571% at 1.25x), 0.161% in shift; top 1.059% in func (1.324% at 1.25x), 0.777% in shift | R4, R5 |
 | partition DRC and LVS | clean | pass | R4 |
 | four-state reset check | no unknown control output | pass | R4, R5 |
 | scan shift simulation, final netlists | every bit | 103,870 bits, 0 mismatches | R4, R5 |
@@ -99,8 +99,8 @@ Open:
   Its timing checks give setup -95.4 ps at SS (texture data into the texture
   input register) and hold -70.7 ps at FF in func and -710.8 ps in shift
   (result data into partition 2), and 106 pins over the slew limit, worst
-  1.868 ns at quadrant 3's clock mux. Routing, IR and DRC of the top were not
-  reported.
+  1.868 ns at quadrant 3's clock mux. IR drop passes (1.059% in func against
+  1.6%). Routing and DRC of the top were not reported.
 - Partition misses (run R4): hold -9.9 ps at FF on two SRAM write enables,
   port register skew 84.9 ps on 16 registers, one pin at 338.1 ps slew,
   `scan_out[0]` and `[1]` without port buffers, 4 M4 spacing markers, and
