@@ -154,10 +154,14 @@ plusargs                           what it checks                               
                                    at each step, and a return R of another bank takes the next
                                    entry right behind an op that reads the old row. An op
                                    accepted just in time to decide from the op input register
-                                   reads R. Last, a return that arrives while 62 held returns
+                                   reads R. Then a return that arrives while 62 held returns
                                    drain one per cycle, with a reader right behind it, so its
-                                   arrival waits behind drain reads. Read-back of every
-                                   register.
+                                   arrival waits behind drain reads. Then a 17th consumer, whose
+                                   return takes entry 40 behind 40 held returns that nothing
+                                   reads. Last, 54 returns are held, the last to one register,
+                                   and all drain with the texture port idle. A second return to
+                                   that register then takes entry 54 with a reader right behind
+                                   it, which must leave. Read-back of every register.
 ``+test=ring``                     enables: ops of disabled groups are dropped and never stall
                                    the port, ops queued when their group is disabled complete,
                                    and around an update the outcome of each group's ops changes
@@ -347,10 +351,11 @@ Mutants
 
 Sign-off draws mutants from the RTL as Yosys reads it and runs all twelve runs
 on each. On the RTL of commit c142566 the top's draw first caught 26 of 30
-mutants over all modules and 14 of 20 in control logic. Four of the survivors
-now get a test, and the draw catches 27 of 30 and 17 of 20
-(``signoff run signoff/vrf_top.toml --only mutants`` with the bench of this
-commit). The partition's draw catches 30 of 30 and 15 of 20.
+mutants over all modules and 14 of 20 in control logic. Six of the survivors
+now get a test, and the draw catches 27 of 30 and 19 of 20
+(``signoff run signoff/vrf_top.toml --only bench,coverage,mutants``). Before
+the tests for 94 and 101 it caught 27 of 30 and 17 of 20. The partition's draw
+catches 30 of 30 and 15 of 20.
 
 ==========================  ===========================================================
 top mutant                  answer
@@ -372,11 +377,21 @@ register reloaded           read, which changes only operands of sources the op 
 stuck at 1                  never to one in use
 26, a write-pipeline        one stray write three cycles after a core reset, when
 constant                    register contents are undefined and the ports still closed
-94 and 101, one buffer      ``entry_draining`` of entry 40 stuck at 0 and ``fresh`` of
-entry each                  entry 54 forced on mostly move an op by a slot. A test needs
-                            directed cases timed to those entries or a cycle-exact model
-                            of the drain choices, which the bench does not have. Open.
+94, ``entry_draining`` of   the buffer run's 17th consumer has its return in entry 40.
+entry 40 stuck at 0         The mutant keeps counting the entry as held while it drains,
+                            so the consumer waits one more rotation and loses 5 slots
+                            against the bound of 4
+101, ``new_valid`` stuck    54 held returns drain with the port idle, and then a second
+at 1 in ``fresh`` of        return to the last one's register takes entry 54. The mutant
+entry 54                    fills entry 54 from the idle input register with that
+                            register, links the new return behind itself, and the
+                            return never drains, so its reader hangs
 ==========================  ===========================================================
+
+The tests for 94 and 101 reach their entries only because the RTL gives a new
+return the lowest free entry, which is its reading of "the next free entry".
+Their checks hold whatever entry a return takes, so with another choice the
+tests still pass, but these two mutants could survive again.
 
 The earlier draw, at commit c2ac7fa, left the same kinds of survivors in the
 partition (95 and 99 reload a read register, 90, 109 and 110 collect an entry

@@ -451,6 +451,42 @@ def buffer():
     program.ret(group, 24, rng.choice([FULL_MASK, quadrant_mask(rng)]), random_row(rng), delay=30)
     program.op(group, (24, 0, 1), 2)
     program.step(STEP_DRAIN, 300)
+
+    # Consumer of the return in entry 40. Forty returns that nothing reads are
+    # held behind a full op stream and fill entries 0 to 39, so the consumer's
+    # return takes entry 40. It drains into the write slot that the consumer's
+    # first empty slot frees, and the consumer must issue in the first slot A
+    # after that write, which keeps it at 4 lost slots.
+    start = len(program.ops)
+    rng.shuffle(pairs)
+    for group, register in pairs[:40]:
+        program.ret(group, register, FULL_MASK, random_row(rng), min_ops=start + 20)
+    stream(program, rng, 80, busy)
+    # the consumer's group in its turn after both streams
+    group = (80 + 24) % GROUPS
+    program.ret(group, 25, FULL_MASK, random_row(rng), min_ops=len(program.ops))
+    stream(program, rng, 24, busy, start_group=group - 24)
+    program.op(group, (25,) + tuple(rng.sample(busy, 2)), rng.choice(busy), flags=OP_CONSUMER)
+    stream(program, rng, 40, busy, start_group=group + 1)
+    program.step(STEP_DRAIN, 300)
+
+    # A return to a register whose last return drained while entry 54 was the
+    # next free one. 54 returns are held behind a full op stream, the last to
+    # register 26 of its group. With the port idle they all drain, and only
+    # then does the second return to that register come, into entry 54, with a
+    # reader right behind it. Nothing else is held for the register, so the
+    # return drains and the reader leaves.
+    start = len(program.ops)
+    rng.shuffle(pairs)
+    held = pairs[:53] + [(rng.randrange(GROUPS), 26)]
+    for group, register in held:
+        program.ret(group, register, FULL_MASK, random_row(rng), min_ops=start + 20)
+    stream(program, rng, 100, busy)
+    program.step(STEP_DRAIN, 300)
+    group = held[-1][0]
+    program.ret(group, 26, rng.choice([FULL_MASK, quadrant_mask(rng)]), random_row(rng))
+    program.op(group, (26, 0, 1), 2)
+    program.step(STEP_DRAIN, 100)
     readback(program, range(GROUPS), range(REGISTERS))
     return program
 
