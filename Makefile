@@ -42,17 +42,28 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 design_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 SYNTH_INPUTS = flow/synth/common.mk flow/synth/canonicalize.tcl flow/sdc/vrf_common.sdc
 
-$(BUILD)/vrf_quadrant/synth.v: designs/vrf_quadrant.json $(call design_rtl,designs/vrf_quadrant.json) \
+# synth.stamp records the run; synth.v is replaced only when the netlist differs, so a change of
+# the synthesis scripts that leaves a level's netlist as it was does not lay that level out again.
+$(BUILD)/vrf_quadrant/synth.stamp: designs/vrf_quadrant.json $(call design_rtl,designs/vrf_quadrant.json) \
 		flow/synth/vrf_quadrant.mk flow/sdc/vrf_quadrant_func.sdc $(SYNTH_INPUTS)
 	rm -f $(BUILD)/vrf_quadrant/results/1_*
 	$(call orfs,vrf_quadrant,$(QUADRANT_DONT_USE)) synth
-	cp $(BUILD)/vrf_quadrant/results/1_2_yosys.v $@
+	cmp -s $(BUILD)/vrf_quadrant/results/1_2_yosys.v $(BUILD)/vrf_quadrant/synth.v \
+		|| cp $(BUILD)/vrf_quadrant/results/1_2_yosys.v $(BUILD)/vrf_quadrant/synth.v
+	touch $@
 
-$(BUILD)/vrf_top/synth.v: designs/vrf_top.json $(call design_rtl,designs/vrf_top.json) \
+$(BUILD)/vrf_top/synth.stamp: designs/vrf_top.json $(call design_rtl,designs/vrf_top.json) \
 		flow/synth/vrf_top.mk flow/sdc/vrf_top_func.sdc flow/sdc/vrf_top_core_ports.sdc $(SYNTH_INPUTS)
 	rm -f $(BUILD)/vrf_top/results/1_*
 	$(call orfs,vrf_top,$(TOP_DONT_USE)) $(BUILD)/vrf_top/results/1_2_yosys.v
-	cp $(BUILD)/vrf_top/results/1_2_yosys.v $@
+	cmp -s $(BUILD)/vrf_top/results/1_2_yosys.v $(BUILD)/vrf_top/synth.v \
+		|| cp $(BUILD)/vrf_top/results/1_2_yosys.v $(BUILD)/vrf_top/synth.v
+	touch $@
+
+# make looks at synth.v's date again after this empty recipe, so the stages after it run only
+# when the netlist was replaced.
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	@test -f $@
 
 synth-quadrant: $(BUILD)/vrf_quadrant/synth.v
 synth-top: $(BUILD)/vrf_top/synth.v

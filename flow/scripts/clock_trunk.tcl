@@ -225,36 +225,219 @@ puts "Tree nets: [llength $tree_nets], root [$core_root getName], ring [$ring_mu
 # Insertion delay of the partition from its own routed run
 source $quadrant_dir/clock_latency.tcl
 
-# Mean arrival at the top's registers against the arrival at the partitions' registers, at SS
-proc core_balance {} {
-  global quadrant_latency
-  estimate_parasitics -placement
-  set top [mean_clock_arrival clk slow]
-  set pin_arrivals {}
-  for {set q 0} {$q < 4} {incr q} {
-    set vertex [lindex [[sta::get_pin_error pin u_quadrant$q/clk] vertices] 0]
-    lappend pin_arrivals [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
-  }
-  set partition [expr {([tcl::mathop::+ {*}$pin_arrivals]) / 4 + [dict get $quadrant_latency slow]}]
-  puts [format "Top registers at %.1f ps, partition registers at %.1f ps (pins %s)" $top $partition $pin_arrivals]
-  return [expr {$partition - $top}]
+# Partition clock pins
+# The partition's timing view and its mean latency assume a sharp edge at its clock pin (it is
+# written without a driving cell), but the leaf mux's AO21x2 gave the pin 97 ps of slew at SS,
+# which put the partition's registers 36 ps later than its latency says. A BUFx16f beside each
+# mux drives the pin.
+for {set q 0} {$q < 4} {incr q} {
+  set pin [[lindex $partitions $q] findITerm clk]
+  branch [$pin getNet] [list $pin] $trunk_master partition_clock_$q [expr {[lindex $leaf_x $q] + 2.0}] $leaf_y
 }
 
-# Delay buffers in front of the core tree until the top's registers sit within half a stage of the partitions'
-proc balance_core_tree {} {
+# Mean arrival at the partitions' registers at SS: the arrival at their clock pins, which the top's
+# tree sets, plus the mean latency behind the pin that the partition's own run measured
+proc partition_register_arrival {} {
+  global quadrant_latency
+  set pin_arrivals {}
+  for {set q 0} {$q < 4} {incr q} {
+    lappend pin_arrivals [slow_arrival u_quadrant$q/clk]
+  }
+  return [expr {([tcl::mathop::+ {*}$pin_arrivals]) / 4 + [dict get $quadrant_latency slow]}]
+}
+
+# SS arrival of each of the top's registers on the core clock, as the mean is counted
+proc top_register_arrivals {} {
+  estimate_parasitics_for_balance
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set found [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return $found
+}
+
+# The clock nets from a register's clock pin up to the core tree's root, leaf first
+proc clock_path_nets {pin_name root} {
+  set iterm [sta::sta_to_db_pin [sta::get_pin_error pin $pin_name]]
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength $nets] < 60} {
+    lappend nets $net
+    if {$net eq $root} { return $nets }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return {}
+}
+
+# A quantile of a list of numbers
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
+}
+
+# Delay buffers ahead of the core tree until the latest of the top's registers (the last 1%, the
+# few far ones at the die's edge, aside) reach the partitions' registers
+proc balance_core_delay {target} {
   global core_mux_out delay_master centre_x core_mux_y row_height core_delay_count
-  set ::clock_tree_built 1
-  read_mode_sdc func
-  set deficit [core_balance]
-  set stage 0.0
-  while {$deficit > 0 && $core_delay_count < 40} {
+  set late [quantile [dict values [top_register_arrivals]] 0.99]
+  while {$late < $target && $core_delay_count < 40} {
     set y [expr {$core_mux_y + (1 + $core_delay_count % 4) * $row_height}]
     split_net $core_mux_out $delay_master core_delay_$core_delay_count [expr {$centre_x + 2.0 * ($core_delay_count / 4)}] $y
     incr core_delay_count
-    set before $deficit
-    set deficit [core_balance]
-    set stage [expr {$before - $deficit}]
-    if {$deficit < $stage / 2} break
+    set before $late
+    set late [quantile [dict values [top_register_arrivals]] 0.99]
+    if {$target - $late < ($late - $before) / 2} break
   }
-  puts [format "Core tree: %d delay buffers, %.1f ps left" $core_delay_count $deficit]
+  puts [format "Core tree: %d delay buffers, 99%% of the top's registers by %.1f ps against %.1f ps" $core_delay_count $late $target]
+}
+
+# The tree builder balances each net that it is given on its own, so the registers behind the
+# clock gates and those on the ungated tree spread over 200 ps (run R5). From the root down, each
+# clock net whose registers all arrive at least half a stage before the target gets delay buffers
+# at its head, as many as fit, so the delay goes in where it serves the most registers.
+proc balance_top_tree {target root pass} {
+  global delay_master
+  set stage 25.0
+  set added_total 0
+  for {set round 0} {$round < 3} {incr round} {
+    set arrivals [top_register_arrivals]
+    set latest [dict create]
+    set depth [dict create]
+    dict for {pin arrival} $arrivals {
+      set nets [clock_path_nets $pin $root]
+      set level [llength $nets]
+      foreach net $nets {
+        set name [$net getName]
+        incr level -1
+        dict set depth $name $level
+        if {![dict exists $latest $name] || [dict get $latest $name] < $arrival} {
+          dict set latest $name $arrival
+        }
+      }
+    }
+    set order [lsort -integer -index 1 [lmap name [dict keys $depth] { list $name [dict get $depth $name] }]]
+    set shift [dict create]
+    set added 0
+    foreach entry $order {
+      set name [lindex $entry 0]
+      if {$name eq [$root getName]} continue
+      set net [[ord::get_db_block] findNet $name]
+      # Delay already added above this net in this round
+      set above 0.0
+      set driver_net $net
+      for {set k 0} {$k < 60} {incr k} {
+        set driver ""
+        foreach candidate [$driver_net getITerms] {
+          if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        if {$input eq "NULL"} break
+        set driver_net [$input getNet]
+        if {$driver_net eq "NULL"} break
+        if {[dict exists $shift [$driver_net getName]]} {
+          set above [expr {$above + [dict get $shift [$driver_net getName]]}]
+        }
+      }
+      set room [expr {$target - [dict get $latest $name] - $above}]
+      set count [expr {int(floor($room / $stage + 0.5))}]
+      if {$count < 1} continue
+      set count [expr {min($count, 8)}]
+      # The stages go ahead of the net's driver, where each drives one buffer input: at the head
+      # of the net a BUFx4 took over the driver's whole load and gave up to 80 ps a stage.
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver $candidate }
+      }
+      if {$driver eq ""} continue
+      set driver_input [[$driver getInst] findITerm A]
+      if {$driver_input eq "NULL"} { set driver_input [[$driver getInst] findITerm CLK] }
+      if {$driver_input eq "NULL"} continue
+      set label [string map {/ _ . _ \\ "" \[ _ \] _} $name]
+      for {set k 0} {$k < $count} {incr k} {
+        insert_clock_buffer $driver_input BUFx4_ASAP7_75t_L tree_delay_${pass}${round}_${k}_$label
+        incr added
+      }
+      # The registers below now sit count stages later; the nets keep their names
+      dict set shift $name [expr {$count * $stage}]
+    }
+    incr added_total $added
+    set values [dict values [top_register_arrivals]]
+    puts [format "Tree balance round %d: %d delay buffers; top registers %.1f to %.1f ps, 1%% to 99%% %.1f to %.1f ps, target %.1f ps" \
+      $round $added [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [quantile $values 0.01] [quantile $values 0.99] $target]
+    if {!$added} break
+  }
+  return $added_total
+}
+
+# Registers that share their leaf net with the buffer of a far group (split_far_clock_sinks) come
+# one stage ahead of that group, and the net as a whole can't be delayed. Such registers move
+# behind a buffer of their own, with delay stages ahead of it to the target.
+proc balance_near_registers {target root} {
+  global trunk_master
+  set stage 25.0
+  set arrivals [top_register_arrivals]
+  set added 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $root} continue
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin_name [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [dict exists $arrivals $pin_name]} {
+        lappend registers $iterm
+      } else {
+        incr others
+      }
+    }
+    if {!$others || ![llength $registers]} continue
+    set latest [tcl::mathfunc::max {*}[lmap iterm $registers { dict get $arrivals [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] }]]
+    set count [expr {int(floor(($target - $latest) / $stage + 0.5))}]
+    if {$count < 1} continue
+    set x 0.0
+    set y 0.0
+    foreach iterm $registers {
+      lassign [iterm_center $iterm] register_x register_y
+      set x [expr {$x + $register_x}]
+      set y [expr {$y + $register_y}]
+    }
+    set label [string map {/ _ . _ \\ "" \[ _ \] _} [$net getName]]
+    set group_net [branch $net $registers [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] near_$label \
+      [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]]
+    set head [[[ord::get_db_block] findInst near_$label] findITerm A]
+    for {set k 1} {$k < min($count, 8)} {incr k} {
+      insert_clock_buffer $head BUFx4_ASAP7_75t_L near_delay_${k}_$label
+    }
+    incr added [expr {min($count, 8)}]
+  }
+  set values [dict values [top_register_arrivals]]
+  puts [format "Near registers: %d buffers; top registers %.1f to %.1f ps, 1%% to 99%% %.1f to %.1f ps, target %.1f ps" \
+    $added [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [quantile $values 0.01] [quantile $values 0.99] $target]
+}
+
+# Both steps at SS on placement estimates: the core delay chain for the latest registers, then
+# the early branches up to the partitions' registers
+proc balance_top_clocks {} {
+  global core_root
+  set ::clock_tree_built 1
+  read_mode_sdc func
+  estimate_parasitics_for_balance
+  set target [partition_register_arrival]
+  puts [format "Partition registers at %.1f ps" $target]
+  balance_core_delay $target
+  balance_top_tree $target $core_root 0
+  balance_near_registers $target $core_root
+  balance_top_tree $target $core_root 1
 }

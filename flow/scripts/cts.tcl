@@ -28,9 +28,6 @@ if {[llength $tree_nets]} {
   lappend cts_args -clk_nets [join [lmap net $tree_nets { $net getName }] " "]
 }
 clock_tree_synthesis {*}$cts_args
-if {$level eq "vrf_top"} {
-  balance_core_tree
-}
 
 # Far sinks of small trees
 # A tree of a few registers spread over the block gets only its H-tree buffers: in the partition
@@ -100,6 +97,11 @@ proc split_far_clock_sinks {far_um group_um master} {
 }
 split_far_clock_sinks 40 15 BUFx8_ASAP7_75t_L
 
+# The top's tree is balanced to the partitions' registers once every buffer of its own is in
+if {$level eq "vrf_top"} {
+  balance_top_clocks
+}
+
 # SRAM clock pins
 # Each SRAM hangs alone on the clock gate of its wrapper, so its clock pin had 357 ps of slew at
 # SS and an edge up to 175 ps ahead of the registers, and the command paths into the SRAMs lost
@@ -134,7 +136,16 @@ report_clock_skew -hold
 unset_case_analysis [get_ports scan_enable]
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+if {$level eq "vrf_top"} {
+  # The clock muxes' select net holds one value in every mode, and repair passes over a net held
+  # by case analysis: unbuffered, it ran 700 um from the west edge to the five muxes with 1.87 ns
+  # of slew at SS (run R5). The test ports are freed for this step alone.
+  unset_case_analysis [get_ports {test_mode scan_clock_select}]
+  repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_clock_select}]
+} else {
+  repair_design
+}
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_hold 12
 detailed_placement

@@ -58,14 +58,17 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.
 global_connect
 
 # Detailed routing, in this session
-# Routing only the changed nets stopped four minutes in with DRT-1231 (no access point) on the
-# scan-enable pin of a flop that the repair had not touched, so every signal wire is taken out
-# and the block is routed again on its updated guides.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# In the partition, routing only the changed nets stopped four minutes in with DRT-1231 (no access
+# point) on the scan-enable pin of a flop that the repair had not touched, so every signal wire is
+# taken out and the partition is routed again on its updated guides (38 minutes, run R4). The
+# top's detailed route takes two hours, so the top routes only the nets that the repair touched.
+if {$level eq "vrf_quadrant"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_thread_count 8
+set_thread_count [expr {$level eq "vrf_top" ? 12 : 8}]
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1
 if {![design_is_routed]} {
   stage_error "unrouted nets remain after the ECO"

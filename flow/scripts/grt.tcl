@@ -22,10 +22,71 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Top clock balance on routed wires
+# The tree stage balances the top's registers to the partitions' on placement estimates, and the
+# global route put them about 100 ps later (run R6, 922 ps against 812 ps at SS). Delay stages
+# of the core chain come out, the one nearest the core mux first, while that brings the top's
+# mean closer to the partitions' registers.
+proc top_clock_offset {} {
+  global quadrant_dir
+  set quadrant_latency [dict create]
+  source $quadrant_dir/clock_latency.tcl
+  set pins {}
+  for {set q 0} {$q < 4} {incr q} {
+    lappend pins [slow_arrival u_quadrant$q/clk]
+  }
+  set partition [expr {[tcl::mathop::+ {*}$pins] / 4 + [dict get $quadrant_latency slow]}]
+  set top [mean_clock_arrival clk slow]
+  puts [format "Top registers at %.1f ps, partition registers at %.1f ps" $top $partition]
+  return [expr {$top - $partition}]
+}
+
+proc remove_clock_buffer {inst} {
+  set block [ord::get_db_block]
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+
+if {$level eq "vrf_top"} {
+  set offset [top_clock_offset]
+  set stages [lsort -dictionary -decreasing [lmap inst [$block getInsts] {
+    expr {[regexp {^core_delay_([1-9][0-9]*)$} [$inst getName]] ? [$inst getName] : [continue]}
+  }]]
+  set removed {}
+  foreach name $stages {
+    set stage [expr {[slow_arrival $name/Y] - [slow_arrival $name/A]}]
+    if {$offset < $stage / 2} break
+    set offset [expr {$offset - $stage}]
+    lappend removed $name
+    puts [format "Removing %s (%.1f ps)" $name $stage]
+  }
+  global_route -start_incremental
+  foreach name $removed {
+    remove_clock_buffer [$block findInst $name]
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "Top registers %.1f ps from the partitions' after the core chain" [top_clock_offset]]
+}
+
 # Repair with scan_enable free, as after the tree
 unset_case_analysis [get_ports scan_enable]
 set_placement_padding -global -left 1 -right 1
-repair_design
+if {$level eq "vrf_top"} {
+  # The top's input ports on the south edge reach their registers in the top strip over 170 um.
+  # Their routed wires were slower than the global route's estimate, and 95 pins went over the
+  # 320 ps slew limit at SS (run R5), so the top repairs to 80% of the limit.
+  repair_design -slew_margin 20
+} else {
+  repair_design
+}
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_hold 12
 global_route -start_incremental

@@ -24,13 +24,39 @@ source flow/sdc/vrf_common.sdc
 source /opt/signoff/sdc.tcl
 set phase0 [at_mean_arrival scan_clk0]
 
+# Partition registers
+# The top has no register on scan_clk1 to scan_clk3, and the mean arrival leaves hardened blocks
+# out, so it would count those clocks from their source: half a nanosecond and the partition's
+# whole tree ahead of the registers that the scan inputs and the slices meet, which asked for
+# 0.7 ns of hold delay on each bit (run R5). There the budgets count from the partition's
+# registers instead: the arrival at its clock pin, which the top's tree sets, plus the mean
+# latency behind the pin that the partition's own run writes for each corner. Flat timing finds
+# the partition's registers itself.
+set quadrant_latency_file [expr {[info exists ::env(QUADRANT_DIR)] ? "$::env(QUADRANT_DIR)/clock_latency.tcl" : "build/vrf_quadrant/clock_latency.tcl"}]
+set latency_corner [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
+
+# {phase arguments, offset in ps} for the registers of partition q
+proc partition_phase {quadrant} {
+  global quadrant_latency_file latency_corner
+  set phase [at_mean_arrival scan_clk$quadrant]
+  if {"-reference_pin" in $phase || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list $phase 0.0]
+  }
+  if {![file exists $quadrant_latency_file]} {
+    error "no partition clock latency ($quadrant_latency_file)"
+  }
+  set quadrant_latency [dict create]
+  source $quadrant_latency_file
+  return [list [list -clock scan_clk$quadrant -reference_pin [get_pins u_quadrant$quadrant/clk]] [dict get $quadrant_latency $latency_corner]]
+}
+
 # Scan inputs
 # scan_in[j] is timed against the phase of its first register, in partition j div 4.
 for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
-  set phase [at_mean_arrival scan_clk$quadrant]
+  lassign [partition_phase $quadrant] phase behind_pin
   set chains [get_ports [lmap chain {0 1 2 3} { format "scan_in\[%d\]" [expr {4 * $quadrant + $chain}] }]]
-  set_input_delay {*}$phase -max 1600 $chains
-  set_input_delay {*}$phase -min 0 $chains
+  set_input_delay {*}$phase -max [expr {1600 + $behind_pin}] $chains
+  set_input_delay {*}$phase -min $behind_pin $chains
 }
 
 # Scan outputs, which every chain reaches from top registers on phase 0
@@ -68,13 +94,13 @@ proc quadrant_bits {bus quadrant} {
 }
 
 for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
-  set phase [at_mean_arrival scan_clk$quadrant]
+  lassign [partition_phase $quadrant] phase behind_pin
   set slice_inputs [quadrant_bits result_data $quadrant]
-  set_input_delay {*}$phase -max 2000 $slice_inputs
-  set_input_delay {*}$phase -min 0 $slice_inputs
+  set_input_delay {*}$phase -max [expr {2000 + $behind_pin}] $slice_inputs
+  set_input_delay {*}$phase -min $behind_pin $slice_inputs
   set slice_outputs [concat [quadrant_bits operand_0 $quadrant] [quadrant_bits operand_1 $quadrant] [quadrant_bits operand_2 $quadrant]]
-  set_output_delay {*}$phase -max 2000 $slice_outputs
-  set_output_delay {*}$phase -min 0 $slice_outputs
+  set_output_delay {*}$phase -max [expr {2000 - $behind_pin}] $slice_outputs
+  set_output_delay {*}$phase -min [expr {-$behind_pin}] $slice_outputs
 }
 
 # result_valid goes to all four partitions, so no one budget suits every phase. Shift ignores it

@@ -16,3 +16,11 @@ foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACK
     setparam -unset $name t:$module
   }
 }
+
+# Register arrays
+# slang reads each unpacked array as a memory, and the memory passes of synth then merge
+# neighbouring words of the pipeline arrays into wide ones, so a flop takes the name of
+# another stage and the rtl check pairs it with the wrong register. Mapping the arrays to
+# flops here keeps one name for each word and bit, as the check's own reader gives them.
+memory_collect
+memory_map
