@@ -346,6 +346,16 @@ figure holds there; partitions 1 to 3 see the data a whole phase or more later.
 The top's own hold check on that path and the flat timing of both levels are
 the checks of this figure.
 
+In shift, the top's scan inputs and its slices of ``result_data`` and the
+operand buses meet only partition q's registers, on phase q. The top has no
+register of its own on ``scan_clk1`` to ``scan_clk3``, so their budgets count from
+the mean arrival at the partition's registers: the arrival at the partition's
+clock pin plus the mean latency that the partition's own run measures behind
+it (362.8 ps at SS in run R4). Counted from the clock's source instead, the
+data would change about 0.8 ns before those registers clock, and every bit
+would need that much hold delay. Partition 0's slice counts from the top's
+phase-0 registers, which the tree balances to partition 0's.
+
 Floorplan
 ---------
 

@@ -39,7 +39,8 @@ set latency_corner [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROL
 proc partition_phase {quadrant} {
   global quadrant_latency_file latency_corner
   set phase [at_mean_arrival scan_clk$quadrant]
-  if {"-reference_pin" in $phase || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  # Before the tree (no driver of the partition's clock pin yet) every clock is ideal
+  if {"-reference_pin" in $phase || ![llength [get_cells -quiet partition_clock_$quadrant]]} {
     return [list $phase 0.0]
   }
   if {![file exists $quadrant_latency_file]} {
