@@ -58,14 +58,12 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.
 global_connect
 
 # Detailed routing, in this session
-# In the partition, routing only the changed nets stopped four minutes in with DRT-1231 (no access
-# point) on the scan-enable pin of a flop that the repair had not touched, so every signal wire is
-# taken out and the partition is routed again on its updated guides (38 minutes, run R4). The
-# top's detailed route takes two hours, so the top routes only the nets that the repair touched.
-if {$level eq "vrf_quadrant"} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
+# Routing only the changed nets stopped with DRT-1231 (no access point) on the scan-enable pin
+# of a flop that the repair had not touched, in the partition four minutes in and at the top
+# seven (run R6, 5,523 touched nets). So every signal wire is taken out and the level is routed
+# again on its updated guides (38 minutes for the partition in run R4).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count [expr {$level eq "vrf_top" ? 12 : 8}]
