@@ -366,3 +366,103 @@ line had differed). IR drop passes in both workloads, 1.059% on VSS in func
 (1.324% at 1.25 times the power, against 2.0%) and 0.777% in shift, from the
 bump map as supplies (``runs/vrf_top_ir_func_vss.png``). Routing and DRC of
 the top were not reported.
+
+R6: the top on R4's views, balanced to the partitions' registers
+-----------------------------------------------------------------
+
+R6 takes the top from synthesis to GDS again, on the partition of R4, with the
+stages of commit 186792d and the synthesis of run S6 (register arrays mapped
+to flops, 32,108 cells in Yosys's count, 4,596 um2 of standard cells).
+
+The flat timing of R5 showed the top's own registers spread from 741 to 944 ps
+at SS, against 832 to 950 ps for the partitions' registers. The tree builder
+balances each net that it is given on its own, so the registers behind the
+texture buffer's clock gates sat about 40 ps ahead of the ungated tree, and a
+register that shares its leaf net with a far-register buffer sits one stage
+ahead of that buffer's group. The tree stage now balances the top after the
+far-register buffers:
+
+- the core delay chain is sized so that the latest 1% of the top's registers
+  reach the partitions' registers (4 stages),
+- from the root down, each clock net whose registers all arrive at least half a
+  stage early gets BUFx4 stages ahead of its driver (397 stages in all),
+- registers that share a net with a far group move behind a BUFx8 of their own,
+  with stages ahead of it (193 buffers).
+
+A first try put the stages at the head of each net, where a BUFx4 took over the
+driver's whole load and gave up to 80 ps a stage, so the 99th percentile went
+from 829.8 to 876.3 ps. With the stages ahead of the driver each gives about
+25 ps. A BUFx16f also drives each partition's clock pin now. The leaf mux's
+AO21x2 gave the pin 97 ps of slew, which put the partition's registers 36 ps
+later than the latency that the partition's view was written with.
+
+===========================================  ===============  ===============
+top registers at SS, tree-stage estimate     R5               R6
+===========================================  ===============  ===============
+earliest to latest                           --               800.8 to 865.5
+1% to 99%                                    --               807.9 to 836.9
+routed, flat timing (top registers)          741.3 to 944.0   see below
+===========================================  ===============  ===============
+
+At global route the top's mean was 845.8 ps against 841.5 ps for the
+partitions' registers, so the grt stage's check took out no core delay stage.
+Global routing had no overflow. Slack at SS after repair at global route was
+-111.6 ps setup and -23.4 ps hold, the worst paths being ``result_valid`` into
+``u_quadrant3`` and ``u_quadrant0`` and the texture inputs. ``result_valid``
+enters at the mouth of the middle channel on the south edge and reaches all
+four partitions, about 450 um to the outer ones.
+
+Detailed routing on 12 threads went from 14,858 violations to 0 in 1 hour 40
+minutes. The ECO found -101.5 ps setup and -38.4 ps hold on the extracted
+parasitics, repaired 84 nets and inserted 1,172 hold buffers, and then stopped
+seven minutes into routing its 5,523 touched nets::
+
+    [ERROR DRT-1231] Pin u_sequencer.u_texture_buffer.eligible\[22\]$_SDFF_PN0_/SE does not have access point
+
+That is the same fault as in the partition's first ECO, on a flop that the
+repair had not touched. The ECO stage now takes out every signal wire at the top
+as well (commit ec4f612). That route takes about as long as the first, so R6
+went from the detailed route to the final stage without the ECO, as R5 did.
+Our final report gives -101.5 ps setup and -38.4 ps hold (TNS -4.58 ns).
+
+The partition was not laid out again. ``make route-quadrant`` with the stages
+of commit 186792d, whose changes touch only the top, rebuilt it in a build
+folder of its own from the tree stage on: its final netlist, DEF, SPEF,
+abstract, three timing views and clock latency came out equal to R4's, the
+dates in their headers aside.
+
+Our own checks on the final netlists of R4 and R6 (``make signoff``'s steps,
+run one by one on the same build):
+
+==============================  ==========================  ==========================
+check                           R5                          R6
+==============================  ==========================  ==========================
+top registers at SS (flat)      741.3 to 944.0 ps (202.7)   778.1 to 858.1 ps (80.1)
+partitions' registers at SS     831.6 to 950.0 ps           828.6 to 965.5 ps
+flat setup at SS, func          -190.9 ps                   -255.0 ps
+flat hold, func SS and FF       --, -37.1 ps                -25.7 ps, -46.1 ps
+flat hold, capture and shift    -66.9 ps                    -83.2 ps at SS, -66.9 at FF
+shift clock arrivals            17 misses, phase 0 202.7    15 misses, phase 0 145.6
+scan chain description          16 chains, 0.06%            16 chains, 0.06%
+scan shift simulation           103,870 bits, 0 mismatches  103,870 bits, 0 mismatches
+four-state reset                pass                        fail: scan_out[12:15] X
+SLVT share, top                 10.18%                      9.70%
+hold buffers, top and whole     7.84%, 11.33%               8.34%, 11.47%
+==============================  ==========================  ==========================
+
+The flat setup miss is still the command register of quadrant 0 into its SRAM
+addresses. The top's ``BUFx3`` drives the partition's port net, which reaches
+two hold buffers that the partition's repair put between the port and its port
+buffer, 305 ps of wire at 925 ps of slew. The partition's view counts only the
+pin's capacitance, so neither level's repair sees that wire. The worst flat
+holds in capture and shift are the ring registers' scan inputs: in the test
+modes the ring takes its clock from a leaf of the core tree through its own
+mux and tree, about 100 ps after the core registers, and the stages repair hold
+in func only, where the ring runs on ``ring_clk``.
+
+Chains 12 to 15 now end on ring registers (``u_control_ring.snapshot_copy``),
+since the stitching follows the new placement. Those registers have no reset,
+so the four-state run sees ``scan_out[12:15]`` unknown after reset, and the
+crossings check finds ``ring_clk`` data on ``scan_out`` in func. Both belong to
+the stitching, which should end every chain on a reset register of the core
+domain.

@@ -31,6 +31,8 @@ S5   vrf_top       c142566  synthesis           --         --        --     --  
 R3   vrf_top       c142566  global route        -706.1 ps  --        -136   0         --   7,418       repair at global route too slow
 R4   vrf_quadrant  954a3e3  GDS, sign-off       +41.2 ps   0         -9.9   0         4    3,692       ECO routes; port and local clock buffers
 R5   vrf_top       954a3e3  GDS, sign-off       -128.0 ps  -3.89 ns  -57.2  0         0    --          M7 over partitions; no ECO at the top
+S6   vrf_top       186792d  synthesis           --         --        --     --        --   4,596       32,108 cells, arrays mapped to flops
+R6   vrf_top       186792d  GDS, sign-off       -101.5 ps  -4.58 ns  -38.4  0         0    7,354       tree balanced to partitions; ECO stopped
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -43,4 +45,7 @@ stages of commit aa830b7 up to detailed routing and the final stage of commit
 c65226c on that route, without the ECO. R4 and R5 ran the stages of commit
 954a3e3 on the RTL of commit c142566; R4's figures are sign-off's, R5's come
 from our final-stage report on R2's timing views (sign-off reads R4's). R5 went
-from detailed route straight to the final stage.
+from detailed route straight to the final stage. R6 ran the stages of commit
+186792d on the netlist of S6 and R4's partition; its ECO stopped at DRT-1231,
+so it too went from detailed route to the final stage, and its figures are our
+final-stage report at SS and FF on R4's views.
