@@ -256,6 +256,20 @@ proc top_register_arrivals {} {
   return $found
 }
 
+# The clock net ahead of a net's driver (a buffer or a clock gate), or NULL
+proc upstream_net {net} {
+  set driver ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} { set driver $candidate }
+  }
+  if {$driver eq ""} { return NULL }
+  set inst [$driver getInst]
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+  if {$input eq "NULL"} { return NULL }
+  return [$input getNet]
+}
+
 # The clock nets from a register's clock pin up to the core tree's root, leaf first
 proc clock_path_nets {pin_name root} {
   set iterm [sta::sta_to_db_pin [sta::get_pin_error pin $pin_name]]
@@ -264,16 +278,7 @@ proc clock_path_nets {pin_name root} {
   while {$net ne "NULL" && [llength $nets] < 60} {
     lappend nets $net
     if {$net eq $root} { return $nets }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} break
-    set inst [$driver getInst]
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
-    if {$input eq "NULL"} break
-    set net [$input getNet]
+    set net [upstream_net $net]
   }
   return {}
 }
@@ -335,16 +340,7 @@ proc balance_top_tree {target root pass} {
       set above 0.0
       set driver_net $net
       for {set k 0} {$k < 60} {incr k} {
-        set driver ""
-        foreach candidate [$driver_net getITerms] {
-          if {[$candidate isOutputSignal]} { set driver $candidate }
-        }
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
-        if {$input eq "NULL"} break
-        set driver_net [$input getNet]
+        set driver_net [upstream_net $driver_net]
         if {$driver_net eq "NULL"} break
         if {[dict exists $shift [$driver_net getName]]} {
           set above [expr {$above + [dict get $shift [$driver_net getName]]}]
