@@ -466,3 +466,35 @@ so the four-state run sees ``scan_out[12:15]`` unknown after reset, and the
 crossings check finds ``ring_clk`` data on ``scan_out`` in func. Both belong to
 the stitching, which should end every chain on a reset register of the core
 domain.
+
+Sign-off of R6 (``signoff run signoff/vrf_top.toml``, func and shift, on the
+partition views of R4) passed equivalence, rtl, structure, placement, grid,
+power, LVS, DRC (384 windows), macros, parasitics, corners, constrained,
+exceptions, bench, gate-level runs, coverage and mutants. The rtl check passes
+since the arrays are mapped to flops, and the macros check since the top was
+laid out on R4's own LEF. What it found open:
+
+=====================  ==========================================================
+check                  R6
+=====================  ==========================================================
+slack                  setup -106.9 ps at SS (texture inputs, 248 endpoints) and
+                       -25.6 ps on ``texture_ready``; hold -33.1 ps at FF in func,
+                       -83.2 ps at SS in capture and shift (ring scan inputs)
+electrical             45 pins over 320 ps at SS, worst 495.4 ps
+clocks                 clock-pin slew 134.2 ps at TT on 6 pins; port register skew
+                       50.8 ps at FF on 1 of 1,159 port registers
+sdc                    shift budgets of partitions 1 to 3 read against the clock
+                       source (a ``tool:`` row, see below)
+crossings              ``ring_clk`` data on ``scan_out[12:15]`` in func
+rebuilt                the bump map's header named the by-hand build path; written
+                       again from ``build/vrf_top`` it equals the committed one
+ir                     shift 0.78% on VDD and 0.66% on VSS
+=====================  ==========================================================
+
+The sign-off's port budgets count a clock from the mean arrival at the top's
+own registers and leave hardened blocks out. ``scan_clk1`` to ``scan_clk3``
+reach registers only inside partitions 1 to 3, so the check counts them from
+the source, where our SDC counts from the partitions' registers. Counted from
+the source, R5 needed 0.7 ns of hold delay on 906 bits. Flat timing, which sees
+those registers, gives the ports of partitions 1 to 3 at least +17.0 ps of
+hold at FF in shift and +268.5 ps of setup.

@@ -61,7 +61,7 @@ R4 and R6.
 | hold buffers | under 10% of cell area | partition 13.03%, top 8.34%, whole design 11.47% (miss) | R4, R6 |
 | clock-pin slew at TT | at most 60 ps | partition met | R4 |
 | partition port register skew | at most 50 ps | 84.9 ps on 16 registers (miss) | R4 |
-| static IR drop | 0.8% partition, 1.6% top | partition 0.457% in func (0.571% at 1.25x), 0.161% in shift; top 1.059% in func (1.324% at 1.25x), 0.777% in shift | R4, R5 |
+| static IR drop | 0.8% partition, 1.6% top | partition 0.457% in func (0.571% at 1.25x), 0.161% in shift; top 1.059% in func (1.324% at 1.25x, R5), 0.78% in shift (R6) | R4, R5, R6 |
 | partition DRC and LVS | clean | pass | R4 |
 | four-state reset check | no unknown control output | `scan_out[12:15]` unknown (miss): chains 12 to 15 end on ring registers without reset | R4, R6 |
 | scan shift simulation, final netlists | every bit | 103,870 bits, 0 mismatches | R4, R6 |
