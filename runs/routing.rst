@@ -491,6 +491,10 @@ rebuilt                the bump map's header named the by-hand build path; writt
 ir                     shift 0.78% on VDD and 0.66% on VSS
 =====================  ==========================================================
 
+The routing check and the func workload's IR drop had not reported when the
+runs were stopped at the end of the session, and neither run reached its
+levels, goals and record checks.
+
 The sign-off's port budgets count a clock from the mean arrival at the top's
 own registers and leave hardened blocks out. ``scan_clk1`` to ``scan_clk3``
 reach registers only inside partitions 1 to 3, so the check counts them from
