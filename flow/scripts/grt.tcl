@@ -23,10 +23,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Top clock balance on routed wires
-# The tree stage balances the top's registers to the partitions' on placement estimates, and the
-# global route put them about 100 ps later (run R6, 922 ps against 812 ps at SS). Delay stages
-# of the core chain come out, the one nearest the core mux first, while that brings the top's
-# mean closer to the partitions' registers.
+# The tree stage balances the top's registers to the partitions' on placement estimates. Should
+# the global route put the top's registers later, delay stages of the core chain come out, the
+# one nearest the core mux first, while that brings the top's mean closer to the partitions'
+# registers. In run R6 they were within 4.3 ps (845.8 against 841.5 ps at SS) and none came out.
 proc top_clock_offset {} {
   global quadrant_dir
   set quadrant_latency [dict create]
