@@ -83,17 +83,56 @@ proc stitch {cells input_net} {
 }
 
 # A chain may end only on a flop whose QN net has no port and that is no synchronizer stage.
-# At the top it must also be a flop with a synchronous reset, so that scan_out is known once
-# the core is out of reset in functional use.
+# At the top it must also be a core-domain flop with a synchronous reset, so that scan_out is
+# known once the core is out of reset in functional use and carries no ring_clk data. In run R6
+# chains 12 to 15 ended on ring registers, whose reset comes from ring_rst_n: four_state found
+# scan_out[12:15] unknown after the core's reset, and crossings found ring_clk data on scan_out.
 proc can_end {cell reset_only} {
-  global synchronizer_pattern
+  global synchronizer_pattern ring_flops
   set inst [lindex $cell 0]
   set net [[$inst findITerm QN] getNet]
   if {[regexp -nocase $synchronizer_pattern [$inst getName]]} { return 0 }
   if {$net ne "NULL" && [llength [$net getBTerms]]} { return 0 }
   if {$reset_only && ![string match {*$_SDFF*} [$inst getName]]} { return 0 }
+  if {$reset_only && [dict exists $ring_flops [$inst getName]]} { return 0 }
   return 1
 }
+
+# Flops clocked through the ring's clock mux, which runs them on ring_clk in func: the mux's
+# outputs and every net behind a cell that they feed, up to the flops' clock pins
+proc ring_domain_flops {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match u_ring_clock_mux/* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+  }
+  if {![llength $nets]} {
+    stage_error "no cells of the ring clock mux (u_ring_clock_mux)"
+  }
+  set ring [dict create]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match u_ring_clock_mux/* [$inst getName]]} continue
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} { dict set ring [$inst getName] 1 }
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  return $ring
+}
+set ring_flops [dict create]
 
 proc fit_tail {cells} {
   for {set i [expr {[llength $cells] - 1}]} {$i >= 0} {incr i -1} {
@@ -171,7 +210,9 @@ if {$level eq "vrf_quadrant"} {
     }
   }
 
-  # Chain ends: the reset flops nearest the west edge, where the scan_out ports are
+  # Chain ends: the core-domain reset flops nearest the west edge, where the scan_out ports are
+  set ring_flops [ring_domain_flops]
+  puts "Ring-domain flops, kept from the chain ends: [dict size $ring_flops]"
   set tails {}
   set pool {}
   foreach cell [lsort -real -index 1 $flops] {
