@@ -502,3 +502,41 @@ the source, where our SDC counts from the partitions' registers. Counted from
 the source, R5 needed 0.7 ns of hold delay on 906 bits. Flat timing, which sees
 those registers, gives the ports of partitions 1 to 3 at least +17.0 ps of
 hold at FF in shift and +268.5 ps of setup.
+
+G2: partition tree and global route with two fixes that were not taken
+------------------------------------------------------------------------
+
+Two partition misses of R4 were tried on R4's placed partition (stages cts and
+grt of the working tree after commit c1f2912, 3 threads, a build folder of its
+own):
+
+- Delay-chain trimming after the far-register buffers. The tree builder
+  balances the ungated registers' tree (``clk_regs``) against the clock gates'
+  trees with a chain of BUFx16f stages, and the far-register buffers then add a
+  stage and a long wire behind it, which is why ``read_upper`` of bank 3 came
+  out 84.9 ps after the port registers' mean in R4. The trial took out of each
+  chain the whole stages that bring the middle of its registers' arrivals
+  nearest the mean at SS: 3 of 14 stages from ``clk_regs`` (10 registers at
+  498.7 to 508.6 ps against a mean of 422.4) and 1 of 7 from a gated chain.
+- Input ports' own nets kept out of hold repair (dont-touch during
+  ``repair_timing -hold``), so that hold buffers go after the port buffer and
+  the top's driver does not see the partition's wire (the flat -255.0 ps).
+
+=====================================  ===============  ===============
+partition, placement estimates         R4               G2
+=====================================  ===============  ===============
+tree stage: setup, hold after repair   +7.8, -4.0 ps    -1.4, -24.3 ps
+tree stage: hold buffers               38               95
+global route: setup, hold before       -129.8, -11.2    -69.6, -64.5 ps
+global route: hold endpoints           806              2,152
+global route: setup, hold after        -24.6, +6.8 ps   -94.5, -42.2 ps
+=====================================  ===============  ===============
+
+Hold repair got worse: at global route it resized 1,082 cells and inserted no
+buffer, and left ``read_upper`` of bank 1 at -24.3 ps behind its port buffer
+(``command_row[13]``). The repair looks for one place on each failing path, and
+on the paths from input ports that place is the port's own net, which the
+trial had closed. Both changes were taken back; the two trials were not run
+apart, so which of them cost the setup is not known. The flat miss wants the
+hold buffers that the repair puts on a port's net moved to the port's pin
+instead, which keeps the repair's choices.

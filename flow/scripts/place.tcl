@@ -147,11 +147,36 @@ report_tns
 repair_timing -setup -repair_tns 100
 repair_design_unheld
 
-# Input port buffers
+# Port buffers
+# A BUFx4 beside the port's pin: for an input it takes over the port net's loads, and for an
+# output it drives the port alone.
+proc add_port_buffer {bterm name} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [dbu 1.0])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [dbu 1.0])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Repair buffers most inputs by itself, but 27 command inputs of small fanout still met logic
 # straight from the pin, which sign-off counts against each port. Each input whose net reaches
-# a cell other than a buffer or inverter gets a BUFx4 beside its pin. Clock inputs keep their
-# own trees.
+# a cell other than a buffer or inverter gets a port buffer. Clock inputs keep their own trees.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
@@ -164,24 +189,29 @@ foreach bterm [$block getBTerms] {
     if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
   }
   if {!$logic} continue
-  set name portbuf_$port_buffers
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
-  set out [odb::dbNet_create $block ${name}_net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $out
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out
-  set box [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [dbu 1.0])}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [dbu 1.0])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  add_port_buffer $bterm portbuf_$port_buffers
   incr port_buffers
 }
 puts "Input port buffers added: $port_buffers"
+
+# The partition's scan_out ports share the last flop's QN net with its logic (sign-off of run R4
+# found scan_out[0] and scan_out[1] meeting logic without a port buffer). An output whose net
+# another cell or port reads gets a port buffer.
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set driver ""
+  set readers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { incr readers }
+  }
+  if {$driver eq "" || (!$readers && [llength [$net getBTerms]] == 1)} continue
+  add_port_buffer $bterm outbuf_$output_buffers
+  incr output_buffers
+}
+puts "Output port buffers added: $output_buffers"
 global_connect
 estimate_parasitics -placement
 repair_design_unheld
