@@ -226,18 +226,18 @@ That flop was not touched, so the ECO now takes out every signal wire after its
 incremental global route and routes the block again on the updated guides
 (4 violations after 24 passes, the same M4 markers as in R2).
 
-==========================  ==============  ===============
-figure                      R2              R4
-==========================  ==============  ===============
-global route, before repair -82.0 ps        -129.8 ps
-global route, after repair  --              -24.6 ps
-routed, before the ECO      -22.3 ps        -21.9 ps
-ECO repair estimate         +5.5 ps         +5.2 ps
-final, own report at SS     -62.1 ps        -4.9 ps, hold +9.5 ps
-cells, cell area            24,940, 3,552   26,263, 3,692 um2
-hold buffers                11.61%          13.03% (4,725)
-DRC markers after routing   4               4
-==========================  ==============  ===============
+============================  ==============  ===============
+figure                        R2              R4
+============================  ==============  ===============
+global route, before repair   -82.0 ps        -129.8 ps
+global route, after repair    --              -24.6 ps
+routed, before the ECO        -22.3 ps        -21.9 ps
+ECO repair estimate           +5.5 ps         +5.2 ps
+final, own report at SS       -62.1 ps        -4.9 ps, hold +9.5 ps
+cells, cell area              24,940, 3,552   26,263, 3,692 um2
+hold buffers                  11.61%          13.03% (4,725)
+DRC markers after routing     4               4
+============================  ==============  ===============
 
 The ECO gave 28 slew repairs, 37 resized cells and 9 hold buffers, and its
 route took about 20 minutes. The hold buffers grew by 671 against R2, mostly
@@ -364,8 +364,8 @@ limit, worst 1.868 ns at the inputs of quadrant 3's clock mux. The bump map
 passed its rebuilt check once written from ``build/vrf_top`` (only its header
 line had differed). IR drop passes in both workloads, 1.059% on VSS in func
 (1.324% at 1.25 times the power, against 2.0%) and 0.777% in shift, from the
-bump map as supplies (``runs/vrf_top_ir_func_vss.png``). Routing and DRC of
-the top were not reported.
+bump map as supplies (the map in ``runs/vrf_top_ir_func_vss.png`` is now R7's).
+Routing and DRC of the top were not reported.
 
 R6: the top on R4's views, balanced to the partitions' registers
 -----------------------------------------------------------------
@@ -540,3 +540,106 @@ trial had closed. Both changes were taken back; the two trials were not run
 apart, so which of them cost the setup is not known. The flat miss wants the
 hold buffers that the repair puts on a port's net moved to the port's pin
 instead, which keeps the repair's choices.
+
+R7: the ECO on R6's routed top
+------------------------------
+
+R7 takes R6's routed top (on R4's partition) through the ECO stages of commit
+c1f2912 and the final stage: test-mode scan-input hold (``eco_scan``), the timing
+ECO with every signal wire taken out and routed again, fill and GDS.
+
+The scan-input stage times the shift constraints on the extracted parasitics and
+repairs hold at scan-input endpoints only::
+
+    Shift mode, routed: worst hold -90.4 ps; 65 scan-input and 2962 other endpoints within 10 ps
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+    Shift mode, after the repair: 0 scan-input endpoints miss hold
+
+The ECO then mended the clock pins over 55 ps of slew at SS: 14 buffers became
+BUFx16f, and the far-register buffer ahead of ``new_mask[14]`` (137.3 ps at SS)
+moved 62 um towards its register. On the extracted parasitics it found -101.5 ps
+setup and -38.4 ps hold, repaired 84 nets for slew, resized 208 cells for setup
+(-27.7 ps left by its reckoning, on ``result_valid`` into ``u_quadrant3``) and
+inserted 1,153 hold buffers (-22.3 ps left, ``result_valid`` into
+``u_quadrant1``). Detailed routing of the whole top again on 12 threads went
+from 18,895 violations to 0 in 1 hour 55 minutes (peak 28.3 GB).
+
+Our final report on the routed ECO gave -179.9 ps setup (TNS -6.45 ns) and
+-17.8 ps hold, against R6's -101.5 and -38.4 ps. Hold improved, setup got worse,
+all of it on the texture inputs::
+
+    texture_data[436] (in)                                        1411.7
+    hold26646/Y (HB4xp67_ASAP7_75t_R)          66.2 ps  129.8    1541.5
+    input1521/Y (BUFx12f_ASAP7_75t_SL)                    28.7    1570.3
+    place17632/Y (BUFx12f_ASAP7_75t_SL)                   66.3    1636.6
+    wire25453/Y (BUFx2_ASAP7_75t_L)           165.7 ps    35.6    1672.2
+    wire18666/Y (BUFx12f_ASAP7_75t_SL)                   171.4    1843.6
+    ...input_data[436]$_DFFE_PN_/D                                1878.3   slack -173.2
+
+The hold repair put a 130 ps HB4 between the port and its port buffer, and the
+slew repair a BUFx2 on the long wire to the texture input register. The ECO read
+the extracted parasitics only, so the resizer had no estimate for the nets that
+it added or changed and took them as wire-load nets (``EST-0027 no estimated
+parasitics. Using wire load models``): it judged setup on those paths as if
+their new wires had no load. Setting up placement estimates first and reading
+the extracted parasitics over them was tried on R7's scan-input database: the
+ECO's ``repair_design`` then stopped with ``EST-0104 inconsistent parasitics
+state``, so that is no way out. The ECO now prints its setup and hold after the
+hold repair, which R7's log lacks; the repair still needs estimates for its own
+nets (global-route estimates after the incremental global route are the next
+thing to try), and the hold buffers on port nets belong beside the pin or after
+the port buffer.
+
+Sign-off of R7 (``signoff run signoff/vrf_top.toml``, func and shift, whole
+runs of 2 hours 15 minutes each on 6 jobs, on the partition views and runs of
+R4) passed lock, size, design, structure, coverage, bench, equivalence, rtl,
+gate-level runs, mutants, LVS, placement, grid, power, parasitics, corners,
+macros, DRC (384 windows), IR, exceptions, constrained and goals in both
+workloads. Routing passed too: the check failed only on its pending row, which
+is now taken out. What it found open:
+
+=====================  ==========================================================
+check                  R7
+=====================  ==========================================================
+slack                  setup -185.9 ps at SS in func, -187.0 in capture
+                       (``texture_data`` into the texture input register, 330
+                       endpoints, -8.23 ns); hold -16.0 ps at FF in func
+                       (``result_valid`` into ``u_quadrant1``, 8 endpoints),
+                       -51.1 ps at SS and -50.0 at FF in capture and shift
+                       (``u_ring_core.acknowledge`` into the ring's synchronizer
+                       ``acknowledge_meta``, its D pin)
+electrical             10 pins over 320 ps at SS, worst 406.9 ps (R6: 45, 495.4)
+clocks                 clock-pin slew 63.0 ps at TT on 4 pins of one metadata
+                       group (R6: 134.2 on 6); port register skew passes
+sdc                    shift budgets of partitions 1 to 3 read against the clock
+                       source (the ``tool:`` row, tried again, same reading)
+crossings              ``ring_clk`` data on ``scan_out[12:15]`` (R6's stitching)
+levels                 the partition's whole runs are not PASS
+rebuilt                the bump map's header named the by-hand build path; written
+                       from ``build/vrf_top`` it equals the committed one, and
+                       ``--only rebuilt,lock`` then passed
+ir                     func 0.668% on VDD and 0.868% on VSS (1.085% at 1.25 times
+                       the power), shift 0.657% and 0.778%
+=====================  ==========================================================
+
+The test-mode hold misses moved from the ring's scan inputs (-83.2 ps, now met)
+to the ring's synchronizer D pins (-51.1 ps): in capture and shift those are
+same-clock paths from the core's registers, and the scan-input stage repaired
+scan inputs only. Both belong to one fault, the ring's late clock in the test
+modes, which the tree stage should balance rather than leave to hold buffers.
+
+Our own checks on R7 (same build, ``make signoff``'s steps one by one):
+
+==============================  ==========================  ==========================
+check                           R6                          R7
+==============================  ==========================  ==========================
+flat setup at SS, func          -255.0 ps                   -256.4 ps
+flat hold, func FF              -46.1 ps                    -10.0 ps
+flat hold, capture and shift    -83.2 ps SS, -66.9 FF       -51.1 ps SS, -50.0 FF
+shift clock arrivals            15 misses, phase 0 145.6    15 misses, phase 0 146.2
+scan shift simulation           103,870 bits, 0 mismatches  103,870 bits, 0 mismatches
+four-state reset                fail: scan_out[12:15] X     fail: scan_out[12:15] X
+SLVT share, top and whole       9.70%, 3.64%                9.65%, 3.68%
+hold buffers, top and whole     8.34%, 11.47%               9.88%, 11.97%
+top's own cells, area           48,714, 7,354.1 um2         50,039, 7,491.7 um2
+==============================  ==========================  ==========================

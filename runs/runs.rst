@@ -33,6 +33,8 @@ R4   vrf_quadrant  954a3e3  GDS, sign-off       +41.2 ps   0         -9.9   0   
 R5   vrf_top       954a3e3  GDS, sign-off       -128.0 ps  -3.89 ns  -57.2  0         0    --          M7 over partitions; no ECO at the top
 S6   vrf_top       186792d  synthesis           --         --        --     --        --   4,596       32,108 cells, arrays mapped to flops
 R6   vrf_top       186792d  GDS, sign-off       -101.5 ps  -4.58 ns  -38.4  0         0    7,354       tree balanced to partitions; ECO stopped
+G2   vrf_quadrant  wip      global route        -94.5 ps   -9.89 ns  -42.2  --        --   --          chain trim, port-net hold: not taken
+R7   vrf_top       c1f2912  GDS, sign-off       -185.9 ps  -8.23 ns  -16.0  0         0    7,492       ECO routes; texture setup worse
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -49,3 +51,8 @@ from detailed route straight to the final stage. R6 ran the stages of commit
 186792d on the netlist of S6 and R4's partition; its ECO stopped at DRT-1231,
 so it too went from detailed route to the final stage, and its figures are our
 final-stage report at SS and FF on R4's views.
+G2 ran the tree and global-route stages of the working tree after commit
+c1f2912 on R4's placed partition (figures after the global-route repair), with
+two changes that were then taken back. R7 ran the ECO stages of commit c1f2912
+and the final stage on R6's detailed route; its figures are sign-off's, setup at
+SS and hold at FF in func (-51.1 ps in capture and shift).

@@ -12,6 +12,10 @@ source flow/scripts/grt_layers.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Parasitics extracted from the detailed route in a session of their own
+# The resizer has no estimate for the nets that the repair adds or changes and takes them as
+# wire-load nets (EST-0027): in run R7 the hold repair put 130 ps HB4 cells on texture_data paths
+# while it read -27.7 ps of setup, and the routed result was -179.9 ps. Placement estimates set up
+# before reading these stopped repair_design with EST-0104 (inconsistent parasitics state).
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/route.spef }
 set ::parasitics_extracted 1
 
@@ -129,6 +133,9 @@ puts [format "Routed: worst setup %.1f ps, worst hold %.1f ps" [sta::time_sta_ui
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_hold 10
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "Repaired: worst setup %.1f ps, worst hold %.1f ps" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
