@@ -643,3 +643,22 @@ SLVT share, top and whole       9.70%, 3.64%                9.65%, 3.68%
 hold buffers, top and whole     8.34%, 11.47%               9.88%, 11.97%
 top's own cells, area           48,714, 7,354.1 um2         50,039, 7,491.7 um2
 ==============================  ==========================  ==========================
+
+Stage trials of this pass, on databases of R4 and R6 in build folders of their
+own, none of them laid out further:
+
+- The scan stage of commit c1f2912 on R6's grid database: 232 flops behind the
+  ring clock mux are kept from the chain ends, chains 12 to 15 end on
+  ``u_ring_core`` counters with reset instead of
+  ``u_control_ring.snapshot_copy``, and chains 0 to 11 and every length are as
+  in R6.
+- The placement stage of commit 5dbb82a on R4's and R6's scan databases: 3
+  output port buffers at the partition (its ``scan_out`` ports), none at the
+  top, and the same input port buffers as before (561 and 2). The partition's
+  placement report equals R4's (-34.27 ps before the setup repair, 0 after).
+  The top's, placed from the new scan stage's database, ends at -33.96 ps
+  (TNS -33.96 ps) where R6's placement ended at 0; the cause (the new chain
+  ends or the placement's own spread) was not looked into.
+- The ECO's first steps on R7's scan-input database with placement estimates
+  set up under the extracted parasitics: ``repair_design`` stopped with
+  ``EST-0104`` (see R7 above).

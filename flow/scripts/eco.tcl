@@ -123,19 +123,21 @@ proc under_macro {x y} {
 mend_clock_pin_slew 55
 balance_sram_clocks
 
+# Worst setup and hold of the session, at the stage named
+proc report_worst_slacks {label} {
+  puts [format "%s: worst setup %.1f ps, worst hold %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
 # Repair with scan_enable free, as after the tree
 unset_case_analysis [get_ports scan_enable]
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts [format "Routed: worst setup %.1f ps, worst hold %.1f ps" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+report_worst_slacks Routed
 
 # Slew and capacitance first: routing left 44 pins over the 320 ps slew limit at SS.
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_hold 10
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts [format "Repaired: worst setup %.1f ps, worst hold %.1f ps" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+report_worst_slacks Repaired
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
