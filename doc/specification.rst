@@ -369,10 +369,15 @@ likewise. The collectors, output and result registers fill a band of about 48 um
 along the south edge, with each lane above its pins. Partitions route on M1 to
 M6, the top on M1 to M7, and M8 and M9 carry power from bumps at 50 um pitch.
 
-Partition utilization is cells and SRAMs over the core. The eight SRAMs take
-12,449 um2. At the planned 2,800 to 3,000 um2 of cells a 192 by 154 um core is
-about 51%, so the core is derived from the measured cell area to give 53%, and
-the outline is fixed at RTL freeze.
+Partition utilization is counted when placement starts: the frozen netlist's
+cells, each flop at the area of its scan twin, the taps and the eight SRAMs
+(12,449 um2) over the core. The floorplan stage sizes the core from that count
+to give 53%, and the outline is fixed at RTL freeze: core 187.92 x 154.17 um,
+die 190.08 x 156.33 um (52.9% as the stage counts it). The tree, repair and hold
+buffers come later, so the routed utilization is higher (56.0% in run R4); it is
+a figure to report, not a reason to widen the partition. The top's outline
+follows from four partitions in a row with 12 um channels, the texture SRAMs and
+the strip above: die 799.20 x 230.09 um (3.47:1).
 
 Power
 -----

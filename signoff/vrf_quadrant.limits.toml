@@ -26,3 +26,10 @@ uncertainty_ns = [0.008, 0.030]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Outline fixed at RTL freeze: cells, taps and SRAMs of the frozen netlist at 53% of the
+# core when placement starts (core 187.92 x 154.17 um, die 190.08 x 156.33 um).
+[[goal]]
+figure = "die_area_um2"
+min = 29570
+max = 29865

@@ -79,3 +79,10 @@ min = 99.5
 [[goal]]
 figure = "bench_operand_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: four partitions of the fixed outline in a row with 12 um
+# channels, the texture SRAMs and the top's strip above (die 799.20 x 230.09 um, 3.47:1).
+[[goal]]
+figure = "die_area_um2"
+min = 182000
+max = 185000

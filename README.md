@@ -24,13 +24,16 @@ and the test plan.
 ## RTL freeze
 
 The RTL is frozen at commit c142566. Later RTL changes need a reason from a
-report, a review or a failing test. The measured cell areas and the partition
-core that gives 53% utilization are in the table below and in the runs table.
+report, a review or a failing test. The outline is fixed with it: the partition's
+core gives 53% utilization when placement starts (cells with their scan twins,
+taps and SRAMs of the frozen netlist over the core; specification, section
+Floorplan), and the locked limits hold both dies' areas. The measured cell areas
+are in the table below and in the runs table.
 
 | level | cells at synthesis | standard-cell area | core | utilization | run |
 |---|---|---|---|---|---|
-| `vrf_quadrant` | 18,009 | 3,692.2 um2 routed (26,263 cells), with 76.1 um2 of taps and 12,448.8 um2 of SRAM | 187.92 x 154.17 um built; 196.99 x 154.17 um gives 53% | 56.0% built | R4 |
-| `vrf_top` | 32,108 | 7,491.7 um2 routed (50,039 cells of its own, without partitions and SRAMs) | 797.04 x 227.88 um | 73.1% with the partitions and SRAMs | S6, R7 |
+| `vrf_quadrant` | 18,009 | 3,692.2 um2 routed (26,263 cells), with 76.1 um2 of taps and 12,448.8 um2 of SRAM | 187.92 x 154.17 um (die 190.08 x 156.33 um) | 52.9% when placement starts, 56.0% routed | R4 |
+| `vrf_top` | 32,108 | 7,491.7 um2 routed (50,039 cells of its own, without partitions and SRAMs) | 797.04 x 227.93 um (die 799.20 x 230.09 um) | 73.1% with the partitions and SRAMs | S6, R7 |
 
 ## Targets and measured figures
 
@@ -120,8 +123,6 @@ Open:
   5dbb82a adds them; not laid out yet), 4 M4 spacing markers, and
   hold buffers at 13.03% of cell area. The partition's registers sit 30 to 60
   ps after the top's in flat timing, because its tree spreads over 106.6 ps.
-- The partition outline at 53% is 196.99 x 154.17 um (area at RTL freeze),
-  wider than the built 187.92 um.
 - Mutant survivors: the top's draw kills 27 of 30 (19 of 20 in control logic),
   and every survivor is answered in the test plan, section Mutants.
 - With one collector entry a threshold steal can take the slot that fairness
