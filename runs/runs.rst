@@ -35,6 +35,10 @@ S6   vrf_top       186792d  synthesis           --         --        --     --  
 R6   vrf_top       186792d  GDS, sign-off       -101.5 ps  -4.58 ns  -38.4  0         0    7,354       tree balanced to partitions; ECO stopped
 G2   vrf_quadrant  wip      global route        -94.5 ps   -9.89 ns  -42.2  --        --   --          chain trim, port-net hold: not taken
 R7   vrf_top       c1f2912  GDS, sign-off       -185.9 ps  -8.23 ns  -16.0  0         0    7,492       ECO routes; texture setup worse
+C4   vrf_quadrant  wip      clock tree          -8.9 ps    -0.02 ns  +9.8   --        --   3,594       tree balanced, SRAMs at mean: 9.80% hold
+C5   vrf_quadrant  wip      clock tree          -8.9 ps    -0.02 ns  -57.1  --        --   3,631       SRAMs 30 ps late: hold repair stalls
+C6   vrf_quadrant  wip      clock tree          +5.8 ps    0         +9.8   --        --   3,391       chains by clock gate: 5.50% hold, taken
+C7   vrf_top       wip      clock tree          -97.3 ps   -0.53 ns  -12.3  --        --   --          ring test clock trunk: ring at core's
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -56,3 +60,8 @@ c1f2912 on R4's placed partition (figures after the global-route repair), with
 two changes that were then taken back. R7 ran the ECO stages of commit c1f2912
 and the final stage on R6's detailed route; its figures are sign-off's, setup at
 SS and hold at FF in func (-51.1 ps in capture and shift).
+C4 to C6 ran the tree stage of the working tree after commit 4344bb3 on the
+partition placed by the same working tree (C6 placed again after its scan
+change), C7 the top's tree stage on the top placed from the scan stage of
+commit c1f2912 with R4's partition views; their hold figures are after the
+stage's repair with its 12 ps margin, and the area counts cells without taps.

@@ -6,24 +6,8 @@ set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set trunk_step 100.0
 set trunk_pitch [expr {4 * $row_height}]
 
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
+source flow/scripts/clock_balance.tcl
 
-proc iterm_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc place_at {inst x y} {
-  global site_width row_height
-  set core [[ord::get_db_block] getCoreArea]
-  set x [expr {round(($x - [microns [$core xMin]]) / $site_width) * $site_width + [microns [$core xMin]]}]
-  set y [expr {round(($y - [microns [$core yMin]]) / $row_height) * $row_height + [microns [$core yMin]]}]
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus PLACED
-}
 
 proc module_insts {prefix} {
   set found {}
@@ -63,21 +47,6 @@ proc trunk {net points prefix} {
   return $net
 }
 
-# A buffer that drives only the given loads
-proc branch {net loads master name x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
-  set out [odb::dbNet_create $block ${name}_net]
-  $out setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $out
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out
-  place_at $buffer $x $y
-  return $out
-}
 
 # The port's net, without the input buffer that placement gave the scan clocks
 proc port_net {name} {
@@ -219,6 +188,25 @@ set ring_mux_out [mux_output u_ring_clock_mux/]
 # Delay ahead of the core tree, sized after the tree to the partitions' insertion delay
 set core_root [split_net $core_mux_out $delay_master core_delay_0 $centre_x [expr {$core_mux_y + $row_height}]]
 set core_delay_count 1
+
+# The ring domain's clock in the test modes
+# In capture and shift the ring clock mux passes the core clock. Its input hung on a leaf of the
+# core tree, so the ring's registers took the whole core tree and the ring tree after it, and
+# came 180 ps after the core registers at SS (run R7: hold -51.1 ps at the ring synchronizer's
+# D pins in both test modes). The input now has a trunk of its own from the core mux's output,
+# ahead of the core tree's delay, and the stage sizes it to the core registers in capture mode.
+set ring_test_loads [leaf_loads $core_root u_ring_clock_mux/]
+if {![llength $ring_test_loads]} { stage_error "the ring clock mux takes no core clock" }
+set ring_mux_x [lindex [iterm_center [lindex $ring_test_loads 0]] 0]
+set ring_test_y [expr {$core_mux_y - 2 * $row_height}]
+set ring_test_net [branch $core_mux_out $ring_test_loads $trunk_master ring_test_clock $centre_x $ring_test_y]
+set ring_test_head [[ord::get_db_block] findInst ring_test_clock]
+set points {}
+for {set x [expr {$centre_x - $trunk_step}]} {$x > $ring_mux_x + 1.0} {set x [expr {$x - $trunk_step}]} {
+  lappend points [list $x $ring_test_y]
+}
+lappend points [list [expr {$ring_mux_x + 2.0}] $ring_test_y]
+trunk $ring_test_net $points ring_test_trunk
 set tree_nets [concat [tree_below $core_root] [tree_below $ring_mux_out]]
 puts "Tree nets: [llength $tree_nets], root [$core_root getName], ring [$ring_mux_out getName]"
 
@@ -246,182 +234,24 @@ proc partition_register_arrival {} {
   return [expr {([tcl::mathop::+ {*}$pin_arrivals]) / 4 + [dict get $quadrant_latency slow]}]
 }
 
-# SS arrival of each of the top's registers on the core clock, as the mean is counted
-proc top_register_arrivals {} {
-  estimate_parasitics_for_balance
-  set found {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    dict set found [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
-  }
-  return $found
-}
-
-# The clock net ahead of a net's driver (a buffer or a clock gate), or NULL
-proc upstream_net {net} {
-  set driver ""
-  foreach candidate [$net getITerms] {
-    if {[$candidate isOutputSignal]} { set driver $candidate }
-  }
-  if {$driver eq ""} { return NULL }
-  set inst [$driver getInst]
-  set input [$inst findITerm A]
-  if {$input eq "NULL"} { set input [$inst findITerm CLK] }
-  if {$input eq "NULL"} { return NULL }
-  return [$input getNet]
-}
-
-# The clock nets from a register's clock pin up to the core tree's root, leaf first
-proc clock_path_nets {pin_name root} {
-  set iterm [sta::sta_to_db_pin [sta::get_pin_error pin $pin_name]]
-  set nets {}
-  set net [$iterm getNet]
-  while {$net ne "NULL" && [llength $nets] < 60} {
-    lappend nets $net
-    if {$net eq $root} { return $nets }
-    set net [upstream_net $net]
-  }
-  return {}
-}
-
-# A quantile of a list of numbers
-proc quantile {values fraction} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
-}
 
 # Delay buffers ahead of the core tree until the latest of the top's registers (the last 1%, the
 # few far ones at the die's edge, aside) reach the partitions' registers
 proc balance_core_delay {target} {
   global core_mux_out delay_master centre_x core_mux_y row_height core_delay_count
-  set late [quantile [dict values [top_register_arrivals]] 0.99]
+  set late [quantile [dict values [register_arrivals]] 0.99]
+  set head [[[ord::get_db_block] findInst core_delay_0] findITerm A]
   while {$late < $target && $core_delay_count < 40} {
-    set y [expr {$core_mux_y + (1 + $core_delay_count % 4) * $row_height}]
-    split_net $core_mux_out $delay_master core_delay_$core_delay_count [expr {$centre_x + 2.0 * ($core_delay_count / 4)}] $y
+    # Ahead of the chain's first buffer only, so that the ring's test clock stays ahead of it
+    insert_clock_buffer $head [$delay_master getName] core_delay_$core_delay_count
     incr core_delay_count
     set before $late
-    set late [quantile [dict values [top_register_arrivals]] 0.99]
+    set late [quantile [dict values [register_arrivals]] 0.99]
     if {$target - $late < ($late - $before) / 2} break
   }
   puts [format "Core tree: %d delay buffers, 99%% of the top's registers by %.1f ps against %.1f ps" $core_delay_count $late $target]
 }
 
-# The tree builder balances each net that it is given on its own, so the registers behind the
-# clock gates and those on the ungated tree spread over 200 ps (run R5). From the root down, each
-# clock net whose registers all arrive at least half a stage before the target gets delay buffers
-# at its head, as many as fit, so the delay goes in where it serves the most registers.
-proc balance_top_tree {target root pass} {
-  global delay_master
-  set stage 25.0
-  set added_total 0
-  for {set round 0} {$round < 3} {incr round} {
-    set arrivals [top_register_arrivals]
-    set latest [dict create]
-    set depth [dict create]
-    dict for {pin arrival} $arrivals {
-      set nets [clock_path_nets $pin $root]
-      set level [llength $nets]
-      foreach net $nets {
-        set name [$net getName]
-        incr level -1
-        dict set depth $name $level
-        if {![dict exists $latest $name] || [dict get $latest $name] < $arrival} {
-          dict set latest $name $arrival
-        }
-      }
-    }
-    set order [lsort -integer -index 1 [lmap name [dict keys $depth] { list $name [dict get $depth $name] }]]
-    set shift [dict create]
-    set added 0
-    foreach entry $order {
-      set name [lindex $entry 0]
-      if {$name eq [$root getName]} continue
-      set net [[ord::get_db_block] findNet $name]
-      # Delay already added above this net in this round
-      set above 0.0
-      set driver_net $net
-      for {set k 0} {$k < 60} {incr k} {
-        set driver_net [upstream_net $driver_net]
-        if {$driver_net eq "NULL"} break
-        if {[dict exists $shift [$driver_net getName]]} {
-          set above [expr {$above + [dict get $shift [$driver_net getName]]}]
-        }
-      }
-      set room [expr {$target - [dict get $latest $name] - $above}]
-      set count [expr {int(floor($room / $stage + 0.5))}]
-      if {$count < 1} continue
-      set count [expr {min($count, 8)}]
-      # The stages go ahead of the net's driver, where each drives one buffer input: at the head
-      # of the net a BUFx4 took over the driver's whole load and gave up to 80 ps a stage.
-      set driver ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} { set driver $candidate }
-      }
-      if {$driver eq ""} continue
-      set driver_input [[$driver getInst] findITerm A]
-      if {$driver_input eq "NULL"} { set driver_input [[$driver getInst] findITerm CLK] }
-      if {$driver_input eq "NULL"} continue
-      set label [string map {/ _ . _ \\ "" \[ _ \] _} $name]
-      for {set k 0} {$k < $count} {incr k} {
-        insert_clock_buffer $driver_input BUFx4_ASAP7_75t_L tree_delay_${pass}${round}_${k}_$label
-        incr added
-      }
-      # The registers below now sit count stages later; the nets keep their names
-      dict set shift $name [expr {$count * $stage}]
-    }
-    incr added_total $added
-    set values [dict values [top_register_arrivals]]
-    puts [format "Tree balance round %d: %d delay buffers; top registers %.1f to %.1f ps, 1%% to 99%% %.1f to %.1f ps, target %.1f ps" \
-      $round $added [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [quantile $values 0.01] [quantile $values 0.99] $target]
-    if {!$added} break
-  }
-  return $added_total
-}
-
-# Registers that share their leaf net with the buffer of a far group (split_far_clock_sinks) come
-# one stage ahead of that group, and the net as a whole can't be delayed. Such registers move
-# behind a buffer of their own, with delay stages ahead of it to the target.
-proc balance_near_registers {target root} {
-  global trunk_master
-  set stage 25.0
-  set arrivals [top_register_arrivals]
-  set added 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || $net eq $root} continue
-    set registers {}
-    set others 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set pin_name [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-      if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [dict exists $arrivals $pin_name]} {
-        lappend registers $iterm
-      } else {
-        incr others
-      }
-    }
-    if {!$others || ![llength $registers]} continue
-    set latest [tcl::mathfunc::max {*}[lmap iterm $registers { dict get $arrivals [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] }]]
-    set count [expr {int(floor(($target - $latest) / $stage + 0.5))}]
-    if {$count < 1} continue
-    set x 0.0
-    set y 0.0
-    foreach iterm $registers {
-      lassign [iterm_center $iterm] register_x register_y
-      set x [expr {$x + $register_x}]
-      set y [expr {$y + $register_y}]
-    }
-    set label [string map {/ _ . _ \\ "" \[ _ \] _} [$net getName]]
-    set group_net [branch $net $registers [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] near_$label \
-      [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]]
-    set head [[[ord::get_db_block] findInst near_$label] findITerm A]
-    for {set k 1} {$k < min($count, 8)} {incr k} {
-      insert_clock_buffer $head BUFx4_ASAP7_75t_L near_delay_${k}_$label
-    }
-    incr added [expr {min($count, 8)}]
-  }
-  set values [dict values [top_register_arrivals]]
-  puts [format "Near registers: %d buffers; top registers %.1f to %.1f ps, 1%% to 99%% %.1f to %.1f ps, target %.1f ps" \
-    $added [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [quantile $values 0.01] [quantile $values 0.99] $target]
-}
 
 # Both steps at SS on placement estimates: the core delay chain for the latest registers, then
 # the early branches up to the partitions' registers
@@ -433,7 +263,45 @@ proc balance_top_clocks {} {
   set target [partition_register_arrival]
   puts [format "Partition registers at %.1f ps" $target]
   balance_core_delay $target
-  balance_top_tree $target $core_root 0
+  balance_tree $target $core_root 0
   balance_near_registers $target $core_root
-  balance_top_tree $target $core_root 1
+  balance_tree $target $core_root 1
+  balance_ring_test_clock $target
+}
+
+# Delay stages at the head of the ring's test clock until the ring's registers, clocked from the
+# core clock in the test modes, reach the target on average
+proc balance_ring_test_clock {target} {
+  global ring_test_head ring_mux_out
+  set stage 25.0
+  # test_mode alone selects the core clock at the ring mux, as in capture mode; the rest of the
+  # func constraints stay, since the capture constraints would outlast this step in the session.
+  set_case_analysis 1 [get_ports test_mode]
+  estimate_parasitics_for_balance
+  set ring {}
+  set core {}
+  dict for {pin arrival} [register_arrivals] {
+    if {[llength [clock_path_nets $pin $ring_mux_out]]} { lappend ring $arrival } else { lappend core $arrival }
+  }
+  if {![llength $ring]} { stage_error "no ring register on the core clock in capture mode" }
+  set mean [expr {[tcl::mathop::+ {*}$ring] / [llength $ring]}]
+  set count [expr {int(floor(($target - $mean) / $stage + 0.5))}]
+  set added 0
+  for {set k 0} {$k < min($count, 16)} {incr k} {
+    insert_clock_buffer [$ring_test_head findITerm A] BUFx4_ASAP7_75t_L ring_test_delay_$k
+    incr added
+  }
+  set before $mean
+  set ring {}
+  dict for {pin arrival} [register_arrivals] {
+    if {[llength [clock_path_nets $pin $ring_mux_out]]} { lappend ring $arrival }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$ring] / [llength $ring]}]
+  puts [format "Ring registers in capture mode: %d, mean %.1f ps, %d delay stages, now mean %.1f ps (%.1f to %.1f ps) against %.1f ps; core registers %.1f to %.1f ps" \
+    [llength $ring] $before $added $mean [tcl::mathfunc::min {*}$ring] [tcl::mathfunc::max {*}$ring] $target \
+    [tcl::mathfunc::min {*}$core] [tcl::mathfunc::max {*}$core]]
+  if {$mean > $target + $stage} {
+    puts [format "WARNING: the ring's test clock arrives %.1f ps after the target with no delay stage" [expr {$mean - $target}]]
+  }
+  set_case_analysis 0 [get_ports test_mode]
 }

@@ -43,6 +43,9 @@ set core_margin 1.08
 set macro_halo 2.0
 set sram_width 33.25
 set sram_height 46.8
+set sram_stack_gap 0.54
+# SRAM clock after the registers' mean at SS (balance_sram_clocks), in ps
+set sram_clock_offset [expr {$level eq "vrf_top" ? 30.0 : 0.0}]
 set quadrant_south_band 48.06
 set quadrant_north_band 12.42
 set top_south_margin 4.05
@@ -138,11 +141,33 @@ proc read_mode_sdc {mode} {
 # every other fractional-drive cell. One HB4xp67 gives the delay of several BUFx2, and BUFx2
 # alone took over 10% of the partition's cell area for hold.
 set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+#
+# The nets of the signal ports are held while it runs, so that the first cell behind an input pin
+# (its port buffer) and the last ahead of an output pin stay at the pin. The resizer buffers the
+# first driver on a failing path, which for an input is the port itself: in run R4 hold buffers
+# stood between 287 of the partition's 582 inputs and their port buffers, and the top's driver
+# then saw wire inside the partition that the partition's view does not show (flat setup -256.4
+# ps). Held, the buffers go behind the port buffer.
+proc port_nets {} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
 proc repair_hold {margin} {
   global hold_buffers
+  set held [port_nets]
+  foreach net $held { $net setDoNotTouch 1 }
   unset_dont_use $hold_buffers
   repair_timing -hold -hold_margin $margin -max_buffer_percent 20
   set_dont_use $hold_buffers
+  foreach net $held { $net setDoNotTouch 0 }
+  puts "repair_hold: [llength $held] port nets held"
 }
 
 # Clock buffers at a pin, and the SRAM clock pins brought to the registers' mean at SS
@@ -168,17 +193,26 @@ proc slow_arrival {pin_name} {
   return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
 }
 
-# Placement estimates in the tree stage; after routing the extracted parasitics stay as read
+# Placement estimates in the tree stage, the global route's in the global-route stage; after
+# routing the extracted parasitics stay as read
 proc estimate_parasitics_for_balance {} {
-  if {![info exists ::parasitics_extracted]} { estimate_parasitics -placement }
+  if {[info exists ::parasitics_extracted]} return
+  if {[info exists ::balance_on_global_route]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
-# The SRAMs are clocked 30 ps after the mean, because the command inputs count from the mean
-# at the late derate while the SRAM captures at the early one, which costs about 85 ps on a
-# 430 ps tree. Their read data has over 600 ps to spare.
+# The SRAMs are clocked sram_clock_offset after the registers' mean at SS. At the top that is
+# 30 ps, because the texture SRAMs' inputs count from the mean at the late derate while the SRAM
+# captures at the early one, which costs about 85 ps on a 430 ps tree; their read data has over
+# 600 ps to spare. In the partition every later picosecond costs hold delay on the 512 write
+# data pins, which come from the write path's registers through one merge stage: at 30 ps
+# (run R4) 1,800 of its 4,725 hold buffers served them.
 proc balance_sram_clocks {} {
-  global sram_master
-  set mean [expr {[mean_clock_arrival clk slow] + 30.0}]
+  global sram_master sram_clock_offset
+  set mean [expr {[mean_clock_arrival clk slow] + $sram_clock_offset}]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set label [string map {/ _ . _ \\ "" \[ _ \] _} [$inst getName]]

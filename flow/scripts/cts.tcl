@@ -34,7 +34,10 @@ clock_tree_synthesis {*}$cts_args
 # the ungated registers hung 65 um from their leaf buffer, with 114 ps of clock-pin slew at TT
 # against the 60 ps limit. Each group of registers that far away gets a buffer of its own beside
 # it. Clock buffers, gates and SRAMs are left alone, since the tree's upper levels span the block
-# by design.
+# by design. Every buffer of the tree counts as a driver, the tree builder's wire buffers too: the
+# ten ungated registers hung up to 49 ps of wire (at FF) behind a wire buffer that the tree's own
+# repair had put on their long net, which at FF put them 74 ps after registers that SS balancing
+# had made equal (run C4 of the runs table).
 proc split_far_clock_sinks {far_um group_um master} {
   set block [ord::get_db_block]
   set far [dbu $far_um]
@@ -47,7 +50,7 @@ proc split_far_clock_sinks {far_um group_um master} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
     }
-    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set origin [[$driver getInst] getLocation]
     set remote {}
     foreach sink $sinks {
@@ -97,9 +100,15 @@ proc split_far_clock_sinks {far_um group_um master} {
 }
 split_far_clock_sinks 40 15 BUFx8_ASAP7_75t_L
 
-# The top's tree is balanced to the partitions' registers once every buffer of its own is in
+# Every register's branch is balanced once every buffer of the level's own is in: the top's to
+# the partitions' registers, the partition's to its latest registers. In run R4 the partition's
+# far-group buffers came after the tree builder's balancing, and its registers spread over
+# 106.6 ps at SS (port registers up to 84.9 ps from the mean against 50).
 if {$level eq "vrf_top"} {
   balance_top_clocks
+} else {
+  source flow/scripts/clock_balance.tcl
+  balance_partition_clocks
 }
 
 # SRAM clock pins

@@ -37,6 +37,10 @@ set tap_fraction 0.003
 if {$level eq "vrf_quadrant"} {
 
   # Quadrant outline
+  # The upper SRAM of each bank stands one row above the lower: stacked edge to edge, the wire
+  # to the upper SRAM's lowest read data pin came within M4 spacing of the lower SRAM's top
+  # edge, and detailed routing kept 4 such markers through 24 passes (run R4). The gap comes
+  # out of the north band, so the outline stays as fixed.
   set core_height [expr {ceil(($quadrant_south_band + 2 * $sram_height + $quadrant_north_band) / $row_height) * $row_height}]
   set core_area [expr {($cell_area + $macro_area) / ($utilization_target - $tap_fraction)}]
   # The width is a multiple of 0.432 um (8 sites, 9 M5 tracks), so the quadrant's pins
@@ -66,7 +70,7 @@ if {$level eq "vrf_quadrant"} {
       stage_error "cannot tell bank and half of [$inst getName]"
     }
     set x [lindex $bank_x $bank]
-    set y [expr {$core_margin + $quadrant_south_band + $half * $sram_height}]
+    set y [expr {$core_margin + $quadrant_south_band + $half * ($sram_height + $sram_stack_gap)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $bank_orient $bank]
   }
   puts [format "Quadrant core %.2f x %.2f um, bank channels %.2f um" $core_width $core_height $channel]

@@ -174,6 +174,22 @@ proc names {cells} {
   return "\[[join $result {, }]\]"
 }
 
+# A chain's flops gathered by clock net (a clock gate's output, or the ungated clock), each group in
+# the order of its first flop along the serpentine and its flops in serpentine order. A shift hop
+# between flops of one clock gate sees only that gate's subtree's skew; in run C4 2,055 of the
+# partition's 4,362 scan inputs were under the 12 ps hold margin after the tree, and shift hops took
+# 2,221 of its 3,463 hold buffers, the most between a gated bank register and an ungated one.
+proc group_by_clock {cells} {
+  set groups [dict create]
+  foreach cell $cells {
+    set net [[[lindex $cell 0] findITerm CLK] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $cell
+  }
+  set order {}
+  dict for {key members} $groups { lappend order {*}$members }
+  return $order
+}
+
 set chain_file [open $build_dir/scan_chains.json w]
 puts $chain_file "\{\"level\": \"$level\", \"chains\": \["
 set records {}
@@ -184,7 +200,7 @@ if {$level eq "vrf_quadrant"} {
   set bands [split_even [lsort -real -index 2 $flops] $chains_per_quadrant]
   for {set k 0} {$k < $chains_per_quadrant} {incr k} {
     set halves [split_even [lindex $bands $k] 2]
-    set cells [fit_tail [concat [snake [lindex $halves 0] 1] [snake [lindex $halves 1] 0]]]
+    set cells [fit_tail [group_by_clock [concat [snake [lindex $halves 0] 1] [snake [lindex $halves 1] 0]]]]
     set last [stitch $cells [[port "scan_in\[$k\]"] getNet]]
     drive_port [port "scan_out\[$k\]"] $last
     set length [llength $cells]
