@@ -311,6 +311,39 @@ the next phase-0 edge, 4 - k ns later, so it needs no lockup latch. A chain neve
 runs from the top into a partition. The reset synchronizers stay out of the
 chains.
 
+Partition clock tree
+--------------------
+
+The partition's clock pin is at the middle of its north edge, where the top's
+leaf clock mux stands above it. Behind it the tree builder gives
+each clock gate's registers a tree of their own (16 gates of 256 registers: the
+collector entries, operand, bank read, write-path and texture registers), the
+ungated registers another, and each SRAM hangs on a gate of its own. Groups of
+registers over 40 um from their leaf buffer get a local buffer. Every register
+branch, the local buffers included, is then balanced at SS to the latest
+register (the last 0.5% aside) by delay stages ahead of the early branches, and
+each SRAM clock pin gets delay stages up to the registers' mean, on the
+placement estimate in the tree stage and again on the global route's estimate.
+
+The targets come from the shift phases (section Clocks and test): within 100 ps
+across a phase, and offsets of 1.0 ns plus or minus 100 ps between phases at the
+flops. Partitions q and q+1 are copies, so their insertion delays cancel in the
+offset: with each one's registers spread over S and their clock pins d apart,
+the offsets run from 1,000 + d - S to 1,000 + d + S, so S + |d| must stay under
+100 ps. Phase 0 holds the top's registers too, which the top's tree builds to
+partition 0's insertion delay; run R7 left them 47.5 ps apart at SS, and the
+gap moved by only 8.2 ps from SS to FF on about 850 ps of insertion. So:
+
+- the partition's registers spread over at most 60 ps at SS, TT and FF, which
+  leaves 40 ps for the trunk and for the top against the partition;
+- their mean insertion delay is at most 600 ps at every corner (SS binds), so
+  that the top against the partition moves by under 10 ps between corners at
+  the rate that run R7 showed;
+- the port registers are then within 30 ps of the mean, where sign-off allows 50.
+
+The project's clock-tree report measures both on the routed partition at SS, TT
+and FF and fails on a miss.
+
 Partition budgets
 -----------------
 
@@ -338,7 +371,15 @@ With these, the partition keeps 620 ps of the cycle for the command fan-out to
 the SRAM pins, which is its tightest path.
 
 The earliest arrival is 0 ps on every input except ``texture_write_data``,
-which gets 100 ps in every mode. Its data cannot change before the texture
+which gets 100 ps in every mode. Measured on the routed top of run R7 (the
+project's boundary-arrival report, flat, FF), the commands reached the
+partitions' pins up to 71.0 ps before the partitions' mean, because the top's
+registers ran 47.5 to 55.7 ps ahead of the partitions' registers although the
+tree stage had balanced them on its estimates; ``result_valid`` came 9.5 ps
+after it. The 0 ps minimum of the commands therefore holds only once the top's
+registers meet the partitions' on the routed top, which the top's ECO now
+measures and mends with delay stages ahead of the core tree; until a routed top
+shows it, flat hold at FF is the check of this budget and it is listed open. Its data cannot change before the texture
 SRAM's clock to output (218 ps less 10%, 196 ps), and that SRAM's clock reaches
 it up to about 50 ps ahead of the top's mean, which leaves 46 ps of margin. In
 shift the texture SRAMs run on phase 0, the phase of partition 0, so the same

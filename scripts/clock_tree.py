@@ -10,6 +10,10 @@ import sta_runs  # noqa: E402
 from sta_runs import RunError  # noqa: E402
 
 LEVELS = ("vrf_quadrant", "flat")
+# The partition's tree, from the shift phases (specification, section Partition clock tree): its
+# registers within 60 ps of each other and a mean insertion delay of at most 600 ps, at every corner.
+PARTITION_SPREAD_PS = 60.0
+PARTITION_INSERTION_PS = 600.0
 FIELDS = {"partitions": None, "parasitics": 2, "clock": 4, "sink": 8, "entry": 7, "limit": 4,
           "over": 8, "slew": 6, "network": 2}
 
@@ -81,6 +85,20 @@ def describe(session, figures):
         flops = [value for (group, kind), values in groups.items() if kind == "flop" for value in values]
         if session.level == "flat" and flops:
             row(clock, "all", "flop", statistics(flops))
+        if session.level == "vrf_quadrant":
+            if not flops:
+                raise RunError(f"{session.name}: {clock} reaches no flop of the partition")
+            figure = statistics(flops)
+            lines.append(f"  partition {clock}: flops spread over {figure['skew']:.1f} ps (limit"
+                         f" {PARTITION_SPREAD_PS:.0f}), mean insertion delay {figure['mean']:.1f} ps (limit"
+                         f" {PARTITION_INSERTION_PS:.0f})")
+            if figure["skew"] > PARTITION_SPREAD_PS:
+                misses.append(f"MISS {session.level} {session.mode} {session.corner}: {clock} flops spread over"
+                              f" {figure['skew']:.1f} ps, over {PARTITION_SPREAD_PS:.0f} ps ({figure['min_pin']} at"
+                              f" {figure['min']:.1f}, {figure['max_pin']} at {figure['max']:.1f})")
+            if figure["mean"] > PARTITION_INSERTION_PS:
+                misses.append(f"MISS {session.level} {session.mode} {session.corner}: {clock} mean insertion delay"
+                              f" {figure['mean']:.1f} ps, over {PARTITION_INSERTION_PS:.0f} ps")
 
     # Where the top's tree hands over to each partition
     for (clock, partition), values in sorted(figures["entries"].items()):
@@ -181,9 +199,9 @@ def main():
     record["misses"] = misses
     sta_runs.write_json(args.out, record)
     if misses:
-        say(f"CLOCK TREE FAIL: {len(misses)} clock-tree slews over their limit")
+        say(f"CLOCK TREE FAIL: {len(misses)} misses of the clock-tree slew limit or the partition's tree targets")
         sta_runs.finish(sta_runs.MISS, summary, args.out)
-    say("CLOCK TREE PASS (insertion delay and skew are reported, not judged)")
+    say("CLOCK TREE PASS (the partition's spread and insertion delay are judged; the top's are reported)")
     sta_runs.finish(sta_runs.PASS, summary, args.out)
 
 
