@@ -213,3 +213,37 @@ proc balance_partition_clocks {} {
   balance_near_registers $target $root
   balance_tree $target $root 1
 }
+
+# The top's registers against the partitions' at SS, in ps: the mean arrival at the top's own
+# registers less the partitions' (the arrival at their clock pins plus the mean latency that the
+# partition's own run measured behind the pin)
+proc top_clock_offset {} {
+  global quadrant_dir
+  set quadrant_latency [dict create]
+  source $quadrant_dir/clock_latency.tcl
+  set pins {}
+  for {set q 0} {$q < 4} {incr q} {
+    lappend pins [slow_arrival u_quadrant$q/clk]
+  }
+  set partition [expr {[tcl::mathop::+ {*}$pins] / 4 + [dict get $quadrant_latency slow]}]
+  set top [mean_clock_arrival clk slow]
+  puts [format "Top registers at %.1f ps, partition registers at %.1f ps" $top $partition]
+  return [expr {$top - $partition}]
+}
+
+# Delay stages ahead of the top's core tree while its registers arrive over half a stage before
+# the partitions'. In run R7 the top's registers came 47.5 ps before the partitions' at SS on the
+# routed top (flat timing) although the global route's estimate had put them 1.1 ps apart, so the
+# ECO measures again on the extracted parasitics.
+proc delay_top_to_partitions {prefix} {
+  set stage 25.0
+  set offset [top_clock_offset]
+  set head [[[ord::get_db_block] findInst core_delay_0] findITerm A]
+  set added 0
+  while {$offset < -$stage / 2 && $added < 6} {
+    insert_clock_buffer $head BUFx4_ASAP7_75t_L ${prefix}_$added
+    incr added
+    set offset [top_clock_offset]
+  }
+  puts [format "Core tree: %d delay stages added, top registers now %.1f ps from the partitions'" $added $offset]
+}

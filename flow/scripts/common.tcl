@@ -159,12 +159,12 @@ proc port_nets {} {
   return $nets
 }
 
-proc repair_hold {margin} {
+proc repair_hold {margin {setup_margin 0.0}} {
   global hold_buffers
   set held [port_nets]
   foreach net $held { $net setDoNotTouch 1 }
   unset_dont_use $hold_buffers
-  repair_timing -hold -hold_margin $margin -max_buffer_percent 20
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent 20
   set_dont_use $hold_buffers
   foreach net $held { $net setDoNotTouch 0 }
   puts "repair_hold: [llength $held] port nets held"
@@ -210,7 +210,7 @@ proc estimate_parasitics_for_balance {} {
 # 600 ps to spare. In the partition every later picosecond costs hold delay on the 512 write
 # data pins, which come from the write path's registers through one merge stage: at 30 ps
 # (run R4) 1,800 of its 4,725 hold buffers served them.
-proc balance_sram_clocks {} {
+proc balance_sram_clocks {{short 12.0}} {
   global sram_master sram_clock_offset
   set mean [expr {[mean_clock_arrival clk slow] + $sram_clock_offset}]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -220,7 +220,8 @@ proc balance_sram_clocks {} {
     set first [slow_arrival $pin_name]
     set arrival $first
     set stages 0
-    while {$arrival < $mean - 12.0 && $stages < 10} {
+    # A stage goes in only where the pin stands over the given shortfall before the target.
+    while {$arrival < $mean - $short && $stages < 10} {
       set name ${label}_clock_delay_$stages
       while {[[ord::get_db_block] findInst $name] ne "NULL"} { append name _eco }
       insert_clock_buffer [$inst findITerm clk] BUFx4_ASAP7_75t_L $name

@@ -19,6 +19,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/route.spef }
 set ::parasitics_extracted 1
 
+# Locations of every instance, to find the cells that the repair adds or moves
+proc inst_locations {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found [$inst getName] [$inst getLocation]
+  }
+  return $found
+}
+
 # Pins of every net before the repair, to find the nets it touches
 proc net_pins {} {
   set pins [dict create]
@@ -29,10 +38,36 @@ proc net_pins {} {
   return $pins
 }
 
-# SRAM clock pins again, since the routed trees came out later than the placement estimate
+# Global-route estimates of every net, the yardstick of the repair
+# The resizer has no estimate for the nets that it adds or changes under the extracted parasitics,
+# so the repair is timed again on the global route's estimates once its nets are routed, where new
+# and old nets are estimated alike. The input is measured the same way, in a session of its own
+# (grt_estimate.tcl): on R4's routed partition that estimate equalled its global-route stage's
+# figures (setup -24.5 ps, hold +6.8 ps).
+set ::env(ESTIMATE_DB) $build_dir/eco_scan.odb
+set estimate_log $build_dir/eco_input_estimate.log
+if {[catch {exec openroad -exit -no_init -threads 4 flow/scripts/grt_estimate.tcl > $estimate_log 2>@1} message]} {
+  stage_error "the input's global-route estimate failed: $message (see $estimate_log)"
+}
+set channel [open $estimate_log]
+set estimate_text [read $channel]
+close $channel
+if {![regexp {GLOBAL_ROUTE_ESTIMATE setup (\S+) hold (\S+)} $estimate_text -> input_setup input_hold]} {
+  stage_error "no global-route estimate in $estimate_log"
+}
+puts [format "Input, global-route estimate: worst setup %.1f ps, worst hold %.1f ps" $input_setup $input_hold]
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/route.spef }
+unset_case_analysis [get_ports scan_enable]
+set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set routed_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "Input, extracted parasitics: worst setup %.1f ps, worst hold %.1f ps" $routed_setup $routed_hold]
+set_case_analysis 0 [get_ports scan_enable]
 remove_fillers
+
+# SRAM clock pins again, since the routed trees came out later than the placement estimate
 global_route -start_incremental
 set before [net_pins]
+set locations_before [inst_locations]
 
 # Register clock pins over the slew limit: in run R6 one buffer that the tree's repair had left
 # 125 um from its register gave a clock pin 134.2 ps at TT (limit 60), and the leaf buffers of
@@ -42,6 +77,10 @@ set before [net_pins]
 proc mend_clock_pin_slew {limit} {
   set buffers [dict create]
   foreach pin [all_registers -clock_pins] {
+    # Flops only: the SRAMs' clock pins have delay stages sized to the registers' mean, and a
+    # BUFx16f in place of the last BUFx4 took about 26 ps off each SRAM's clock and 9 ps off the
+    # command paths' setup on the partition's routed estimate (run R8).
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= $limit} continue
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
@@ -121,7 +160,13 @@ proc under_macro {x y} {
   return 0
 }
 mend_clock_pin_slew 55
-balance_sram_clocks
+if {$level eq "vrf_top"} {
+  source flow/scripts/clock_balance.tcl
+  delay_top_to_partitions core_delay_eco
+}
+# On the routed partition one stage gave 46 ps (run R8), so a stage goes in only where a pin stands
+# over 20 ps short; a smaller shortfall would end further past the target.
+balance_sram_clocks 20.0
 
 # Worst setup and hold of the session, at the stage named
 proc report_worst_slacks {label} {
@@ -131,42 +176,232 @@ proc report_worst_slacks {label} {
 
 # Repair with scan_enable free, as after the tree
 unset_case_analysis [get_ports scan_enable]
-report_worst_slacks Routed
+report_worst_slacks "After the clock changes"
 
 # Slew and capacitance first: routing left 44 pins over the 320 ps slew limit at SS.
 repair_design -slew_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_hold 10
+# Setup by sizing, threshold swaps and pin swaps only. Under the extracted parasitics a net that
+# the repair makes has no wire, and in run R8's first ECO a buffer that it took out left
+# place6137 driving the merged net: 277.5 ps on the global route's estimate, setup -153.3 ps.
+repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+# Hold at the failing pins themselves
+# The resizer buffers the first driver of a failing path and sizes the buffer without the wire of
+# the net that it makes: in run R8's ECO trials an HB4 on a command input's port buffer drove the
+# wire to an SRAM clock gate's enable, 187.3 to 198.2 ps on the global route's estimate, and took
+# that enable's setup to -63.3 and -70.6 ps, although hold repair kept 40 ps of setup margin. The
+# routed partition had one failing hold endpoint (an SRAM write enable, -9.7 ps). So each endpoint
+# under the margin gets the smallest cell that mends it (a BUFx2, then the hold cells HB1 to HB4)
+# right at its pin, where the new net is a few um and its delay is the cell's own, and the cell
+# stays only if setup keeps 5 ps there (slacks as the timer reports them, in ps).
+proc mend_hold_at_pins {margin} {
+  global hold_buffers
+  set block [ord::get_db_block]
+  set ends [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path_end endpoint]
+    dict set ends [get_full_name $pin] $pin
+  }
+  set mended 0
+  set left {}
+  dict for {name pin} $ends {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { lappend left $name; continue }
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] hold_pin_$mended]
+    set out [odb::dbNet_create $block hold_pin_${mended}_net]
+    $iterm disconnect
+    $iterm connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {[$box xMin] - [dbu 2.5]}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set kept 0
+    foreach master [concat BUFx2_ASAP7_75t_R $hold_buffers] {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      set hold [get_property [get_pins $name] slack_min]
+      set setup [get_property [get_pins $name] slack_max]
+      if {$setup < 5.0} break
+      if {$hold >= $margin} { set kept 1; break }
+    }
+    if {$kept} {
+      puts [format "Hold at %s: %s, hold %.1f ps, setup %.1f ps" $name [[$buffer getMaster] getName] $hold $setup]
+      incr mended
+    } else {
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      lappend left $name
+    }
+  }
+  puts "Hold mended at [dict size $ends] endpoints under $margin ps: $mended cells, [llength $left] left"
+  foreach name [lrange $left 0 19] { puts "  left: $name" }
+}
+# 3 ps of margin: the extraction after this route moves hold by a few ps (run R8's trials read
+# +0.4 ps on the repaired database with the route's parasitics).
+mend_hold_at_pins 3.0
 report_worst_slacks Repaired
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
-set after [net_pins]
-set touched 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr touched
+# The wires of every net whose pins the repair changed or moved go, and the global router routes
+# those nets again on the updated placement.
+proc take_out_touched {before} {
+  set touched 0
+  dict for {name pins} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [[ord::get_db_block] findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      incr touched
+    }
   }
+  return $touched
 }
+set touched [take_out_touched $before]
 puts "Nets touched by the repair: $touched"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+
+# The repair timed on global-route estimates, where its own nets have wire too
+# In run R7 the repair read -27.7 ps of setup against the extracted parasitics, which gave its
+# new nets none, and the routed result was -185.9 ps. The repaired database is measured on the
+# global route's estimates in a session of its own, as the input was, and the stage fails if
+# its result is worse. In this session the estimates can't stand in: after a repair under the
+# extracted parasitics, the global route's estimate left the clock nets without wire and read
+# hold 55 ps worse than it was (run R8, trials of this stage).
 global_connect
+write_db $build_dir/eco_repaired.odb
+set ::env(ESTIMATE_DB) $build_dir/eco_repaired.odb
+set estimate_log $build_dir/eco_result_estimate.log
+if {[catch {exec openroad -exit -no_init -threads 4 flow/scripts/grt_estimate.tcl > $estimate_log 2>@1} message]} {
+  stage_error "the repaired database's global-route estimate failed: $message (see $estimate_log)"
+}
+set channel [open $estimate_log]
+set estimate_text [read $channel]
+close $channel
+if {![regexp {GLOBAL_ROUTE_ESTIMATE setup (\S+) hold (\S+)} $estimate_text -> result_setup result_hold]} {
+  stage_error "no global-route estimate in $estimate_log"
+}
+puts [format "Result, global-route estimate: worst setup %.1f ps (input %.1f), worst hold %.1f ps (input %.1f)" \
+  $result_setup $input_setup $result_hold $input_hold]
+# The estimate stops gross damage before routing; the routed result is judged on its extraction.
+# The two differ by more than a mending cell's delay: in run R8 the repaired partition read
+# -11.7 ps of setup on the estimate and +9.4 ps on the route's extraction, so the margin is 30 ps.
+foreach {label result input} [list setup $result_setup $input_setup hold $result_hold $input_hold] {
+  if {$result < 0 && $result < $input - 30.0} {
+    stage_error [format "the ECO leaves %s at %.1f ps on the global route's estimate, over 30 ps worse than its input's %.1f ps" $label $result $input]
+  }
+}
 
 # Detailed routing, in this session
 # Routing only the changed nets stopped with DRT-1231 (no access point) on the scan-enable pin
 # of a flop that the repair had not touched, in the partition four minutes in and at the top
-# seven (run R6, 5,523 touched nets). So every signal wire is taken out and the level is routed
-# again on its updated guides (38 minutes for the partition in run R4).
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# seven (run R6, 5,523 touched nets). The flop stood beside cells that the repair had added or
+# moved. So the nets of every cell within 2 um of an added or moved cell lose their wires too,
+# and a pin that still has no access point has its net taken out and the route runs again, at
+# most six times, before every signal wire is taken out and the level routed again. In run R8 the
+# first such stop came in the third pass (u_collector_a...stored[81]/SE).
+proc take_out_neighbours {locations_before margin_um} {
+  set block [ord::get_db_block]
+  set margin [dbu $margin_um]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $locations_before $name] || [dict get $locations_before $name] ne [$inst getLocation]} {
+      lappend changed [$inst getBBox]
+    }
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach other $changed {
+      if {[$box xMax] + $margin < [$other xMin] || [$box xMin] - $margin > [$other xMax] ||
+          [$box yMax] + $margin < [$other yMin] || [$box yMin] - $margin > [$other yMax]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+      }
+      break
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr count }
+  }
+  puts "Cells added or moved: [llength $changed]; wires taken out of $count more nets around them"
 }
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_thread_count [expr {$level eq "vrf_top" ? 12 : 8}]
-detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1
-if {![design_is_routed]} {
-  stage_error "unrouted nets remain after the ECO"
+take_out_neighbours $locations_before 2.0
+# Each attempt routes in a session of its own (eco_route.tcl) on the database written here; a
+# pin without access point has its net's wires taken out here before the next attempt.
+proc route_attempt {attempt} {
+  global build_dir
+  write_db $build_dir/eco_unrouted.odb
+  set ::env(ROUTE_DB_IN) $build_dir/eco_unrouted.odb
+  set ::env(ROUTE_DB_OUT) $build_dir/eco_routed.odb
+  set log $build_dir/eco_route_$attempt.log
+  file delete $build_dir/eco_routed.odb
+  set failed [catch {exec openroad -exit -no_init flow/scripts/eco_route.tcl > $log 2>@1}]
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  if {!$failed && [file exists $build_dir/eco_routed.odb]} { return "" }
+  if {[regexp {Pin (\S+) does not have access point} $text -> pin_name]} { return $pin_name }
+  return "stopped"
 }
-write_db $build_dir/eco.odb
+set routed 0
+for {set attempt 0} {$attempt < 6} {incr attempt} {
+  set outcome [route_attempt $attempt]
+  if {$outcome eq ""} { set routed 1; break }
+  puts "Detailed routing attempt $attempt stopped: $outcome (see $build_dir/eco_route_$attempt.log)"
+  if {$outcome eq "stopped"} break
+  # The message names the pin as the database does: instance name, a slash, the pin
+  set slash [string last / $outcome]
+  set inst [$block findInst [string range $outcome 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} break
+  set iterm [$inst findITerm [string range $outcome [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} break
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} break
+  odb::dbWire_destroy [$net getWire]
+  puts "Wires of [$net getName] taken out"
+}
+if {!$routed} {
+  puts "Routing the changed nets did not finish: every signal wire is taken out"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  if {[route_attempt full] ne ""} {
+    stage_error "the ECO's detailed route of every signal net stopped (see $build_dir/eco_route_full.log)"
+  }
+}
+set channel [open $build_dir/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+if {$markers} {
+  stage_error "$markers routing violations remain after the ECO (see $build_dir/eco_drc.rpt)"
+}
+
+# The routed result against the routed input, both on extracted parasitics: the stage fails where
+# setup or hold is negative and worse than it was.
+set ::env(ESTIMATE_DB) $build_dir/eco_routed.odb
+set ::env(ESTIMATE_SPEF) $build_dir/eco_routed.spef
+set timing_log $build_dir/eco_routed_timing.log
+if {[catch {exec openroad -exit -no_init -threads 4 flow/scripts/extracted_timing.tcl > $timing_log 2>@1} message]} {
+  stage_error "the routed result's extraction failed: $message (see $timing_log)"
+}
+set channel [open $timing_log]
+set timing_text [read $channel]
+close $channel
+if {![regexp {EXTRACTED_TIMING setup (\S+) hold (\S+)} $timing_text -> final_setup final_hold]} {
+  stage_error "no extracted timing in $timing_log"
+}
+puts [format "Routed result, extracted parasitics: worst setup %.1f ps (input %.1f), worst hold %.1f ps (input %.1f)" \
+  $final_setup $routed_setup $final_hold $routed_hold]
+foreach {label result input} [list setup $final_setup $routed_setup hold $final_hold $routed_hold] {
+  if {$result < 0 && $result < $input} {
+    stage_error [format "the ECO leaves %s at %.1f ps after routing, worse than its input's %.1f ps" $label $result $input]
+  }
+}
+file rename -force $build_dir/eco_routed.odb $build_dir/eco.odb

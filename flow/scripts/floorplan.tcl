@@ -37,7 +37,7 @@ set tap_fraction 0.003
 if {$level eq "vrf_quadrant"} {
 
   # Quadrant outline
-  # The upper SRAM of each bank stands one row above the lower: stacked edge to edge, the wire
+  # The upper SRAM of each bank stands two rows (0.54 um) above the lower: stacked edge to edge, the wire
   # to the upper SRAM's lowest read data pin came within M4 spacing of the lower SRAM's top
   # edge, and detailed routing kept 4 such markers through 24 passes (run R4). The gap comes
   # out of the north band, so the outline stays as fixed.

@@ -27,19 +27,7 @@ report_worst_slack -min
 # the global route put the top's registers later, delay stages of the core chain come out, the
 # one nearest the core mux first, while that brings the top's mean closer to the partitions'
 # registers. In run R6 they were within 4.3 ps (845.8 against 841.5 ps at SS) and none came out.
-proc top_clock_offset {} {
-  global quadrant_dir
-  set quadrant_latency [dict create]
-  source $quadrant_dir/clock_latency.tcl
-  set pins {}
-  for {set q 0} {$q < 4} {incr q} {
-    lappend pins [slow_arrival u_quadrant$q/clk]
-  }
-  set partition [expr {[tcl::mathop::+ {*}$pins] / 4 + [dict get $quadrant_latency slow]}]
-  set top [mean_clock_arrival clk slow]
-  puts [format "Top registers at %.1f ps, partition registers at %.1f ps" $top $partition]
-  return [expr {$top - $partition}]
-}
+source flow/scripts/clock_balance.tcl
 
 proc remove_clock_buffer {inst} {
   set block [ord::get_db_block]
@@ -75,6 +63,22 @@ if {$level eq "vrf_top"} {
   estimate_parasitics -global_routing
   puts [format "Top registers %.1f ps from the partitions' after the core chain" [top_clock_offset]]
 }
+
+# SRAM clock pins on the global route's estimates
+# The registers' routed clock wires are slower than the placement estimate that the tree stage
+# balanced on, while the SRAMs' delay stages stand at their pins: in run R8's first global route
+# the registers' mean moved from about 495 to 547 ps at SS and the SRAM clocks stayed near 477 ps,
+# so the command paths into the SRAMs missed setup by 71.9 ps. The SRAM clocks get delay stages
+# again up to the registers' mean on these estimates.
+global_route -start_incremental
+set ::balance_on_global_route 1
+balance_sram_clocks
+unset ::balance_on_global_route
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 
 # Repair with scan_enable free, as after the tree
 unset_case_analysis [get_ports scan_enable]
