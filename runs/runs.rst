@@ -39,6 +39,7 @@ C4   vrf_quadrant  wip      clock tree          -8.9 ps    -0.02 ns  +9.8   --  
 C5   vrf_quadrant  wip      clock tree          -8.9 ps    -0.02 ns  -57.1  --        --   3,631       SRAMs 30 ps late: hold repair stalls
 C6   vrf_quadrant  wip      clock tree          +5.8 ps    0         +9.8   --        --   3,391       chains by clock gate: 5.50% hold, taken
 C7   vrf_top       wip      clock tree          -97.3 ps   -0.53 ns  -12.3  --        --   --          ring test clock trunk: ring at core's
+R8   vrf_quadrant  6f5f289  GDS, sign-off       +2.1 ps    0         -5.6   0         0    3,404       tree 58.2 ps, hold 5.66%; no ECO yet
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -65,3 +66,8 @@ partition placed by the same working tree (C6 placed again after its scan
 change), C7 the top's tree stage on the top placed from the scan stage of
 commit c1f2912 with R4's partition views; their hold figures are after the
 stage's repair with its 12 ps margin, and the area counts cells without taps.
+R8 ran the partition's stages of commit 6f5f289 from the placement of C6 to
+detailed routing (the global route's SRAM step as committed there); its ECO
+trials are in the routing record, and since the ECO's routed result was not
+clean, the final stage and sign-off ran on the detailed route itself. Its
+figures are sign-off's (setup at SS, hold at FF, in every mode).
