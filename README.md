@@ -100,8 +100,11 @@ Open:
   this route: its repaired result passed (setup +9.4 ps, hold +0.1 ps on the
   route's parasitics), but its detailed route stopped at DRT-1231 on an untouched
   flop's scan-enable pin, and the same-session reroutes stalled at 401 markers.
-  The ECO now routes each attempt in a fresh session; sign-off ran on the
-  detailed route without it. Setup keeps +2.1 ps at SS.
+  The ECO now routes each attempt in a fresh session, and in that form (trial
+  E7 of the routing record) it finished on R8's route: 0 markers, setup +9.8
+  ps and hold +2.6 ps on its own extraction. Sign-off ran on the detailed route
+  without it (setup +2.1 ps at SS); the final stage and sign-off on E7's route
+  are next.
 - The top has not been laid out on R8's partition. Its figures (R7, on R4's
   partition): setup -185.9 ps at SS on 330 texture inputs, made by R7's ECO
   (hold buffers between texture ports and their port buffers, a BUFx2 on the
