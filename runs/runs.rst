@@ -40,6 +40,7 @@ C5   vrf_quadrant  wip      clock tree          -8.9 ps    -0.02 ns  -57.1  --  
 C6   vrf_quadrant  wip      clock tree          +5.8 ps    0         +9.8   --        --   3,391       chains by clock gate: 5.50% hold, taken
 C7   vrf_top       wip      clock tree          -97.3 ps   -0.53 ns  -12.3  --        --   --          ring test clock trunk: ring at core's
 R8   vrf_quadrant  6f5f289  GDS, sign-off       +2.1 ps    0         -5.6   0         0    3,404       tree 58.2 ps, hold 5.66%; no ECO yet
+E7   vrf_quadrant  6f5f289  ECO on R8's route   +9.8 ps    0         +2.6   0         0    --          fresh-session route: 0 markers
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -71,3 +72,6 @@ detailed routing (the global route's SRAM step as committed there); its ECO
 trials are in the routing record, and since the ECO's routed result was not
 clean, the final stage and sign-off ran on the detailed route itself. Its
 figures are sign-off's (setup at SS, hold at FF, in every mode).
+E7 is the ECO stage of commit 6f5f289 on R8's route in a build folder of its own;
+its figures are its own extraction with scan_enable free (trials E1 to E6 of the
+same stage are in the routing record). Its sign-off is not recorded.
