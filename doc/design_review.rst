@@ -140,8 +140,11 @@ Second review
        left empty.
      - fairness phases of ``test=latency``, in the testbench built with
        ``COLLECTOR_ENTRIES`` = 1 (CI, outside sign-off). Past the threshold a
-       return can still take the slot that fairness kept free, so a refused
-       bank can wait up to six slots there (listed as open)
+       return can still take the slot that fairness kept free. The bound that
+       holds (six empty slots in a row, the op leaving 28 cycles after the
+       bank's previous one) is in the specification, section Collector
+       fairness, and the one-entry build checks it in its last ``test=latency``
+       phase
    * - SR5
      - The plan did not say what a thread-group enable does. Gating issue lets a
        disabled group's op block its bank queue and then the op port.

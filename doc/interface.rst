@@ -216,6 +216,19 @@ When an op waits for a held return at the head of its bank queue, that return
 drains first. Each such return costs the bank at most 4 issue slots (the
 figure ``issue_slots_lost_per_return`` of the directed texture run).
 
+Collector fairness
+~~~~~~~~~~~~~~~~~~
+
+A block built with one collector entry (``vrf_pkg::COLLECTOR_ENTRIES`` = 1)
+issues no op in the slot right after another op, and collector fairness then
+keeps the refused bank's next slot free. Below the threshold a bank with an op
+that could issue leaves at most two of its issue slots in a row empty. Past the
+threshold a return can take the slot that fairness kept free, and the bank
+leaves at most six in a row empty, so that op's operands leave at most 28
+cycles after the bank's previous operands. The two slots given up for returns
+are then counted until the op issues, and the op need not issue in the slot
+after them.
+
 Ring registers
 --------------
 

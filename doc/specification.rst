@@ -213,7 +213,32 @@ Collector fairness
 With one collector entry an op at *a* blocks slot *a + 1*. If two banks kept their
 queues full, a bank between them could be starved. When a bank's ready candidate
 is refused for collector space, the slot just before its next slot is left
-empty, so it issues in its next slot.
+empty, so that no op blocks its next slot.
+
+Below the threshold the candidate issues in that next slot. A bank with a ready
+candidate then leaves at most two of its slots in a row empty: the slot right
+after its own issue, which the next bank's fairness can take, and one refusal.
+
+Past the threshold the slot that fairness kept free can go to a return instead.
+With one entry the two slots that a bank gives up for returns count from its
+last issue, and refusals for collector space between them do not restart the
+count. A refusal is never followed by another, and the next bank's fairness can
+only take the slot right after the bank's own issue, so a bank with a ready
+candidate leaves at most six slots in a row empty and issues in the seventh,
+28 cycles after its previous op. The worst case runs as follows.
+
+======  ===============================================
+slot    bank b
+======  ===============================================
+S       issues an op, with another ready behind it
+S + 4   left empty for the fairness of bank b + 1
+S + 8   refused, bank b - 1 issued at S + 7
+S + 12  given to a return
+S + 16  refused, bank b - 1 issued at S + 15
+S + 20  given to a return
+S + 24  refused, bank b - 1 issued at S + 23
+S + 28  issues
+======  ===============================================
 
 Commands to the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,8 +354,8 @@ The targets come from the shift phases (section Clocks and test): within 100 ps
 across a phase, and offsets of 1.0 ns plus or minus 100 ps between phases at the
 flops. Partitions q and q+1 are copies, so their insertion delays cancel in the
 offset: with each one's registers spread over S and their clock pins d apart,
-the offsets run from 1,000 + d - S to 1,000 + d + S, so S + |d| must stay under
-100 ps. Phase 0 holds the top's registers too, which the top's tree builds to
+the offsets run from 1,000 + d - S to 1,000 + d + S, so S plus the size of d must
+stay under 100 ps. Phase 0 holds the top's registers too, which the top's tree builds to
 partition 0's insertion delay; run R7 left them 47.5 ps apart at SS, and the
 gap moved by only 8.2 ps from SS to FF on about 850 ps of insertion. So:
 
@@ -418,7 +443,11 @@ die 190.08 x 156.33 um (52.9% as the stage counts it). The tree, repair and hold
 buffers come later, so the routed utilization is higher (56.0% in run R4); it is
 a figure to report, not a reason to widen the partition. The top's outline
 follows from four partitions in a row with 12 um channels, the texture SRAMs and
-the strip above: die 799.20 x 230.09 um (3.47:1).
+the strip above: die 799.20 x 230.09 um (3.47:1). The 4 um margin below the
+partitions holds the port buffers of the south pins and no register: the top's
+registers sit in the channels or the strip, where the clock tree reaches them.
+In run C8 the placer put 20 texture mask input registers in the margin, 170 um
+below the tree, and they came up to 104 ps after the partitions' registers at SS.
 
 Power
 -----

@@ -126,7 +126,9 @@ plusargs                           what it checks                               
                                    every eight of theirs, and in a second phase of bank 3.
                                    Each op of bank 1 or 3 must leave from the first slot it
                                    can take, or with one entry at most 8 cycles after it.
-                                   Last, one return at a threshold of 1.
+                                   Then one return at a threshold of 1. Last, fairness past
+                                   the threshold, in a phase that the bench builds itself
+                                   (see One collector entry).
 ``+test=merge``                    ALU writes and returns with masks whose quadrant slices are
                                    empty, full or partial, ops with 0 to 3 sources and with an
                                    empty mask, at random rates. Read-back of every register used.
@@ -247,7 +249,7 @@ one entry an op issued for slot A at edge *a* blocks slot *a + 1*. If banks 0
 and 2 kept their queues full, every slot of bank 1 would follow an issue of
 bank 0, and bank 1 would starve. The fairness rule of the specification
 prevents this: a bank refused for collector space gets the slot just before its
-next slot left empty, so it issues in that next slot. Four busy banks then
+next slot left empty, so no op blocks that next slot. Four busy banks then
 settle at 2 ops in 5 cycles, and the checks that assume the full rate change.
 
 =========================================  ===============================  ===============================
@@ -258,6 +260,8 @@ workload issue rate                        ``issue_rate_pct`` at least      ``is
 operand latency on an idle pipeline        at most 12                       at most 12
 ops of banks 1 and 3 in the fairness       leave from the first slot they   leave at most 8 cycles after
 phases of the latency run                  can take                         that slot
+ops of banks 1 and 3 in the threshold      leave at most 8 cycles after     leave at most 24 cycles after
+fairness phase of the latency run          their first slot                 their first slot
 slots lost per consumed return             ``issue_slots_lost_per_return``  ``issue_slots_lost_one_entry``
                                            at most 4                        at most 5
 empty slots in a row while a burst op      at most 2                        at most 6
@@ -282,11 +286,25 @@ at least four rotations. With one entry the first slot of every op of bank 1 or
 3 follows an issue of bank 0 or 2, so every one of them takes the fairness path,
 and the log line of the run counts them. A consumer of a held return can
 likewise be refused once when it could issue after its return, hence 5 slots.
-Past the threshold the issue rules let the threshold take a slot that fairness
-has just kept free, so a bank with a ready op can lose one slot to the next
-bank's fairness and three to collector space around its two slots for returns,
-which makes 6. At least half of the write slots are free with one entry, so
-returns drain without taking issue slots and the buffer need not fill.
+At least half of the write slots are free with one entry, so returns drain
+without taking issue slots and the buffer need not fill.
+
+Past the threshold a return can take the slot that fairness kept free, and a
+bank with a ready op can then leave six slots in a row empty (specification,
+section Collector fairness). The burst of the buffer run leaves at most four in
+a row, so the latency run ends with a phase that builds the worst case. The
+bench makes these records itself, since only timing is checked: the ops read
+registers 0 to 2 and write nothing, and the returns write registers that
+nothing reads later. At a threshold of 1, 40 returns of bank 1 are held. Its
+first op gives two slots to returns and leaves in cycle S, and ops of the other
+banks are accepted at set cycles, so that bank 2 is refused at S + 1, bank 3
+issues at S + 2, and bank 0 is refused at S + 3 and then issues at S + 7,
+S + 15 and S + 23. The second op of bank 1 then runs through the worst case of
+the specification and leaves at S + 28, 24 cycles after its first slot. The
+phase is played again for bank 3. With two or three entries both ops give up
+two slots to returns and leave 8 cycles after their first slot. The phase fails
+when no op leaves later than the bound below the threshold, since then no slot
+went to returns.
 
 Figures
 -------
@@ -352,10 +370,20 @@ Mutants
 Sign-off draws mutants from the RTL as Yosys reads it and runs all twelve runs
 on each. On the RTL of commit c142566 the top's draw first caught 26 of 30
 mutants over all modules and 14 of 20 in control logic. Six of the survivors
-now get a test, and the draw catches 27 of 30 and 19 of 20
-(``signoff run signoff/vrf_top.toml --only bench,coverage,mutants``). Before
-the tests for 94 and 101 it caught 27 of 30 and 17 of 20. The partition's draw
-catches 30 of 30 and 15 of 20.
+now get a test. Before the tests for 94 and 101 the draw caught 27 of 30 and 17
+of 20.
+
+The latest figures come from the tree that adds the threshold fairness phase to
+the bench, on commit a811646
+(``signoff run signoff/vrf_top.toml --only bench,coverage,mutants``). The top's draw catches 27 of 30 (90%)
+and 19 of 20 (95%), with one mutant proved equivalent and one set aside. The
+survivors are 10, 19 and 26 over all modules and 102 in control logic. Each
+changes only behaviour that the interface leaves undefined, and the table gives
+the reason no test at the ports can see it. Mutants 94 and 106 fail the buffer
+run, and 105 (``next_operand_load`` of partition 0 stuck at 1) fails the merge
+run, because the operands must hold in every cycle without ``operand_valid``.
+On the same working tree the partition's draw catches 30 of 30 and 15 of 20
+(``signoff run signoff/vrf_quadrant.toml --only bench,coverage,mutants``).
 
 ==========================  ===========================================================
 top mutant                  answer
@@ -370,13 +398,28 @@ stuck at 1                  returns after its bank sat idle, its operands 24 cyc
                             after the previous op of the bank
 106, reset of               the first returns that fill the buffer come every other
 ``kept_exists`` inverted    cycle, and this mutant loses one at 63 held
-10 and 19, a bank read      they reload a bank read register after a cycle with no
-register reloaded           read, which changes only operands of sources the op does
-                            not read, and those are undefined
-102, ``command_collect_b``  the extra loads go to the entry that the next op will use,
-stuck at 1                  never to one in use
-26, a write-pipeline        one stray write three cycles after a core reset, when
-constant                    register contents are undefined and the ports still closed
+10, read gate of bank 3     partition 0 loads the bank's read register at every edge.
+in partition 0 stuck open   Each user takes the register at the edge after it loaded a
+                            read: the A collector at *a + 2*, the B collector at
+                            *a + 3*, the output register for C at *a + 4* and a
+                            partial write at its own edge. A load after a cycle
+                            without a read reaches only a source the op does not
+                            read, which is undefined, or a write with a full or empty
+                            slice, which does not use the register
+19, ``stage_valid[13]``     partition 1 makes a merge read in slot B whenever the stale
+stuck at 1 in a merge read  mask of that stage has a partial slice there. When slot B
+                            holds a real read or merge read, the row is the same. Else
+                            the op reads at most one source, so only its undefined B
+                            and C operands see the row, and the write of that rotation
+                            has a full or empty slice and does not use the register
+102, ``command_collect_b``  an op's B entry is loaded at *a + 3* and taken into the
+of partition 1 stuck at 1   output register at *a + 4*, with no edge between them, so
+                            an extra load at any other edge reaches only an op that
+                            does not read slot B
+26, reset value of          one stray write with a stale row and mask just after a
+``stage_valid[12]``         core reset. Register contents are undefined after a core
+inverted                    reset, and the ports are still closed, so no op or return
+                            has written a register yet
 94, ``entry_draining`` of   the buffer run's 17th consumer has its return in entry 40.
 entry 40 stuck at 0         The mutant keeps counting the entry as held while it drains,
                             so the consumer waits one more rotation and loses 5 slots
@@ -393,9 +436,11 @@ return the lowest free entry, which is its reading of "the next free entry".
 Their checks hold whatever entry a return takes, so with another choice the
 tests still pass, but these two mutants could survive again.
 
-The earlier draw, at commit c2ac7fa, left the same kinds of survivors in the
-partition (95 and 99 reload a read register, 90, 109 and 110 collect an entry
-that the op does not read), all answered in the same way.
+The partition's survivors are 90, 95, 99, 109 and 110, as in the draw at commit
+c2ac7fa. 95 and 99 reload a read register as 10 does, and 110 loads B entry 1
+at edges where no op waits on it, as 102 does. 90 and 109 load an A entry
+whenever it is the entry that the next op will take, never while its own op
+waits for the output register.
 
 The first top draw could not start, because the row select of the command
 registers was written as a part-select at a variable offset. Yosys turns that

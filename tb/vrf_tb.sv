@@ -27,11 +27,13 @@ module vrf_tb;
   // its own issue and one to collector space, after which fairness lets it
   // issue. The issue rules let the threshold take that slot all the same, so
   // with returns past the threshold a run of empty slots can be one for
-  // fairness and three refusals around two return slots.
+  // fairness and three refusals before, between and after two return slots.
   localparam real ISSUE_RATE_MIN = ONE_ENTRY ? 40.0 : 99.5;
   localparam int LOST_SLOTS_BOUND = ONE_ENTRY ? 5 : 4;
   localparam int RETURN_RUN_BOUND = ONE_ENTRY ? 6 : 2;
   localparam int FAIRNESS_SLACK = ONE_ENTRY ? 8 : 0;
+  localparam int THRESHOLD_FAIRNESS_SLACK = 4 * RETURN_RUN_BOUND;
+  localparam int THRESHOLD_FAIRNESS_RETURNS = 40;
   localparam int READY_RING_CYCLES = 16;
   localparam int LANDING_RING_CYCLES = 9;
   localparam int RESET_LANDING_RING_CYCLES = 24;
@@ -290,6 +292,7 @@ module vrf_tb;
   int fairness_ops = 0;
   int fairness_late = 0;
   int fairness_worst = 0;
+  int fairness_slack = FAIRNESS_SLACK;
   longint burst_first = -1;
   longint burst_last = -1;
   int burst_ops = 0;
@@ -561,7 +564,7 @@ module vrf_tb;
 
     // The first slot an op can take is 8 cycles after its acceptance and a
     // rotation after its bank's previous op. Nothing else holds these ops, so
-    // they leave there, or at one entry within FAIRNESS_SLACK of it.
+    // they leave there, or within fairness_slack of it.
     if (flags & OP_FAIRNESS) begin
       longint first;
       int late;
@@ -572,9 +575,9 @@ module vrf_tb;
       if (late > fairness_worst) fairness_worst = late;
       if (late > 0) fairness_late++;
       fairness_ops++;
-      if (late < 0 || late > FAIRNESS_SLACK)
+      if (late < 0 || late > fairness_slack)
         fail($sformatf("op %0d of bank %0d left %0d cycles after its first slot, allowed %0d with %0d collector entries",
-                       index, bank, late, FAIRNESS_SLACK, COLLECTOR_ENTRIES));
+                       index, bank, late, fairness_slack, COLLECTOR_ENTRIES));
     end
 
     // Slots lost by a consumer of a held return are the gap in its bank's
@@ -1440,6 +1443,91 @@ module vrf_tb;
              op_total, return_total, step_total, ALU_LATENCY, COLLECTOR_ENTRIES);
   endtask
 
+  // Fairness past the threshold, at the end of the latency run. The bench
+  // makes these records itself, since only timing is checked. Bank t holds
+  // returns at a threshold of 1, and its first op leaves in cycle S after two
+  // slots for returns. The other banks' ops are accepted at set cycles, so
+  // that bank t + 1 is refused at S + 1, bank t + 2 issues at S + 2, and bank
+  // t + 3 is refused at S + 3 and then issues in every other slot. At one
+  // entry the second op of bank t then loses S + 4 to fairness and alternates
+  // collector refusals with its two slots for returns until it leaves at
+  // S + 28, the worst case. The ops write nothing, and nothing later reads
+  // the registers that the returns write.
+  task automatic add_fairness_op(input int group, input int flags, input int delay, input int returns_before);
+    logic [255:0] record;
+    record = '0;
+    record[255:240] = 16'(flags);
+    record[239:224] = 16'(delay);
+    record[223:208] = 16'(returns_before);
+    record[183:176] = 8'(group);
+    record[175:168] = 8'd3;
+    record[159:152] = 8'd1;
+    record[151:144] = 8'd2;
+    record[143:136] = 8'(group % 4);
+    op_memory[op_total] = record;
+    op_total++;
+  endtask
+
+  task automatic add_threshold_fairness(input int target);
+    int first_op;
+
+    first_op = op_total;
+    for (int index = 0; index < THRESHOLD_FAIRNESS_RETURNS; index++) begin
+      return_memory[return_total] = '0;
+      return_memory[return_total][95:80] = 16'(first_op);
+      return_memory[return_total][79:72] = 8'(target + 4 * (index % 4));
+      return_memory[return_total][71:64] = 8'(16 + index / 4);
+      return_memory[return_total][63:32] = 32'hffff_ffff;
+      texture_memory[return_total] = random_row();
+      return_total++;
+    end
+
+    // accepted at S - 16, S - 15, S - 10, S - 9 and S - 8 to S - 6
+    add_fairness_op(target, OP_FAIRNESS | OP_ISOLATED | OP_POSITION, 8, return_total);
+    add_fairness_op(target + 4, OP_FAIRNESS, 0, 0);
+    add_fairness_op((target + 1) % 4, 0, 4, 0);
+    add_fairness_op((target + 2) % 4, 0, 0, 0);
+    for (int index = 0; index < 3; index++) add_fairness_op((target + 3) % 4 + 4 * index, 0, 0, 0);
+  endtask
+
+  task automatic run_threshold_fairness();
+    longint start;
+
+    $display("fairness: %0d ops below the threshold, %0d left after their first slot, the latest %0d cycles after",
+             fairness_ops, fairness_late, fairness_worst);
+    fairness_ops = 0;
+    fairness_late = 0;
+    fairness_worst = 0;
+    fairness_slack = THRESHOLD_FAIRNESS_SLACK;
+
+    ring_build(1'b0, 1'b1, 1'b1, chain_of({ENABLE_RESET, 9'b0, 7'd1}));
+    ring_run(1'b1);
+    ring_settle();
+
+    // The returns left by one bank must drain before the next bank's turn,
+    // one per rotation in its free write slots.
+    for (int target = 1; target < 4; target += 2) begin
+      add_threshold_fairness(target);
+      op_limit = op_total;
+      return_limit = return_total;
+      start = cycle;
+      while (ops_accepted < op_limit || returns_accepted < return_limit) begin
+        @(negedge clk);
+        if (cycle - start > STALL_LIMIT)
+          fail($sformatf("threshold fairness: streams stuck at op %0d of %0d and return %0d of %0d",
+                         ops_accepted, op_limit, returns_accepted, return_limit));
+      end
+      drain(4 * THRESHOLD_FAIRNESS_RETURNS + 40);
+    end
+
+    $display("fairness past the threshold: %0d ops, %0d left after their first slot, the latest %0d cycles after",
+             fairness_ops, fairness_late, fairness_worst);
+    // Without a slot given to returns the phase would not test the bound.
+    if (fairness_worst <= FAIRNESS_SLACK)
+      fail($sformatf("threshold fairness: the latest op left %0d cycles after its first slot, so no slot went to returns",
+                     fairness_worst));
+  endtask
+
   task automatic run_program();
     // An unwritten step memory reads as zero, which is END.
     for (int step = 0; step < MAX_STEPS; step++) step_memory[step] = '0;
@@ -1501,7 +1589,8 @@ module vrf_tb;
       if (lost_worst > LOST_SLOTS_BOUND)
         fail($sformatf("a consumed return cost its bank %0d issue slots, bound %0d", lost_worst, LOST_SLOTS_BOUND));
     end
-    if (fairness_ops > 0)
+    if (test_name == "latency") run_threshold_fairness();
+    else if (fairness_ops > 0)
       $display("fairness: %0d ops with %0d collector entries, %0d left after their first slot, the latest %0d cycles after",
                fairness_ops, COLLECTOR_ENTRIES, fairness_late, fairness_worst);
     if (ops_accepted != op_total || returns_accepted != return_total)
@@ -1603,7 +1692,7 @@ module vrf_tb;
     if (test_name == "shift") run_shift();
     else run_program();
 
-    $display("BENCH PASS");
+    if (!failed) $display("BENCH PASS");
     $finish;
   end
 

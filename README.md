@@ -140,8 +140,6 @@ Open:
 - Hold buffers of the whole design 11.97% (R4 with R7) against under 10%.
 - Mutant survivors: the top's draw kills 27 of 30 (19 of 20 in control logic),
   and every survivor is answered in the test plan, section Mutants.
-- With one collector entry a threshold steal can take the slot that fairness
-  kept free, so a refused bank waits up to six slots there instead of four.
 - The top's cell count is about twice its plan: the enable of the texture
   input register (commit c142566) costs a 2:1 select on each of its 1,100
   flops. A clock gate enabled from the same registers, copied for every 200 um
