@@ -69,6 +69,7 @@ synth-quadrant: $(BUILD)/vrf_quadrant/synth.v
 synth-top: $(BUILD)/vrf_top/synth.v
 
 -include flow/Makefile.pnr
+-include flow/Makefile.handoff
 
 # Continuous integration
 .PHONY: ci
