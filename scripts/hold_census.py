@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Where the hold buffers of a routed level sit, counted from its final netlist.
 
-Each hold buffer (an instance named hold and a number, or the ECO's hold_pin_ and a number) is followed forward through buffers to the pins that
-its chain feeds, and back through buffers to the pin or port that drives the chain. The chain is
-then counted under the kind of endpoint it serves (SRAM input, register scan input, register data
-input, output port, other) and the kind of source (input port, register, SRAM, clock gate,
-logic). The report gives buffer counts and area per class, and the ten ports or pins that take
-the most buffers.
+Each hold buffer (an instance named hold and a number, or the project's hold_pin_, hold_port_
+or hold_grt_ and a number) is followed forward through buffers to the pins that its chain feeds,
+and back through buffers to the pin or port that drives the chain. The chain is then counted
+under the kind of endpoint it serves (SRAM input, register scan input, register data input,
+output port, other) and the kind of source (input port, register, SRAM, clock gate, logic).
+The report gives buffer counts and area per class, and the ten ports or pins that take the
+most buffers.
 
 Usage: hold_census.py NETLIST [LEF ...]
   LEF files give the cell areas; without them the report counts cells only.
@@ -89,7 +90,7 @@ def main():
                 driver[net] = (name, pin)
             else:
                 loads[net].append((name, pin))
-    holds = [name for name, (master, _) in insts.items() if re.match(r"\\?hold(\d+|_pin_\d+)$", name)]
+    holds = [name for name, (master, _) in insts.items() if re.match(r"\\?hold(\d+|_(pin|port|grt)_\d+)$", name)]
     if not holds:
         sys.exit("hold_census: no hold buffer (hold*) in the netlist")
 

@@ -20,9 +20,11 @@ HOLD_LIMIT = 0.10
 
 # repair_timing -hold in this OpenROAD names each buffer it inserts "hold" and a serial number
 # (hold1, hold2 and so on, HB* or BUF* masters). We found that by repairing a small placed design
-# with a hold uncertainty, so the pattern must be checked again when OpenROAD is updated. The ECO's
-# own hold cells at failing pins are named hold_pin_ and a serial number (flow/scripts/eco.tcl).
-HOLD_BUFFER = re.compile(r"(^|/)(hold\d+|hold_pin_\d+)$")
+# with a hold uncertainty, so the pattern must be checked again when OpenROAD is updated. The
+# project's own hold cells at failing pins (flow/scripts/hold_at_pins.tcl) are named hold_pin_
+# (the ECO), hold_port_ (the top's tree stage) or hold_grt_ (the top's global route) and a
+# serial number.
+HOLD_BUFFER = re.compile(r"(^|/)(hold\d+|hold_(pin|port|grt)_\d+)$")
 
 
 # Measurement, run inside openroad's Python

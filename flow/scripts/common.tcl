@@ -170,20 +170,28 @@ proc repair_hold {margin {setup_margin 0.0}} {
   puts "repair_hold: [llength $held] port nets held"
 }
 
-# Clock buffers at a pin, and the SRAM clock pins brought to the registers' mean at SS
-proc insert_clock_buffer {pin master name} {
+# A buffer right at one input pin: the pin moves to the buffer's output net, the buffer sits
+# offset_um west of the pin, and the new net takes the signal type given. Clock buffers and the
+# ECO's hold cells at failing pins are made here. Returns the buffer.
+proc insert_pin_buffer {pin master name sig_type offset_um} {
   set block [ord::get_db_block]
   set net [$pin getNet]
   set box [$pin getBBox]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set out [odb::dbNet_create $block ${name}_net]
-  $out setSigType CLOCK
+  $out setSigType $sig_type
   $pin disconnect
   $pin connect $out
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out
-  $buffer setLocation [expr {[$box xMin] - [dbu 2.0]}] [$box yMin]
+  $buffer setLocation [expr {[$box xMin] - [dbu $offset_um]}] [$box yMin]
   $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Clock buffers at a pin, and the SRAM clock pins brought to the registers' mean at SS
+proc insert_clock_buffer {pin master name} {
+  insert_pin_buffer $pin $master $name CLOCK 2.0
 }
 
 # Rising-edge arrival at SS, midway between early and late, as the mean is counted

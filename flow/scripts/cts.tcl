@@ -145,17 +145,23 @@ report_clock_skew -hold
 unset_case_analysis [get_ports scan_enable]
 report_worst_slack -max
 report_worst_slack -min
-if {$level eq "vrf_top"} {
-  # The clock muxes' select net holds one value in every mode, and repair passes over a net held
-  # by case analysis: unbuffered, it ran 700 um from the west edge to the five muxes with 1.87 ns
-  # of slew at SS (run R5). The test ports are freed for this step alone.
-  unset_case_analysis [get_ports {test_mode scan_clock_select}]
-  repair_design
-  set_case_analysis 0 [get_ports {test_mode scan_clock_select}]
-} else {
-  repair_design
-}
+# At the top the clock muxes' select net holds one value in every mode, and repair passes over a
+# net held by case analysis: unbuffered, it ran 700 um from the west edge to the five muxes with
+# 1.87 ns of slew at SS (run R5). The test ports are freed for this step alone.
+set test_ports [expr {$level eq "vrf_top" ? [get_ports {test_mode scan_clock_select}] : {}}]
+if {[llength $test_ports]} { unset_case_analysis $test_ports }
+repair_design
+if {[llength $test_ports]} { set_case_analysis 0 $test_ports }
 repair_timing -setup -repair_tns 100 -setup_margin 5
+# At the top the paths from the input ports run a few hundred um to their registers, and hold
+# repair put its buffer at the head of that wire: in run C7 a BUFx2 after a texture_data port
+# buffer drove 27 fF of wire to the texture input register (169.0 ps, slew 225.4 ps at SS, setup
+# -97.3 ps on the global route's estimate). Their hold cells go at the endpoint instead
+# (hold_at_pins.tcl), where the net that a cell drives is a few um.
+if {$level eq "vrf_top"} {
+  source flow/scripts/hold_at_pins.tcl
+  mend_hold_at_pins 12.0 hold_port 1
+}
 repair_hold 12
 detailed_placement
 optimize_mirroring

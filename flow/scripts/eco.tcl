@@ -2,7 +2,16 @@
 # It starts from the test-mode scan-input hold repair (eco_scan.tcl) of the same routed database.
 
 source flow/scripts/common.tcl
-read_db $build_dir/eco_scan.odb
+
+# Two rounds
+# The first starts from the scan-input repair and the route's extraction. Its route rebuilds the
+# wires of the nets around every change, which the repair could not see: in run R8's ECO two such
+# nets came out over the slew limit (347.5 and 329.5 ps at SS). The second round repeats the
+# repair on the first one's routed result and its own extraction.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "eco_scan"}]
+set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+read_db $build_dir/$eco_input.odb
 read_corner_views
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -16,7 +25,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # wire-load nets (EST-0027): in run R7 the hold repair put 130 ps HB4 cells on texture_data paths
 # while it read -27.7 ps of setup, and the routed result was -179.9 ps. Placement estimates set up
 # before reading these stopped repair_design with EST-0104 (inconsistent parasitics state).
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/route.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/$eco_spef.spef }
 set ::parasitics_extracted 1
 
 # Locations of every instance, to find the cells that the repair adds or moves
@@ -38,25 +47,36 @@ proc net_pins {} {
   return $pins
 }
 
+# One measurement of a database in a helper session: the script prints a line that starts with
+# its key and gives worst setup and hold; returns {setup hold}, and fails the stage without it.
+proc measure_in_session {script db key what {spef ""}} {
+  global build_dir
+  set ::env(ESTIMATE_DB) $db
+  if {$spef ne ""} { set ::env(ESTIMATE_SPEF) $spef }
+  set log $build_dir/[file rootname [file tail $db]]_[file rootname [file tail $script]].log
+  if {[catch {exec openroad -exit -no_init -threads 4 flow/scripts/$script > $log 2>@1} message]} {
+    stage_error "$what failed: $message (see $log)"
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  if {![regexp "$key setup (\\S+) hold (\\S+)" $text -> setup hold]} {
+    stage_error "$what: no line $key in $log"
+  }
+  if {[regexp {EXTRACTED_SLEW (\d+)} $text -> over]} { puts "$what: $over pins over their slew limit" }
+  return [list $setup $hold]
+}
+
 # Global-route estimates of every net, the yardstick of the repair
 # The resizer has no estimate for the nets that it adds or changes under the extracted parasitics,
 # so the repair is timed again on the global route's estimates once its nets are routed, where new
 # and old nets are estimated alike. The input is measured the same way, in a session of its own
 # (grt_estimate.tcl): on R4's routed partition that estimate equalled its global-route stage's
 # figures (setup -24.5 ps, hold +6.8 ps).
-set ::env(ESTIMATE_DB) $build_dir/eco_scan.odb
-set estimate_log $build_dir/eco_input_estimate.log
-if {[catch {exec openroad -exit -no_init -threads 4 flow/scripts/grt_estimate.tcl > $estimate_log 2>@1} message]} {
-  stage_error "the input's global-route estimate failed: $message (see $estimate_log)"
-}
-set channel [open $estimate_log]
-set estimate_text [read $channel]
-close $channel
-if {![regexp {GLOBAL_ROUTE_ESTIMATE setup (\S+) hold (\S+)} $estimate_text -> input_setup input_hold]} {
-  stage_error "no global-route estimate in $estimate_log"
-}
+lassign [measure_in_session grt_estimate.tcl $build_dir/$eco_input.odb GLOBAL_ROUTE_ESTIMATE \
+  "the input's global-route estimate"] input_setup input_hold
 puts [format "Input, global-route estimate: worst setup %.1f ps, worst hold %.1f ps" $input_setup $input_hold]
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/route.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/$eco_spef.spef }
 unset_case_analysis [get_ports scan_enable]
 set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set routed_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -178,69 +198,67 @@ proc report_worst_slacks {label} {
 unset_case_analysis [get_ports scan_enable]
 report_worst_slacks "After the clock changes"
 
-# Slew and capacitance first: routing left 44 pins over the 320 ps slew limit at SS.
-repair_design -slew_margin 10
+# Slew first: routing left 44 pins over the 320 ps slew limit at SS
+# The resizer can't repair slew on extracted parasitics. It sizes what it adds without the wire
+# of the nets that it makes (EST-0027), and it sees too little wire on the routed nets: in run
+# R8's ECO it put a BUFx2, and with small buffers barred a BUFx4f, on 34 fF of wire (388.7 and
+# 347.5 ps at SS after routing), and it left a BUFx5 on 38 fF (329.5 ps), which the placement
+# estimate also took for a clean net. So each net over the limit on the extraction gets a BUFx6f
+# halfway between its driver and the middle of its loads, which then drives the loads, and the
+# second round of the stage sees whatever is left.
+proc mend_slew_at_midpoint {} {
+  set block [ord::get_db_block]
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set nets [dict create]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
+    }
+  }
+  set mended 0
+  dict for {name net} $nets {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} { puts "Slew: $name left (port or clock net)"; continue }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![llength $loads]} { puts "Slew: $name left (no driver or loads)"; continue }
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign [$load getAvgXY] found load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x [expr {($driver_x + $x / [llength $loads]) / 2}]
+    set y [expr {($driver_y + $y / [llength $loads]) / 2}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] slew_mid_$mended]
+    set out [odb::dbNet_create $block slew_mid_${mended}_net]
+    foreach load $loads {
+      $load disconnect
+      $load connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr mended
+  }
+  puts "Slew: [dict size $nets] nets over the limit, $mended buffers at their midpoints"
+}
+mend_slew_at_midpoint
 # Setup by sizing, threshold swaps and pin swaps only. Under the extracted parasitics a net that
 # the repair makes has no wire, and in run R8's first ECO a buffer that it took out left
 # place6137 driving the merged net: 277.5 ps on the global route's estimate, setup -153.3 ps.
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffering -skip_buffer_removal -skip_gate_cloning
-# Hold at the failing pins themselves
-# The resizer buffers the first driver of a failing path and sizes the buffer without the wire of
-# the net that it makes: in run R8's ECO trials an HB4 on a command input's port buffer drove the
-# wire to an SRAM clock gate's enable, 187.3 to 198.2 ps on the global route's estimate, and took
-# that enable's setup to -63.3 and -70.6 ps, although hold repair kept 40 ps of setup margin. The
-# routed partition had one failing hold endpoint (an SRAM write enable, -9.7 ps). So each endpoint
-# under the margin gets the smallest cell that mends it (a BUFx2, then the hold cells HB1 to HB4)
-# right at its pin, where the new net is a few um and its delay is the cell's own, and the cell
-# stays only if setup keeps 5 ps there (slacks as the timer reports them, in ps).
-proc mend_hold_at_pins {margin} {
-  global hold_buffers
-  set block [ord::get_db_block]
-  set ends [dict create]
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-    set pin [get_property $path_end endpoint]
-    dict set ends [get_full_name $pin] $pin
-  }
-  set mended 0
-  set left {}
-  dict for {name pin} $ends {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { lappend left $name; continue }
-    set net [$iterm getNet]
-    set box [$iterm getBBox]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] hold_pin_$mended]
-    set out [odb::dbNet_create $block hold_pin_${mended}_net]
-    $iterm disconnect
-    $iterm connect $out
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    $buffer setLocation [expr {[$box xMin] - [dbu 2.5]}] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    set kept 0
-    foreach master [concat BUFx2_ASAP7_75t_R $hold_buffers] {
-      $buffer swapMaster [[ord::get_db] findMaster $master]
-      set hold [get_property [get_pins $name] slack_min]
-      set setup [get_property [get_pins $name] slack_max]
-      if {$setup < 5.0} break
-      if {$hold >= $margin} { set kept 1; break }
-    }
-    if {$kept} {
-      puts [format "Hold at %s: %s, hold %.1f ps, setup %.1f ps" $name [[$buffer getMaster] getName] $hold $setup]
-      incr mended
-    } else {
-      $iterm disconnect
-      $iterm connect $net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $out
-      lappend left $name
-    }
-  }
-  puts "Hold mended at [dict size $ends] endpoints under $margin ps: $mended cells, [llength $left] left"
-  foreach name [lrange $left 0 19] { puts "  left: $name" }
-}
+# Hold at the failing pins themselves (hold_at_pins.tcl)
+source flow/scripts/hold_at_pins.tcl
 # 3 ps of margin: the extraction after this route moves hold by a few ps (run R8's trials read
 # +0.4 ps on the repaired database with the route's parasitics).
-mend_hold_at_pins 3.0
+mend_hold_at_pins 3.0 hold_pin
 report_worst_slacks Repaired
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -261,6 +279,12 @@ proc take_out_touched {before} {
 }
 set touched [take_out_touched $before]
 puts "Nets touched by the repair: $touched"
+if {!$touched} {
+  puts "The repair changed nothing: the input stands as the result"
+  file copy -force $build_dir/$eco_input.odb $build_dir/$eco_output.odb
+  file copy -force $build_dir/$eco_spef.spef $build_dir/$eco_output.spef
+  exit
+}
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 
 # The repair timed on global-route estimates, where its own nets have wire too
@@ -272,17 +296,8 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.
 # hold 55 ps worse than it was (run R8, trials of this stage).
 global_connect
 write_db $build_dir/eco_repaired.odb
-set ::env(ESTIMATE_DB) $build_dir/eco_repaired.odb
-set estimate_log $build_dir/eco_result_estimate.log
-if {[catch {exec openroad -exit -no_init -threads 4 flow/scripts/grt_estimate.tcl > $estimate_log 2>@1} message]} {
-  stage_error "the repaired database's global-route estimate failed: $message (see $estimate_log)"
-}
-set channel [open $estimate_log]
-set estimate_text [read $channel]
-close $channel
-if {![regexp {GLOBAL_ROUTE_ESTIMATE setup (\S+) hold (\S+)} $estimate_text -> result_setup result_hold]} {
-  stage_error "no global-route estimate in $estimate_log"
-}
+lassign [measure_in_session grt_estimate.tcl $build_dir/eco_repaired.odb GLOBAL_ROUTE_ESTIMATE \
+  "the repaired database's global-route estimate"] result_setup result_hold
 puts [format "Result, global-route estimate: worst setup %.1f ps (input %.1f), worst hold %.1f ps (input %.1f)" \
   $result_setup $input_setup $result_hold $input_hold]
 # The estimate stops gross damage before routing; the routed result is judged on its extraction.
@@ -385,18 +400,8 @@ if {$markers} {
 
 # The routed result against the routed input, both on extracted parasitics: the stage fails where
 # setup or hold is negative and worse than it was.
-set ::env(ESTIMATE_DB) $build_dir/eco_routed.odb
-set ::env(ESTIMATE_SPEF) $build_dir/eco_routed.spef
-set timing_log $build_dir/eco_routed_timing.log
-if {[catch {exec openroad -exit -no_init -threads 4 flow/scripts/extracted_timing.tcl > $timing_log 2>@1} message]} {
-  stage_error "the routed result's extraction failed: $message (see $timing_log)"
-}
-set channel [open $timing_log]
-set timing_text [read $channel]
-close $channel
-if {![regexp {EXTRACTED_TIMING setup (\S+) hold (\S+)} $timing_text -> final_setup final_hold]} {
-  stage_error "no extracted timing in $timing_log"
-}
+lassign [measure_in_session extracted_timing.tcl $build_dir/eco_routed.odb EXTRACTED_TIMING \
+  "the routed result's extraction" $build_dir/eco_routed.spef] final_setup final_hold
 puts [format "Routed result, extracted parasitics: worst setup %.1f ps (input %.1f), worst hold %.1f ps (input %.1f)" \
   $final_setup $routed_setup $final_hold $routed_hold]
 foreach {label result input} [list setup $final_setup $routed_setup hold $final_hold $routed_hold] {
@@ -404,4 +409,5 @@ foreach {label result input} [list setup $final_setup $routed_setup hold $final_
     stage_error [format "the ECO leaves %s at %.1f ps after routing, worse than its input's %.1f ps" $label $result $input]
   }
 }
-file rename -force $build_dir/eco_routed.odb $build_dir/eco.odb
+file rename -force $build_dir/eco_routed.odb $build_dir/$eco_output.odb
+file rename -force $build_dir/eco_routed.spef $build_dir/$eco_output.spef

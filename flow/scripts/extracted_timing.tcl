@@ -14,3 +14,5 @@ foreach corner {slow fast} { read_spef -corner $corner $::env(ESTIMATE_SPEF) }
 unset_case_analysis [get_ports scan_enable]
 puts [format "EXTRACTED_TIMING setup %.2f hold %.2f" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+# Pins over their slew limit in this mode, for the ECO's log (sign-off judges them in every mode)
+puts "EXTRACTED_SLEW [sta::max_slew_violation_count] pins over their slew limit"

@@ -92,6 +92,13 @@ if {$level eq "vrf_top"} {
   repair_design
 }
 repair_timing -setup -repair_tns 100 -setup_margin 5
+# The resizer's hold repair re-routes globally after each of its moves, and at the top it had not
+# finished 1,951 endpoints after 40 minutes (run R9). There the failing pins get their hold cells
+# first (hold_at_pins.tcl), and the resizer takes what is left.
+if {$level eq "vrf_top"} {
+  source flow/scripts/hold_at_pins.tcl
+  mend_hold_at_pins 12.0 hold_grt 0 1
+}
 repair_hold 12
 global_route -start_incremental
 detailed_placement

@@ -68,6 +68,45 @@ if {[catch {global_placement -timing_driven -routability_driven -density 0.5 -pa
   global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
 }
 
+# Registers out of the south margin
+# The margin below the partitions is for the port buffers. The placer put 20 texture mask input
+# registers there (run C8), 170 um below the clock tree, where they came up to 104 ps after the
+# partitions' registers at SS and their port paths needed up to 170 ps of hold delay at FF. They go
+# up into the nearest channel between partitions instead.
+if {$level eq "vrf_top"} {
+  set partition_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_quadrant* [$inst getName]]} continue
+    set box [$inst getBBox]
+    list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+  }]]
+  set channels {}
+  foreach left [lrange $partition_boxes 0 end-1] right [lrange $partition_boxes 1 end] {
+    lappend channels [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+  }
+  # Global placement leaves cells over the partitions' edges too, which legalisation then
+  # drops into the margin: every register below a partition's top edge and within its width
+  # or the halo beside it goes.
+  set halo [dbu $macro_halo]
+  set floor [expr {[lindex $partition_boxes 0 2] + [dbu 10.0]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [$box yMin]
+    set inside 0
+    foreach partition $partition_boxes {
+      lassign $partition x0 x1 y0 y1
+      if {$x > $x0 - $halo && $x < $x1 + $halo && $y < $y1} { set inside 1 }
+    }
+    if {!$inside} continue
+    set nearest [lindex [lsort -integer -index 1 [lmap channel $channels { list $channel [expr {abs($channel - $x)}] }]] 0 0]
+    $inst setLocation [expr {$nearest - [[$inst getMaster] getWidth] / 2}] [expr {max($y, $floor)}]
+    incr moved
+  }
+  puts "Registers moved out of the south margin: $moved"
+}
+
 # Buffer groups of nearby loads, return the buffers' inputs as new loads
 proc buffer_groups {loads size master prefix} {
   set block [ord::get_db_block]

@@ -34,20 +34,21 @@ set phase0 [at_mean_arrival scan_clk0]
 # the partition's registers itself.
 set quadrant_latency_file [expr {[info exists ::env(QUADRANT_DIR)] ? "$::env(QUADRANT_DIR)/clock_latency.tcl" : "build/vrf_quadrant/clock_latency.tcl"}]
 set latency_corner [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
+# The file sets quadrant_latency, one figure a corner; it is read once here.
+set quadrant_latency [dict create]
+if {[file exists $quadrant_latency_file]} { source $quadrant_latency_file }
 
 # {phase arguments, offset in ps} for the registers of partition q
 proc partition_phase {quadrant} {
-  global quadrant_latency_file latency_corner
+  global quadrant_latency_file latency_corner quadrant_latency
   set phase [at_mean_arrival scan_clk$quadrant]
   # Before the tree (no driver of the partition's clock pin yet) every clock is ideal
   if {"-reference_pin" in $phase || ![llength [get_cells -quiet partition_clock_$quadrant]]} {
     return [list $phase 0.0]
   }
-  if {![file exists $quadrant_latency_file]} {
-    error "no partition clock latency ($quadrant_latency_file)"
+  if {![dict exists $quadrant_latency $latency_corner]} {
+    error "no partition clock latency at $latency_corner ($quadrant_latency_file)"
   }
-  set quadrant_latency [dict create]
-  source $quadrant_latency_file
   return [list [list -clock scan_clk$quadrant -reference_pin [get_pins u_quadrant$quadrant/clk]] [dict get $quadrant_latency $latency_corner]]
 }
 

@@ -1,0 +1,61 @@
+# Hold cells at the failing pins themselves
+# The ECO mends all its failing endpoints this way; the top's tree stage mends the paths from its
+# input ports this way before its hold repair (flow/scripts/cts.tcl).
+# The resizer buffers the first driver of a failing path and sizes the buffer without the wire of
+# the net that it makes: in run R8's ECO trials an HB4 on a command input's port buffer drove the
+# wire to an SRAM clock gate's enable, 187.3 to 198.2 ps on the global route's estimate, and took
+# that enable's setup to -63.3 and -70.6 ps, although hold repair kept 40 ps of setup margin. The
+# routed partition had one failing hold endpoint (an SRAM write enable, -9.7 ps). So each endpoint
+# under the margin gets the smallest cell that mends it (a BUFx2, then the hold cells HB1 to HB4)
+# right at its pin, where the new net is a few um and its delay is the cell's own, and the cell
+# stays only if setup keeps 5 ps there (slacks as the timer reports them, in ps). The cells are
+# named prefix_N; with from_ports set, only endpoints whose worst hold path starts at a port count.
+# With keep_partial set, a cell that mends only part of the miss stays, and the resizer's hold
+# repair takes the rest. Nothing is tried there at an endpoint with under 30 ps of setup, since a
+# cell destroyed again crashed the global router's next update (run R9).
+proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0}} {
+  global hold_buffers
+  set ends [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path_end endpoint]
+    if {$from_ports && [get_property [get_property $path_end startpoint] is_port] == 0} continue
+    dict set ends [get_full_name $pin] $pin
+  }
+  set mended 0
+  set left {}
+  dict for {name pin} $ends {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { lappend left $name; continue }
+    if {$keep_partial && [get_property $pin slack_max] < 30.0} { lappend left $name; continue }
+    set buffer [insert_pin_buffer $iterm BUFx2_ASAP7_75t_R ${prefix}_$mended SIGNAL 2.5]
+    set kept 0
+    set usable ""
+    foreach master [concat BUFx2_ASAP7_75t_R $hold_buffers] {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      set hold [get_property [get_pins $name] slack_min]
+      set setup [get_property [get_pins $name] slack_max]
+      if {$setup < 5.0} break
+      set usable $master
+      if {$hold >= $margin} { set kept 1; break }
+    }
+    if {!$kept && $keep_partial && $usable ne ""} {
+      $buffer swapMaster [[ord::get_db] findMaster $usable]
+      set kept 1
+    }
+    if {$kept} {
+      puts [format "Hold at %s: %s, hold %.1f ps, setup %.1f ps" $name [[$buffer getMaster] getName] \
+        [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
+      incr mended
+    } else {
+      set out [[$buffer findITerm Y] getNet]
+      set net [[$buffer findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      lappend left $name
+    }
+  }
+  puts "Hold mended at [dict size $ends] endpoints under $margin ps: $mended cells, [llength $left] left"
+  foreach name [lrange $left 0 19] { puts "  left: $name" }
+}
