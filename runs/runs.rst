@@ -41,6 +41,10 @@ C6   vrf_quadrant  wip      clock tree          +5.8 ps    0         +9.8   --  
 C7   vrf_top       wip      clock tree          -97.3 ps   -0.53 ns  -12.3  --        --   --          ring test clock trunk: ring at core's
 R8   vrf_quadrant  6f5f289  GDS, sign-off       +2.1 ps    0         -5.6   0         0    3,404       tree 58.2 ps, hold 5.66%; no ECO yet
 E7   vrf_quadrant  6f5f289  ECO on R8's route   +9.8 ps    0         +2.6   0         0    --          fresh-session route: 0 markers
+E8   vrf_quadrant  wip      ECO on R8's route   +9.2 ps    0         +3.6   0         0    --          slew: BUFx4 floor, 2 rounds, 5 pins left
+E9   vrf_quadrant  273c497  ECO, sign-off       +0.3 ps    0         +5.5   0         0    3,407       midpoint slew buffers: SIGNOFF PASS
+C8   vrf_top       wip      clock tree          -63.0 ps   -0.69 ns  -58.4  --        --   --          registers in the margin 104 ps late
+R9   vrf_top       273c497  global route        -111.3 ps  -1.78 ns  -16.4  0         --   --          port paths miss: not routed
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -75,3 +79,18 @@ figures are sign-off's (setup at SS, hold at FF, in every mode).
 E7 is the ECO stage of commit 6f5f289 on R8's route in a build folder of its own;
 its figures are its own extraction with scan_enable free (trials E1 to E6 of the
 same stage are in the routing record). Its sign-off is not recorded.
+E8 ran the ECO stage of the working tree between commits a811646 and 273c497
+(both rounds) on R8's route, E9 the ECO of commit 273c497; E8's figures are
+its own extraction, E9's are sign-off's (setup at SS, hold at FF, every mode),
+and sign-off of E9 is recorded. C8 ran the top's stages of the same working
+tree from the floorplan to the global route on the partition views of E7
+(E9's equal them: the same abstract, latencies within 0.4 ps), with figures
+after the tree stage's repair; its tree stage and the global route's hold
+repair were then changed, so it went no further.
+R9 ran the top's stages of commit 273c497 from the placement to the global
+route on the same views, with the global route's hold step in its final form
+only for its last attempt (two earlier attempts crashed, see the routing
+record); its figures are the global-route stage's on its own estimate. It was
+not routed: setup -111.3 ps on 17 ``texture_mask`` paths and -69.2 ps on 306
+``texture_data`` paths, where the hold cells at the registers' pins sat behind
+a gate driving a long wire.

@@ -95,9 +95,17 @@ repair_timing -setup -repair_tns 100 -setup_margin 5
 # The resizer's hold repair re-routes globally after each of its moves, and at the top it had not
 # finished 1,951 endpoints after 40 minutes (run R9). There the failing pins get their hold cells
 # first (hold_at_pins.tcl), and the resizer takes what is left.
+# The cells come in during an incremental global route, which routes their nets before the
+# resizer goes on: added outside one, they crashed the resizer's next update of the global
+# routes (signal 11 in GlobalRouter::addDirtyNet, run R9).
 if {$level eq "vrf_top"} {
   source flow/scripts/hold_at_pins.tcl
+  global_route -start_incremental
   mend_hold_at_pins 12.0 hold_grt 0 1
+  global_connect
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
 }
 repair_hold 12
 global_route -start_incremental

@@ -11,8 +11,8 @@
 # stays only if setup keeps 5 ps there (slacks as the timer reports them, in ps). The cells are
 # named prefix_N; with from_ports set, only endpoints whose worst hold path starts at a port count.
 # With keep_partial set, a cell that mends only part of the miss stays, and the resizer's hold
-# repair takes the rest. Nothing is tried there at an endpoint with under 30 ps of setup, since a
-# cell destroyed again crashed the global router's next update (run R9).
+# repair takes the rest. Nothing is tried there at an endpoint with under 30 ps of setup, so that
+# hardly a cell is destroyed again under the global router's incremental updates.
 proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0}} {
   global hold_buffers
   set ends [dict create]

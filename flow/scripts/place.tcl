@@ -103,6 +103,16 @@ if {$level eq "vrf_top"} {
     set nearest [lindex [lsort -integer -index 1 [lmap channel $channels { list $channel [expr {abs($channel - $x)}] }]] 0 0]
     $inst setLocation [expr {$nearest - [[$inst getMaster] getWidth] / 2}] [expr {max($y, $floor)}]
     incr moved
+    # The register's input gate goes with it when it drives nothing else: left behind, the
+    # enable mux (an AO21x1) drove the wire up to the channel, and with a hold cell at the
+    # register's pin the path missed setup by 130 ps on the global route (run R9).
+    set data_net [[$inst findITerm D] getNet]
+    if {$data_net eq "NULL" || [llength [$data_net getITerms]] != 2} continue
+    foreach iterm [$data_net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        [$iterm getInst] setLocation [expr {$nearest - [[$inst getMaster] getWidth]}] [expr {max($y, $floor)}]
+      }
+    }
   }
   puts "Registers moved out of the south margin: $moved"
 }

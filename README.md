@@ -14,7 +14,7 @@ The picture is the routed top (run R7 of the runs table): the four partitions
 in a row along the south edge, the texture SRAMs above them, and the top's
 strip to the north. The pink M7 wires climb over each partition from the
 texture pins on the south edge to the texture SRAMs, as the floorplan intends.
-The routed partition is in `runs/vrf_quadrant_route.png` (run R8).
+The routed partition is in `runs/vrf_quadrant_route.png` (run R8 with the ECO E9).
 
 The design is described in `doc/`: the specification (floorplan, clocking,
 pipeline and the derivation of sizes and budgets), the interface (every port and
@@ -32,7 +32,7 @@ are in the table below and in the runs table.
 
 | level | cells at synthesis | standard-cell area | core | utilization | run |
 |---|---|---|---|---|---|
-| `vrf_quadrant` | 18,009 | 3,404.2 um2 routed (23,545 cells), with 76.0 um2 of taps and 12,448.8 um2 of SRAM | 187.92 x 154.17 um (die 190.08 x 156.33 um) | 52.9% when placement starts, 55.0% routed | R8 |
+| `vrf_quadrant` | 18,009 | 3,406.6 um2 routed (23,569 cells), with 76.0 um2 of taps and 12,448.8 um2 of SRAM | 187.92 x 154.17 um (die 190.08 x 156.33 um) | 52.9% when placement starts, 55.0% routed | R8, E9 |
 | `vrf_top` | 32,108 | 7,491.7 um2 routed (50,039 cells of its own, without partitions and SRAMs) | 797.04 x 227.93 um (die 799.20 x 230.09 um) | 73.1% with the partitions and SRAMs | S6, R7 |
 
 ## Targets and measured figures
@@ -40,35 +40,35 @@ are in the table below and in the runs table.
 Each figure names its run; the runs table (`runs/runs.rst`) gives the commit of
 every run, and the clock-tree and routing record (`runs/routing.rst`) the
 details. The bench and mutant figures come from `signoff run --only` on the
-RTL of commit c142566 with the bench of commit 4fab080, the partition's from
-its whole `signoff run` in both workloads on run R8 (recorded in
-`runs/signoff.csv`; R8 is the partition of commit 6f5f289's stages, signed off
-on its detailed route without the ECO), the top's from its whole runs on R7,
-and the flat and whole-design figures from our own scripts on the final
-netlists of R4 and R7: the top has not yet been laid out on R8's partition.
+RTL of commit c142566 with the bench of commit df4f362, the partition's from
+its whole `signoff run` in both workloads on run R8 with the ECO of commit
+273c497 (trial E9, recorded in `runs/signoff.csv`), the top's from its whole
+runs on R7, and the flat and whole-design figures from our own scripts on the
+final netlists of R4 and R7: the top has not yet been routed on R8's
+partition.
 
 | target | goal | measured | run |
 |---|---|---|---|
 | issue rate, sustained workload | at least 99.5% | 100.0% | signoff bench, `test=workload` |
 | operand latency without contention | at most 12 cycles | 11 (worst), 8 to 11 | signoff bench, `test=latency` |
 | issue slots lost per consumed texture return | at most 4 | 4 | signoff bench, `test=buffer` |
-| partition cells | planned 21,000, at most 42,000 | 18,009 at synthesis, 23,545 routed | R8 |
+| partition cells | planned 21,000, at most 42,000 | 18,009 at synthesis, 23,569 routed | R8, E9 |
 | top's own cells | planned 16,000, at most 32,000 | 32,108 at synthesis; sign-off's count, buffers and ties aside, passes | S6, R7 |
-| partition utilization | 53% when placement starts | 52.9% at placement, 55.0% routed | R8 |
-| partition setup at SS, routed | met | +2.1 ps in every mode | R8 |
-| partition hold at SS and FF, routed | met | -5.6 ps at FF on 1 endpoint (an SRAM write enable; no ECO on this route) | R8 |
+| partition utilization | 53% when placement starts | 52.9% at placement, 55.0% routed | R8, E9 |
+| partition setup at SS, routed | met | +0.3 ps in every mode (sign-off) | R8, E9 |
+| partition hold at SS and FF, routed | met | +5.5 ps at FF in every mode (sign-off) | R8, E9 |
 | top setup and hold, routed | met | sign-off: setup -185.9 ps (texture inputs), hold -16.0 ps in func and -51.1 ps in capture and shift | R7 |
 | flat setup at SS | met | -256.4 ps (top command register to a partition SRAM address) | R4, R7 |
 | flat hold at SS and FF | met | -10.0 ps func, -51.1 ps capture and shift | R4, R7 |
 | scan chains | 16, lengths within 2% | 16, 1,558 to 1,559 flops (0.06%) | R7 |
 | shift clock arrivals | 100 ps spread, 1.0 ns +/- 100 ps offsets | spread up to 146.2 ps (phase 0 at SS), offsets 848.0 to 1,140.7 ps at SS: 15 misses | R4, R7 |
 | SLVT share of cells | at most 35% | partition 0.70% (R8); top 9.65%, whole design 3.68% (R4, R7) | R8, R4, R7 |
-| hold buffers | under 10% of cell area | partition 5.66% (R8); top 9.88%, whole design 11.97% on R4 and R7 (miss) | R8, R4, R7 |
-| clock-pin slew at TT | at most 60 ps | partition 43.3 ps (R8); top 63.0 ps on 4 of 7,501 pins (miss, R7) | R8, R7 |
-| partition port register skew | at most 50 ps | 41.9 ps | R8 |
-| partition clock tree | flops within 60 ps, mean insertion at most 600 ps, every corner | 58.2, 56.5, 54.6 ps spread and 463.7, 344.0, 277.7 ps insertion at SS, TT, FF | R8 |
-| partition slew at SS | at most 320 ps | 18 pins over, worst 352.1 ps (miss: no ECO on this route) | R8 |
-| static IR drop | 0.8% partition, 1.6% top | partition 0.651% in func (0.814% at 1.25x, against 1.0%), 0.225% in shift (sign-off, R8); top 0.868% in func (1.085% at 1.25x), 0.778% in shift (R7) | R8, R7 |
+| hold buffers | under 10% of cell area | partition 5.70% (R8 with E9); top 9.88%, whole design 11.97% on R4 and R7 (miss) | E9, R4, R7 |
+| clock-pin slew at TT | at most 60 ps | partition 45.1 ps (R8 with E9); top 63.0 ps on 4 of 7,501 pins (miss, R7) | E9, R7 |
+| partition port register skew | at most 50 ps | 42.3 ps at SS | R8, E9 |
+| partition clock tree | flops within 60 ps, mean insertion at most 600 ps, every corner | 59.9, 56.8, 54.8 ps spread and 464.7, 344.9, 278.6 ps insertion at SS, TT, FF | R8, E9 |
+| partition slew at SS | at most 320 ps | 0 pins over, worst 315.7 ps | R8, E9 |
+| static IR drop | 0.8% partition, 1.6% top | partition 0.650% in func (0.813% at 1.25x, against 1.0%), 0.225% in shift (sign-off, R8 with E9); top 0.868% in func (1.085% at 1.25x), 0.778% in shift (R7) | R8, R7 |
 | partition DRC, LVS and routing | clean | pass, 0 markers (R4: 4 M4 markers) | R8 |
 | four-state reset check | no unknown control output | `scan_out[12:15]` unknown (miss): chains 12 to 15 end on ring registers | R4, R7 |
 | scan shift simulation, final netlists | every bit | 103,870 bits, 0 mismatches | R4, R7 |
@@ -82,48 +82,53 @@ of both levels at full size, frozen at commit c142566, and the outline fixed
 with it (both die areas are locked goals); the reference model and the
 self-checking testbench (12 runs, all passing at both levels and on the
 partition's synthesized and final netlists, with 100% line and branch coverage
-in CI); SDCs of both levels in func, capture and shift; our own floorplan, pin,
-grid, scan, placement, clock-tree, global-route, detailed-route, ECO, fill, GDS
-and timing-view stages; both levels routed to GDS (partition R8, top R7 on the
-partition of R4); whole `signoff run`s of both levels in both workloads
-(partition, R8, recorded: 24 checks pass in each, among them routing, clocks
-with port register skew 41.9 ps, DRC, LVS and IR; top, R7: 22 checks pass); our
-own checks, each seen to fail on a bad input in CI; `make signoff`. The
-partition's clock tree meets its targets (flops within 58.2 ps, insertion
-463.7 ps at SS; specification, section Partition clock tree), its hold buffers
-are 5.66% of cell area, no hold buffer stands between a port and its port
-buffer, and its chains hop within clock gates.
+in CI), including the one-entry fairness bound (six empty slots in a row,
+specification, section Collector fairness); SDCs of both levels in func,
+capture and shift; our own floorplan, pin, grid, scan, placement, clock-tree,
+global-route, detailed-route, ECO, fill, GDS and timing-view stages; `make
+handoff` and its two checks (built so far only on R7's top); our own checks,
+each seen to fail on a bad input in CI; `make signoff`.
+
+The partition is signed off: `signoff run` gives SIGNOFF PASS for
+`vrf_quadrant` in func and in shift (28 checks each, modes func, capture and
+shift in each), on run R8 with the ECO of commit 273c497 (trial E9), both runs
+recorded in `runs/signoff.csv`. Its own checks pass on the same layout: clock
+tree (flops within 59.9 ps, insertion 464.7 ps at SS; specification, section
+Partition clock tree), hold buffers 5.70%, SLVT 0.70%, utilization 55.0%. The
+margins are thin: setup +0.3 ps at SS, hold +5.5 ps at FF, the tree's spread
+0.1 ps inside its target.
 
 Open:
-- Partition (R8): hold -5.6 ps at FF on one SRAM write enable and 18 pins over
-  the slew limit at SS (352.1 ps), both left to the ECO, which did not finish on
-  this route: its repaired result passed (setup +9.4 ps, hold +0.1 ps on the
-  route's parasitics), but its detailed route stopped at DRT-1231 on an untouched
-  flop's scan-enable pin, and the same-session reroutes stalled at 401 markers.
-  The ECO now routes each attempt in a fresh session, and in that form (trial
-  E7 of the routing record) it finished on R8's route: 0 markers, setup +9.8
-  ps and hold +2.6 ps on its own extraction. Sign-off ran on the detailed route
-  without it (setup +2.1 ps at SS); the final stage and sign-off on E7's route
-  are next.
-- The top has not been laid out on R8's partition. Its figures (R7, on R4's
-  partition): setup -185.9 ps at SS on 330 texture inputs, made by R7's ECO
-  (hold buffers between texture ports and their port buffers, a BUFx2 on the
-  long wire, both sized without parasitics for their nets); hold -16.0 ps at FF
-  in func (`result_valid` into partition 1) and -51.1 ps in capture and shift on
-  the ring synchronizer's D pins; 10 pins over the slew limit at SS; 4 clock pins
-  at 63.0 ps at TT. The stages now keep hold buffers off port nets, judge the
-  ECO's result against its input in sessions of their own, give the ring's test
-  clock a trunk of its own (run C7: ring registers 806.7 to 811.7 ps against
-  core registers 797.9 to 856.6 ps at SS in capture), and bring the top's
-  registers to the partitions' on the routed top in the ECO.
-- `result_valid` is one pin for four partitions: on the top's global route
-  (C7) it misses partitions 3, 0 and 1 by 150.8, 101.4 and 97.4 ps, as the top has 50
-  ps between its 450 ps input budget and the partition's 500, and the partition
-  needs it at a clock gate's enable 108 ps before that budget runs out. The
-  budget of both sides wants re-deriving.
-- Chains 12 to 15 of the top end on ring registers (R6's stitching, kept by
-  R7): four-state and crossings fail; the scan stage of commit c1f2912 fixes
-  them, and no top has been built with it.
+- The partition's timing views come from `write_timing_model`, which leaves the
+  5% derates out of the setup and hold checks at the ports and gives one
+  clock-to-output delay for setup and hold alike: the hand-off model check found
+  the top's own models optimistic by 45 to 66 ps at the ports for the same
+  reasons (on R7's top). Sign-off of the top reads the partitions through such
+  views, so flat timing, which reads both netlists, is the check of the
+  boundaries; it has not run on R8's partition yet.
+- The top is not yet routed on R8's partition. Its last routed figures (R7, on
+  R4's partition): setup -185.9 ps at SS on 330 texture inputs, made by R7's
+  ECO; hold -16.0 ps at FF in func (`result_valid` into partition 1) and -51.1
+  ps in capture and shift on the ring synchronizer's D pins; 10 pins over the
+  slew limit at SS; 4 clock pins at 63.0 ps at TT. Run R9 laid it out again on
+  R8's partition up to the global route (routing record, section C8 and R9):
+  registers out of the south margin, the tree within 863.1 to 924.5 ps against
+  the partitions' 888.5 ps at SS, hold cells at the port paths' endpoints, no
+  overflow; but setup is -111.3 ps on its estimate, all on port paths
+  (`texture_mask`, 306 `texture_data` bits, `result_valid`, a few `op_*`),
+  where hold cells sat behind a gate that drove the long wire. The input paths
+  need about 60 ps of hold delay at FF because their reference and capture
+  clocks are derated apart with no common-path credit. Run R10 (in progress)
+  moves each moved register's input gate with it.
+- `result_valid` is one pin for four partitions: on R9's global route it misses
+  partitions 3 and 0 by 75.9 and 67.1 ps at SS. The top has 50 ps between its
+  450 ps input budget and the partition's 500 ps, for up to 300 um of wire along
+  the south margin, and the partition's timing view takes it up to 125 ps
+  after the clock edge at its pin. The budgets of both sides want re-deriving.
+- Chains 12 to 15 of the top end on ring registers in R7 (R6's stitching):
+  four-state and crossings fail there. The scan stage of commit c1f2912 ends
+  them on core registers, as R9's scan stage did (chains of 1,558 to 1,559
+  flops), but no top with it has been routed, so neither check has run on it.
 - The shift budgets of the partitions' slices and scan inputs count from the
   partitions' registers, since the top has no register on `scan_clk1` to
   `scan_clk3` (specification, section Partition budgets). Sign-off's port-budget
@@ -145,12 +150,12 @@ Open:
   flops. A clock gate enabled from the same registers, copied for every 200 um
   of the strip, would give those cells back.
 
-Nothing is signed off: no `signoff run` has given SIGNOFF PASS at either level.
-Every miss stands in `signoff/pending` with its figure. The partition's figures
-come from commit 6f5f289's stages up to detailed routing and its final stage
-(run R8, no ECO), the top's from commit 186792d's stages up to detailed
-routing with the ECO and final stages of commit c1f2912 (run R7, on R4's
-partition of commit 954a3e3's stages), and the bench from commit 4fab080.
+The top is not signed off. Every miss stands in `signoff/pending` with its
+figure. The partition's figures come from commit 6f5f289's stages up to
+detailed routing (run R8) with the ECO and final stages of commit 273c497
+(trial E9), the top's from commit 186792d's stages up to detailed routing with
+the ECO and final stages of commit c1f2912 (run R7, on R4's partition of commit
+954a3e3's stages), and the bench from commit df4f362.
 
 ## Test command
 
