@@ -5,9 +5,9 @@ source flow/scripts/common.tcl
 
 # Two rounds
 # The first starts from the scan-input repair and the route's extraction. Its route rebuilds the
-# wires of the nets around every change, which the repair could not see: in run R8's ECO two such
-# nets came out over the slew limit (347.5 and 329.5 ps at SS). The second round repeats the
-# repair on the first one's routed result and its own extraction.
+# wires of the nets around every change, which the repair could not see: in run R8's ECO one such
+# net came out over the slew limit (329.5 ps at SS). The second round repeats the repair on the
+# first one's routed result and its own extraction.
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "eco_scan"}]
 set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
