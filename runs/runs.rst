@@ -45,6 +45,7 @@ E8   vrf_quadrant  wip      ECO on R8's route   +9.2 ps    0         +3.6   0   
 E9   vrf_quadrant  273c497  ECO, sign-off       +0.3 ps    0         +5.5   0         0    3,407       midpoint slew buffers: SIGNOFF PASS
 C8   vrf_top       wip      clock tree          -63.0 ps   -0.69 ns  -58.4  --        --   --          registers in the margin 104 ps late
 R9   vrf_top       273c497  global route        -111.3 ps  -1.78 ns  -16.4  0         --   --          port paths miss: not routed
+R10  vrf_top       wip      global route        -79.5 ps   -1.23 ns  -28.6  0         --   --          input gates moved along: not routed
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -94,3 +95,8 @@ record); its figures are the global-route stage's on its own estimate. It was
 not routed: setup -111.3 ps on 17 ``texture_mask`` paths and -69.2 ps on 306
 ``texture_data`` paths, where the hold cells at the registers' pins sat behind
 a gate driving a long wire.
+R10 ran the same stages with the working tree after commit e93b4f2 (a moved
+register's input gate moves with it; the global route's SRAM clock stages only
+where a pin is over 20 ps short); its figures are the global-route stage's on
+its own estimate. Its first global route stopped with EST-0104 after an SRAM
+clock stage went in, and ran again with the 20 ps rule.

@@ -69,10 +69,11 @@ if {$level eq "vrf_top"} {
 # balanced on, while the SRAMs' delay stages stand at their pins: in run R8's first global route
 # the registers' mean moved from about 495 to 547 ps at SS and the SRAM clocks stayed near 477 ps,
 # so the command paths into the SRAMs missed setup by 71.9 ps. The SRAM clocks get delay stages
-# again up to the registers' mean on these estimates.
+# again up to the registers' mean on these estimates. A stage goes in only where a pin stands over
+# 20 ps short, as in the ECO: at the top one stage gave 72 ps for a pin 13 ps short (run R10).
 global_route -start_incremental
 set ::balance_on_global_route 1
-balance_sram_clocks
+balance_sram_clocks 20.0
 unset ::balance_on_global_route
 detailed_placement
 global_route -end_incremental

@@ -118,10 +118,11 @@ Open:
   (`texture_mask`, 306 `texture_data` bits, `result_valid`, a few `op_*`),
   where hold cells sat behind a gate that drove the long wire. The input paths
   need about 60 ps of hold delay at FF because their reference and capture
-  clocks are derated apart with no common-path credit. Run R10 (in progress)
-  moves each moved register's input gate with it.
-- `result_valid` is one pin for four partitions: on R9's global route it misses
-  partitions 3 and 0 by 75.9 and 67.1 ps at SS. The top has 50 ps between its
+  clocks are derated apart with no common-path credit. Run R10 moved each
+  moved register's input gate with it: -79.5 ps (TNS -1.23 ns) at its global
+  route, still not routed.
+- `result_valid` is one pin for four partitions: on R10's global route it misses
+  partitions 0 and 3 by 79.5 and 68.3 ps at SS. The top has 50 ps between its
   450 ps input budget and the partition's 500 ps, for up to 300 um of wire along
   the south margin, and the partition's timing view takes it up to 125 ps
   after the clock edge at its pin. The budgets of both sides want re-deriving.
