@@ -216,6 +216,9 @@ proc mend_slew_at_midpoint {} {
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
     }
   }
+  if {[sta::max_slew_violation_count] && ![dict size $nets]} {
+    stage_error "[sta::max_slew_violation_count] pins over the slew limit, but no net read from the slew report"
+  }
   set mended 0
   dict for {name net} $nets {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} { puts "Slew: $name left (port or clock net)"; continue }
