@@ -137,6 +137,25 @@ proc read_mode_sdc {mode} {
   }
 }
 
+# Constraints of one mode on extracted parasitics, in sign-off's order: the parasitics first, so
+# that at_mean_arrival picks its reference register on the routed clock arrivals, then the
+# constraints, then the parasitics again, since a load set in the constraints reaches a net's
+# reduced model only once they are read again. Read before the parasitics, the constraints took
+# their reference on a tree without wire: R14's final stage counted the command inputs from a
+# register whose late arrival was 457.7 ps at SS, where sign-off's reference stood at 478.1 ps,
+# and read +10.3 ps of setup where sign-off read -10.1 ps. Corners are those loaded: {slow fast}
+# for read_corner_views, or {} for one corner alone.
+proc read_mode_sdc_on_parasitics {mode spef {corners {slow fast}}} {
+  foreach pass {before after} {
+    if {[llength $corners]} {
+      foreach corner $corners { read_spef -corner $corner $spef }
+    } else {
+      read_spef $spef
+    }
+    if {$pass eq "before"} { read_mode_sdc $mode }
+  }
+}
+
 # Hold repair with the kit's RVT hold buffers, which the platform's don't-use list bars with
 # every other fractional-drive cell. One HB4xp67 gives the delay of several BUFx2, and BUFx2
 # alone took over 10% of the partition's cell area for hold.

@@ -15,7 +15,6 @@ read_db $build_dir/$eco_input.odb
 read_corner_views
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_mode_sdc func
 source $platform_dir/setRC.tcl
 source flow/scripts/grt_layers.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -25,7 +24,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # wire-load nets (EST-0027): in run R7 the hold repair put 130 ps HB4 cells on texture_data paths
 # while it read -27.7 ps of setup, and the routed result was -179.9 ps. Placement estimates set up
 # before reading these stopped repair_design with EST-0104 (inconsistent parasitics state).
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/$eco_spef.spef }
+read_mode_sdc_on_parasitics func $build_dir/$eco_spef.spef
 set ::parasitics_extracted 1
 
 # Locations of every instance, to find the cells that the repair adds or moves
@@ -89,6 +88,65 @@ global_route -start_incremental
 set before [net_pins]
 set locations_before [inst_locations]
 
+# A clock buffer made stronger and moved halfway to its loads from its own driver, where it stands
+# over 20 um from the centre of its loads (far = loads) or over 40 um from its driver (far = driver)
+proc strengthen_clock_buffer {name inst {far loads}} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  # Pin centres in database units: the driver of the buffer's input, and its loads
+  set from {}
+  set xs {}
+  set ys {}
+  foreach net [list $input $output] kind {output input} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst || [$iterm getIoType] ne [string toupper $kind]} continue
+      set box [$iterm getBBox]
+      set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$kind eq "output"} {
+        set from $center
+      } else {
+        lappend xs [lindex $center 0]
+        lappend ys [lindex $center 1]
+      }
+    }
+  }
+  # A stronger buffer for the many loads, in its own Vt
+  set master [[$inst getMaster] getName]
+  if {[regexp {^BUF(x\d+f?)_ASAP7_75t_(\w+)$} $master -> size vt] && $size ni {x16f x24}} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
+    incr ::clock_buffers_resized
+    puts "  $name: $master to BUFx16f_ASAP7_75t_$vt"
+  }
+  if {$from eq "" || ![llength $xs]} return
+  lassign $from x0 y0
+  set x1 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y1 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  # and the same place, unless it stands over 20 um from the centre of its loads or 40 um from
+  # its driver
+  lassign [$inst getLocation] old_x old_y
+  if {$far eq "loads" && abs($x1 - $old_x) + abs($y1 - $old_y) <= [dbu 20.0]} return
+  if {$far eq "driver" && abs($x0 - $old_x) + abs($y0 - $old_y) <= [dbu 40.0]} return
+  # Halfway along either L-shaped path between them, where no macro or partition stands
+  set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0}]
+  set sx [expr {$x1 >= $x0 ? 1 : -1}]
+  set sy [expr {$y1 >= $y0 ? 1 : -1}]
+  set candidates {}
+  if {$half <= abs($y1 - $y0)} { lappend candidates [list $x0 [expr {$y0 + $sy * $half}]] } else { lappend candidates [list [expr {$x0 + $sx * ($half - abs($y1 - $y0))}] $y1] }
+  if {$half <= abs($x1 - $x0)} { lappend candidates [list [expr {$x0 + $sx * $half}] $y0] } else { lappend candidates [list $x1 [expr {$y0 + $sy * ($half - abs($x1 - $x0))}]] }
+  set spot {}
+  foreach candidate $candidates {
+    if {![under_macro {*}$candidate]} { set spot $candidate; break }
+  }
+  if {$spot eq ""} {
+    puts [format "  %s stays at (%.1f, %.1f) um: both halfway points lie under a macro" $name [microns $old_x] [microns $old_y]]
+    return
+  }
+  $inst setLocation [expr {round([lindex $spot 0])}] [expr {round([lindex $spot 1])}]
+  $inst setPlacementStatus PLACED
+  incr ::clock_buffers_moved
+  puts [format "  %s moved from (%.1f, %.1f) to (%.1f, %.1f) um" $name [microns $old_x] [microns $old_y] [microns [lindex $spot 0]] [microns [lindex $spot 1]]]
+}
+
 # Register clock pins over the slew limit: in run R6 one buffer that the tree's repair had left
 # 125 um from its register gave a clock pin 134.2 ps at TT (limit 60), and the leaf buffers of
 # some gated metadata registers 60 to 71 ps at SS. Each buffer that drives such a pin becomes a
@@ -110,60 +168,7 @@ proc mend_clock_pin_slew {limit} {
     dict set buffers [$inst getName] $inst
     puts [format "Clock pin %s: %.1f ps at SS, driven by %s" [get_full_name $pin] $slew [$inst getName]]
   }
-  dict for {name inst} $buffers {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    # Pin centres in database units: the driver of the buffer's input, and its loads
-    set from {}
-    set xs {}
-    set ys {}
-    foreach net [list $input $output] kind {output input} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $inst || [$iterm getIoType] ne [string toupper $kind]} continue
-        set box [$iterm getBBox]
-        set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        if {$kind eq "output"} {
-          set from $center
-        } else {
-          lappend xs [lindex $center 0]
-          lappend ys [lindex $center 1]
-        }
-      }
-    }
-    # A stronger buffer for the many loads, in its own Vt
-    set master [[$inst getMaster] getName]
-    if {[regexp {^BUF(x\d+f?)_ASAP7_75t_(\w+)$} $master -> size vt] && $size ni {x16f x24}} {
-      $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
-      incr ::clock_buffers_resized
-      puts "  $name: $master to BUFx16f_ASAP7_75t_$vt"
-    }
-    if {$from eq "" || ![llength $xs]} continue
-    lassign $from x0 y0
-    set x1 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y1 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    # and the same place, unless it stands over 20 um from the centre of its loads
-    lassign [$inst getLocation] old_x old_y
-    if {abs($x1 - $old_x) + abs($y1 - $old_y) <= [dbu 20.0]} continue
-    # Halfway along either L-shaped path between them, where no macro or partition stands
-    set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0}]
-    set sx [expr {$x1 >= $x0 ? 1 : -1}]
-    set sy [expr {$y1 >= $y0 ? 1 : -1}]
-    set candidates {}
-    if {$half <= abs($y1 - $y0)} { lappend candidates [list $x0 [expr {$y0 + $sy * $half}]] } else { lappend candidates [list [expr {$x0 + $sx * ($half - abs($y1 - $y0))}] $y1] }
-    if {$half <= abs($x1 - $x0)} { lappend candidates [list [expr {$x0 + $sx * $half}] $y0] } else { lappend candidates [list $x1 [expr {$y0 + $sy * ($half - abs($x1 - $x0))}]] }
-    set spot {}
-    foreach candidate $candidates {
-      if {![under_macro {*}$candidate]} { set spot $candidate; break }
-    }
-    if {$spot eq ""} {
-      puts [format "  %s stays at (%.1f, %.1f) um: both halfway points lie under a macro" $name [microns $old_x] [microns $old_y]]
-      continue
-    }
-    $inst setLocation [expr {round([lindex $spot 0])}] [expr {round([lindex $spot 1])}]
-    $inst setPlacementStatus PLACED
-    incr ::clock_buffers_moved
-    puts [format "  %s moved from (%.1f, %.1f) to (%.1f, %.1f) um" $name [microns $old_x] [microns $old_y] [microns [lindex $spot 0]] [microns [lindex $spot 1]]]
-  }
+  dict for {name inst} $buffers { strengthen_clock_buffer $name $inst }
   puts "Clock buffers over such pins: [dict size $buffers], resized $::clock_buffers_resized, moved $::clock_buffers_moved"
 }
 set clock_buffers_moved 0
@@ -180,8 +185,35 @@ proc under_macro {x y} {
   return 0
 }
 mend_clock_pin_slew 55
+
+# Registers late on their clock. Sign-off holds the registers on port paths within 50 ps of the
+# mean at every corner. In R14 the far groups of the ungated read registers (split_far_clock_sinks
+# in cts.tcl) each hung behind 90 to 130 um of one clock net that the tree stage had estimated at
+# M5's resistance: routed, the BUFx8 at the far end saw 158.6 ps of slew, and banks 0 and 1's
+# read_upper and read_pending came 57.3 ps after the mean at SS, banks 2 and 3's 39 ps after it.
+# The buffer that drives such a register becomes a BUFx16f and, where it stands over 40 um from its
+# driver, moves halfway to its loads from there, where either wire is half as long. Above 35 ps
+# only those two groups stood out; the latest leaf nets came 32.6 ps after the mean.
+proc mend_late_clock_pins {limit} {
+  set mean [mean_clock_arrival clk slow]
+  set buffers [dict create]
+  dict for {pin_name arrival} [register_arrivals] {
+    if {$arrival - $mean <= $limit} continue
+    set pin [sta::get_pin_error pin $pin_name]
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    dict set buffers [$inst getName] $inst
+    puts [format "Clock pin %s: %.1f ps at SS, %.1f ps after the mean, driven by %s" $pin_name $arrival [expr {$arrival - $mean}] [$inst getName]]
+  }
+  dict for {name inst} $buffers { strengthen_clock_buffer $name $inst driver }
+  puts "Clock buffers of late pins: [dict size $buffers], resized $::clock_buffers_resized, moved $::clock_buffers_moved (both counts since the slew step)"
+}
+source flow/scripts/clock_balance.tcl
+mend_late_clock_pins 35.0
 if {$level eq "vrf_top"} {
-  source flow/scripts/clock_balance.tcl
   delay_top_to_partitions core_delay_eco
 }
 # On the routed partition one stage gave 46 ps (run R8), so a stage goes in only where a pin stands
@@ -263,8 +295,11 @@ mend_slew_at_midpoint
 # Setup by sizing, threshold swaps and pin swaps only. Under the extracted parasitics a net that
 # the repair makes has no wire, and in run R8's first ECO a buffer that it took out left
 # place6137 driving the merged net: 277.5 ps on the global route's estimate, setup -153.3 ps.
-# Sign-off's timing reads setup 7 to 9 ps below the final stage's own extraction (E9: +0.3 against
-# +8.7 ps; R12: -2.0 against +4.9 ps, one SRAM write data pin), so the repair keeps 12 ps.
+# Sign-off's timing read setup 7 to 9 ps below the final stage's own extraction (E9: +0.3 against
+# +8.7 ps; R12: -2.0 against +4.9 ps, one SRAM write data pin) and 20 ps below it in R14, while
+# the constraints were read ahead of the parasitics (read_mode_sdc_on_parasitics in common.tcl).
+# The repair keeps 12 ps, since with both corners loaded the reference register is the one
+# nearest the mean at both, where sign-off takes the nearest at each corner alone.
 repair_timing -setup -repair_tns 100 -setup_margin 12 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 # Hold at the failing pins themselves (hold_at_pins.tcl)
 source flow/scripts/hold_at_pins.tcl

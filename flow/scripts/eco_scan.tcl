@@ -14,11 +14,10 @@ read_db $build_dir/route.odb
 read_corner_views
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_mode_sdc shift
 source $platform_dir/setRC.tcl
 source flow/scripts/grt_layers.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/route.spef }
+read_mode_sdc_on_parasitics shift $build_dir/route.spef
 set ::parasitics_extracted 1
 
 set margin 10

@@ -9,8 +9,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(ESTIMATE_SPEF)
 read_corner_views
 set ::clock_tree_built 1
-read_mode_sdc func
-foreach corner {slow fast} { read_spef -corner $corner $::env(ESTIMATE_SPEF) }
+read_mode_sdc_on_parasitics func $::env(ESTIMATE_SPEF)
 unset_case_analysis [get_ports scan_enable]
 puts [format "EXTRACTED_TIMING setup %.2f hold %.2f" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

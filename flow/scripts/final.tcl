@@ -27,8 +27,7 @@ write_spef $build_dir/final.spef
 # Timing at both corners on the extracted parasitics
 read_corner_views
 set ::clock_tree_built 1
-read_mode_sdc func
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
+read_mode_sdc_on_parasitics func $build_dir/final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

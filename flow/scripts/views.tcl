@@ -10,8 +10,7 @@ read_corner_view $corner
 # The clock port has no driving cell here (VRF_TIMING_VIEW), because the view would count it into every arc.
 set ::env(VRF_TIMING_VIEW) 1
 set ::clock_tree_built 1
-read_mode_sdc func
-read_spef $build_dir/final.spef
+read_mode_sdc_on_parasitics func $build_dir/final.spef {}
 
 # Scan paths belong in the view, since the top times them in shift
 unset_case_analysis [get_ports scan_enable]
