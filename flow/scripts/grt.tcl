@@ -65,6 +65,11 @@ unset ::balance_on_global_route
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+# Port budgets again, on the global route's estimates, as sign-off takes them on its parasitics
+# (read_mode_sdc_on_parasitics in common.tcl): read before the routes, the reference register
+# was picked on the placement estimate of the tree stage's start.
+read_mode_sdc func
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
@@ -86,14 +91,21 @@ repair_timing -setup -repair_tns 100 -setup_margin 5
 # The cells come in during an incremental global route, which routes their nets before the
 # resizer goes on: added outside one, they crashed the resizer's next update of the global
 # routes (signal 11 in GlobalRouter::addDirtyNet, run R9).
+# Legalizing the cells and routing their nets moves the estimates, and in run R15 the resizer then
+# found 358 endpoints failing after 1,071 had been mended at their pins (81 left). It had not
+# finished them after 2 h 46 min. So the pins are mended again while a round still mends over
+# 20 endpoints, three rounds at most.
 if {$level eq "vrf_top"} {
   source flow/scripts/hold_at_pins.tcl
-  global_route -start_incremental
-  mend_hold_at_pins 12.0 hold_grt 0 1
-  global_connect
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
+  for {set round 0} {$round < 3} {incr round} {
+    global_route -start_incremental
+    set mended [mend_hold_at_pins 12.0 hold_grt 0 1]
+    global_connect
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    if {$mended <= 20} break
+  }
 }
 repair_hold 12
 global_route -start_incremental

@@ -12,7 +12,8 @@
 # named prefix_N; with from_ports set, only endpoints whose worst hold path starts at a port count.
 # With keep_partial set, a cell that mends only part of the miss stays, and the resizer's hold
 # repair takes the rest. Nothing is tried there at an endpoint with under 30 ps of setup, so that
-# hardly a cell is destroyed again under the global router's incremental updates.
+# hardly a cell is destroyed again under the global router's incremental updates. Returns the
+# number of cells kept.
 proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0}} {
   global hold_buffers
   set ends [dict create]
@@ -63,6 +64,7 @@ proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0}} {
   }
   puts "Hold mended at [dict size $ends] endpoints under $margin ps: $mended cells, [llength $left] left"
   foreach name [lrange $left 0 19] { puts "  left: $name" }
+  return $mended
 }
 
 # Hold cells on paths that miss setup, made smaller down to the hold margin
