@@ -206,11 +206,12 @@ proc strip_buffers_below {net} {
   return $removed
 }
 
-# One clock buffer taken out by the resizer, so that its estimates know of it: a net destroyed
-# through the database left them inconsistent, and the next repair stopped with EST-0104 (a trial
-# on run R13's tree stage, where the global route took a core-chain stage out).
+# One buffer taken out by the resizer, so that its estimates know of it: a net destroyed through
+# the database left them inconsistent, and the next repair stopped with EST-0104 (a trial on run
+# R13's tree stage, where the global route took a core-chain stage out; R17's global route, after
+# its hold cells at pins had taken out cells that broke setup).
 # remove_buffers with an empty list strips every buffer, so the cell is looked up first.
-proc remove_clock_buffer {inst} {
+proc remove_buffer_cell {inst} {
   set name [$inst getName]
   set cells [get_cells $name]
   if {[llength $cells] != 1} { stage_error "no single cell $name to remove" }
@@ -339,7 +340,7 @@ proc balance_sram_clocks {{short 12.0}} {
     # half of that stage's delay late. With the partition's command clock gates split as well, the
     # registers moved 18 ps later from the tree's estimate to the global route's and the SRAM
     # clocks up to 42 ps, to 37 ps after the registers' mean (run R14's first global route), and
-    # 1,319 write-data pins missed hold. The resizer removes the stage (remove_clock_buffer).
+    # 1,319 write-data pins missed hold. The resizer removes the stage (remove_buffer_cell).
     set removed 0
     while {$arrival > $mean + $short} {
       set driver ""
@@ -350,7 +351,7 @@ proc balance_sram_clocks {{short 12.0}} {
       set name [$driver getName]
       set stage_delay [expr {[slow_arrival $name/Y] - [slow_arrival $name/A]}]
       if {$arrival - $mean < $stage_delay / 2} break
-      remove_clock_buffer $driver
+      remove_buffer_cell $driver
       incr removed
       estimate_parasitics_for_balance
       set arrival [slow_arrival $pin_name]

@@ -44,7 +44,7 @@ if {$level eq "vrf_top"} {
   }
   global_route -start_incremental
   foreach name $removed {
-    remove_clock_buffer [$block findInst $name]
+    remove_buffer_cell [$block findInst $name]
   }
   global_route -end_incremental
   estimate_parasitics -global_routing
@@ -95,6 +95,10 @@ repair_timing -setup -repair_tns 100 -setup_margin 5
 # found 358 endpoints failing after 1,071 had been mended at their pins (81 left). It had not
 # finished them after 2 h 46 min. So the pins are mended again while a round still mends over
 # 20 endpoints, three rounds at most.
+# What the pins leave at the top are endpoints with under 30 ps of setup, which a hold cell would
+# break: in R17 231 of them, nearly all texture_data input registers. The resizer is not run on
+# them, since it can only trade that setup for hold; they go to the ECO, where the detailed
+# route has given setup 20 to 45 ps back and the cells are timed on extracted parasitics.
 if {$level eq "vrf_top"} {
   source flow/scripts/hold_at_pins.tcl
   for {set round 0} {$round < 3} {incr round} {
@@ -106,8 +110,10 @@ if {$level eq "vrf_top"} {
     estimate_parasitics -global_routing
     if {$mended <= 20} break
   }
+  puts [format "Hold left to the ECO: worst %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+} else {
+  repair_hold 12
 }
-repair_hold 12
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt

@@ -11,9 +11,9 @@
 # stays only if setup keeps 5 ps there (slacks as the timer reports them, in ps). The cells are
 # named prefix_N; with from_ports set, only endpoints whose worst hold path starts at a port count.
 # With keep_partial set, a cell that mends only part of the miss stays, and the resizer's hold
-# repair takes the rest. Nothing is tried there at an endpoint with under 30 ps of setup, so that
-# hardly a cell is destroyed again under the global router's incremental updates. Returns the
-# number of cells kept.
+# repair or the ECO takes the rest; nothing is tried there at an endpoint with under 30 ps of
+# setup. A cell that is not kept is taken out by the resizer (remove_buffer_cell in common.tcl),
+# so that its estimates stay consistent. Returns the number of cells kept.
 proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0}} {
   global hold_buffers
   set ends [dict create]
@@ -53,12 +53,7 @@ proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0}} {
         [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
       incr mended
     } else {
-      set out [[$buffer findITerm Y] getNet]
-      set net [[$buffer findITerm A] getNet]
-      $iterm disconnect
-      $iterm connect $net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $out
+      remove_buffer_cell $buffer
       lappend left $name
     }
   }
