@@ -361,24 +361,16 @@ foreach {label result input} [list setup $result_setup $input_setup hold $result
 # of a flop that the repair had not touched, in the partition four minutes in and at the top
 # seven (run R6, 5,523 touched nets). The flop stood beside cells that the repair had added or
 # moved. So the nets of every cell within 2 um of an added or moved cell lose their wires too,
-# and a pin that still has no access point has its net taken out and the route runs again, at
-# most six times, before every signal wire is taken out and the level routed again. In run R8 the
-# first such stop came in the third pass (u_collector_a...stored[81]/SE).
-proc take_out_neighbours {locations_before margin_um} {
-  set block [ord::get_db_block]
+# and so do those around a pin that still has no access point, before the route runs again (below).
+# In run R8 the first such stop came in the third pass (u_collector_a...stored[81]/SE).
+# The wires of every net of the cells within margin_um of the given boxes come out; returns how many
+proc take_out_around {boxes margin_um} {
   set margin [dbu $margin_um]
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $locations_before $name] || [dict get $locations_before $name] ne [$inst getLocation]} {
-      lappend changed [$inst getBBox]
-    }
-  }
   set nets [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    foreach other $changed {
+    foreach other $boxes {
       if {[$box xMax] + $margin < [$other xMin] || [$box xMin] - $margin > [$other xMax] ||
           [$box yMax] + $margin < [$other yMin] || [$box yMin] - $margin > [$other yMax]} continue
       foreach iterm [$inst getITerms] {
@@ -392,13 +384,25 @@ proc take_out_neighbours {locations_before margin_um} {
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr count }
   }
+  return $count
+}
+
+proc take_out_neighbours {locations_before margin_um} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $locations_before $name] || [dict get $locations_before $name] ne [$inst getLocation]} {
+      lappend changed [$inst getBBox]
+    }
+  }
+  set count [take_out_around $changed $margin_um]
   puts "Cells added or moved: [llength $changed]; wires taken out of $count more nets around them"
 }
 take_out_neighbours $locations_before 2.0
-# Each attempt routes in a session of its own (eco_route.tcl) on the database written here; a
-# pin without access point has its net's wires taken out here before the next attempt. After two
-# such stops every signal wire is taken out: R14's first round stopped four times, each on a new
-# pin of a net it had not touched and each after about 15 minutes, before its fifth attempt routed.
+# Each attempt routes in a session of its own (eco_route.tcl) on the database written here. After
+# two stops on pins without access point every signal wire is taken out: R14's first round stopped
+# four times, each on a new pin of a net it had not touched and each after about 15 minutes,
+# before its fifth attempt routed.
 proc route_attempt {attempt} {
   global build_dir
   write_db $build_dir/eco_unrouted.odb
@@ -411,25 +415,30 @@ proc route_attempt {attempt} {
   set text [read $channel]
   close $channel
   if {!$failed && [file exists $build_dir/eco_routed.odb]} { return "" }
-  if {[regexp {Pin (\S+) does not have access point} $text -> pin_name]} { return $pin_name }
+  set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] { set pin }]]
+  if {[llength $pins]} { return $pins }
   return "stopped"
 }
+# A stop names one or more pins. Taking out their own nets' wires was not enough: the pins that
+# stopped R16's first round (stored[125]/D, previous[179]/SE, operand_0[213]/D) had stopped R14's
+# rounds as well, although the pin-access step finds an access point for every pin and a route of
+# every net from nothing never stopped. The likely cause, not confirmed, is neighbours' wires
+# left over each access point of such a pin, so the wires of every net of the cells within 2 um
+# of each such cell come out before the next attempt.
 set routed 0
 for {set attempt 0} {$attempt < 2} {incr attempt} {
   set outcome [route_attempt $attempt]
   if {$outcome eq ""} { set routed 1; break }
   puts "Detailed routing attempt $attempt stopped: $outcome (see $build_dir/eco_route_$attempt.log)"
   if {$outcome eq "stopped"} break
-  # The message names the pin as the database does: instance name, a slash, the pin
-  set slash [string last / $outcome]
-  set inst [$block findInst [string range $outcome 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} break
-  set iterm [$inst findITerm [string range $outcome [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL"} break
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} break
-  odb::dbWire_destroy [$net getWire]
-  puts "Wires of [$net getName] taken out"
+  # The message names each pin as the database does: instance name, a slash, the pin
+  set boxes {}
+  foreach pin_name $outcome {
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst ne "NULL"} { lappend boxes [$inst getBBox] }
+  }
+  if {![llength $boxes]} break
+  puts "Wires of [take_out_around $boxes 2.0] nets around [llength $boxes] cells taken out"
 }
 if {!$routed} {
   puts "Routing the changed nets did not finish: every signal wire is taken out"
