@@ -208,8 +208,7 @@ proc strip_buffers_below {net} {
 
 # One buffer taken out by the resizer, so that its estimates know of it: a net destroyed through
 # the database left them inconsistent, and the next repair stopped with EST-0104 (a trial on run
-# R13's tree stage, where the global route took a core-chain stage out; R17's global route, after
-# its hold cells at pins had taken out cells that broke setup).
+# R13's tree stage, where the global route took a core-chain stage out).
 # remove_buffers with an empty list strips every buffer, so the cell is looked up first.
 proc remove_buffer_cell {inst} {
   set name [$inst getName]

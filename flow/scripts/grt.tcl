@@ -97,8 +97,9 @@ repair_timing -setup -repair_tns 100 -setup_margin 5
 # 20 endpoints, three rounds at most.
 # What the pins leave at the top are endpoints with under 30 ps of setup, which a hold cell would
 # break: in R17 231 of them, nearly all texture_data input registers. The resizer is not run on
-# them, since it can only trade that setup for hold; they go to the ECO, where the detailed
-# route has given setup 20 to 45 ps back and the cells are timed on extracted parasitics.
+# them, since it can only trade that setup for hold, and after the cells destroyed at the pins it
+# stops with EST-0104 (R17); they go to the ECO, where the detailed route has given setup 20 to
+# 45 ps back and the cells are timed on extracted parasitics.
 if {$level eq "vrf_top"} {
   source flow/scripts/hold_at_pins.tcl
   for {set round 0} {$round < 3} {incr round} {

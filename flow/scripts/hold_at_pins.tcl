@@ -12,8 +12,10 @@
 # named prefix_N; with from_ports set, only endpoints whose worst hold path starts at a port count.
 # With keep_partial set, a cell that mends only part of the miss stays, and the resizer's hold
 # repair or the ECO takes the rest; nothing is tried there at an endpoint with under 30 ps of
-# setup. A cell that is not kept is taken out by the resizer (remove_buffer_cell in common.tcl),
-# so that its estimates stay consistent. Returns the number of cells kept.
+# setup. A cell that is not kept is destroyed through the database, which leaves the resizer's
+# estimates inconsistent: a resizer repair after it stops with EST-0104 (R17's global route), and
+# so does the resizer's own remove_buffers in its place. No resizer repair follows this at the
+# top's global route or in the ECO. Returns the number of cells kept.
 proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0}} {
   global hold_buffers
   set ends [dict create]
@@ -53,7 +55,12 @@ proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0}} {
         [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
       incr mended
     } else {
-      remove_buffer_cell $buffer
+      set out [[$buffer findITerm Y] getNet]
+      set net [[$buffer findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
       lappend left $name
     }
   }
