@@ -192,8 +192,9 @@ mend_clock_pin_slew 55
 # M5's resistance: routed, the BUFx8 at the far end saw 158.6 ps of slew, and banks 0 and 1's
 # read_upper and read_pending came 57.3 ps after the mean at SS, banks 2 and 3's 39 ps after it.
 # The buffer that drives such a register becomes a BUFx16f and, where it stands over 40 um from its
-# driver, moves halfway to its loads from there, where either wire is half as long. Above 35 ps
-# only those two groups stood out; the latest leaf nets came 32.6 ps after the mean.
+# driver, moves halfway to its loads from there, where either wire is half as long. The limit is
+# 30 ps: on R16 the texture registers' two leaf nets then came 31.6 ps after the mean, and their
+# BUFx8 drivers, beside their loads, become BUFx16f.
 proc mend_late_clock_pins {limit} {
   set mean [mean_clock_arrival clk slow]
   set buffers [dict create]
@@ -211,8 +212,49 @@ proc mend_late_clock_pins {limit} {
   dict for {name inst} $buffers { strengthen_clock_buffer $name $inst driver }
   puts "Clock buffers of late pins: [dict size $buffers], resized $::clock_buffers_resized, moved $::clock_buffers_moved (both counts since the slew step)"
 }
+
+# Clock nets whose registers all come early. The partition's registers must stand within 60 ps of
+# each other at every corner (specification, section Partition clock tree). On R16 they spread
+# over 64.5 ps at SS: the far groups of collector B's entries 0 and 1 came 32.9 and 28.2 ps and
+# three leaf nets of the operand registers 25 to 26 ps before the mean, while the texture
+# registers' leaves came 31.6 ps after it. A net that drives only registers, all over the limit
+# before the mean, gets one BUFx4 ahead of its driver (about 25 ps at SS on the tree stage's
+# balancing).
+proc mend_early_clock_pins {limit} {
+  set mean [mean_clock_arrival clk slow]
+  set arrivals [register_arrivals]
+  set nets [dict create]
+  dict for {pin_name arrival} $arrivals {
+    set iterm [sta::sta_to_db_pin [sta::get_pin_error pin $pin_name]]
+    if {[$iterm getNet] ne "NULL"} { dict lappend nets [[$iterm getNet] getName] $arrival }
+  }
+  set block [ord::get_db_block]
+  set added 0
+  dict for {name values} $nets {
+    set latest [tcl::mathfunc::max {*}$values]
+    if {$mean - $latest <= $limit} continue
+    set net [$block findNet $name]
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr sinks }
+    }
+    # Registers alone below the driver, and the driver a buffer
+    if {$sinks != [llength $values] || $driver eq ""} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set label [string map {/ _ . _ \\ "" \[ _ \] _} $name]
+    set buffer_name early_delay_eco_$label
+    for {set serial 0} {[$block findInst $buffer_name] ne "NULL"} {incr serial} { set buffer_name early_delay_eco_${serial}_$label }
+    insert_clock_buffer [[$driver getInst] findITerm A] BUFx4_ASAP7_75t_L $buffer_name
+    puts [format "Clock net %s: %d registers, latest %.1f ps at SS, %.1f ps before the mean; %s ahead of %s" \
+      $name [llength $values] $latest [expr {$mean - $latest}] $buffer_name [[$driver getInst] getName]]
+    incr added
+  }
+  puts "Delay stages ahead of early clock nets: $added"
+}
 source flow/scripts/clock_balance.tcl
-mend_late_clock_pins 35.0
+mend_late_clock_pins 30.0
+mend_early_clock_pins 25.0
 if {$level eq "vrf_top"} {
   delay_top_to_partitions core_delay_eco
 }
