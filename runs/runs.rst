@@ -54,6 +54,8 @@ E10  vrf_quadrant  8b62b24  ECO, sign-off       +9.8 ps    0         +8.1   0   
 R14  vrf_quadrant  fc6ec56  ECO, sign-off       -10.1 ps   -0.03 ns  +8.6   0         0    3,459       gate split: setup, port skew 57 ps
 G4   vrf_top       1e8a5fd  global route        -120.5 ps  -0.56 ns  +8.9   0         --   --          texture climbs unbuffered: 64 to 13
 R15  vrf_top       1e8a5fd  global route        -89.4 ps   -0.20 ns  --     0         --   --          E10's views: result_valid only
+R16  vrf_quadrant  6385440  ECO, sign-off       +11.4 ps   0         +9.4   0         0    3,459       reference on parasitics: SIGNOFF PASS
+R17  vrf_top       038a227  global route        -12.2 ps   -0.32 ns  -31.1  0         --   --          R14's views: result_valid met
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -147,3 +149,12 @@ commit 1e8a5fd in a build folder of its own, to see the climbing nets on a whole
 run; its figures are the global-route stage's setup repair on its own
 estimate (hold repair had not finished by the end of the session). It is not
 the top of R14's partition.
+R16 ran the ECO of commit 6385440 (constraints read on the parasitics, late
+clock branches mended) on R14's route in a build folder of its own, with the
+final stage and views of the same commit; its figures are sign-off's (setup at
+SS, hold at FF, every mode), both workloads' sign-off is recorded, and its area
+is the layout metrics' count.
+R17 laid the top out from its floorplan on R14's views, with commit a29f800's
+stages up to placement (the later commits do not change them) and commit
+038a227's from the tree stage on; its figures are the global-route stage's own
+estimate, and its hold column is what the stage leaves to the ECO.

@@ -14,7 +14,7 @@ The picture is the routed top (run R7 of the runs table): the four partitions
 in a row along the south edge, the texture SRAMs above them, and the top's
 strip to the north. The pink M7 wires climb over each partition from the
 texture pins on the south edge to the texture SRAMs, as the floorplan intends.
-The routed partition is in `runs/vrf_quadrant_route.png` (run R12 with the ECO E10).
+The routed partition is in `runs/vrf_quadrant_route.png` (run R16).
 
 The design is described in `doc/`: the specification (floorplan, clocking,
 pipeline and the derivation of sizes and budgets), the interface (every port and
@@ -32,7 +32,7 @@ are in the table below and in the runs table.
 
 | level | cells at synthesis | standard-cell area | core | utilization | run |
 |---|---|---|---|---|---|
-| `vrf_quadrant` | 18,009 | 3,414.4 um2 routed (23,629 cells), with 76.0 um2 of taps and 12,448.8 um2 of SRAM | 187.92 x 154.17 um (die 190.08 x 156.33 um) | 52.9% when placement starts, 55.0% routed | R12, E10 |
+| `vrf_quadrant` | 18,009 | 3,458.6 um2 routed (24,032 cells), with 76.0 um2 of taps and 12,448.8 um2 of SRAM | 187.92 x 154.17 um (die 190.08 x 156.33 um) | 52.9% when placement starts, 55.2% routed | R16 |
 | `vrf_top` | 32,108 | 7,491.7 um2 routed (50,039 cells of its own, without partitions and SRAMs) | 797.04 x 227.93 um (die 799.20 x 230.09 um) | 73.1% with the partitions and SRAMs | S6, R7 |
 
 ## Targets and measured figures
@@ -41,8 +41,8 @@ Each figure names its run; the runs table (`runs/runs.rst`) gives the commit of
 every run, and the clock-tree and routing record (`runs/routing.rst`) the
 details. The bench and mutant figures come from `signoff run --only` on the
 RTL of commit c142566 with the bench of commit df4f362, the partition's from
-its whole `signoff run` in both workloads on run R12 with the ECO of commit
-3bb2bd6 (E10, recorded in `runs/signoff.csv`), the top's from its whole
+its whole `signoff run` in both workloads on run R16 (R14's route with the
+ECO of commit 6385440, recorded in `runs/signoff.csv`), the top's from its whole
 runs on R7, and the flat and whole-design figures from our own scripts on the
 final netlists of R4 and R7: the top has not yet been routed on the current
 partition.
@@ -52,24 +52,24 @@ partition.
 | issue rate, sustained workload | at least 99.5% | 100.0% | signoff bench, `test=workload` |
 | operand latency without contention | at most 12 cycles | 11 (worst), 8 to 11 | signoff bench, `test=latency` |
 | issue slots lost per consumed texture return | at most 4 | 4 | signoff bench, `test=buffer` |
-| partition cells | planned 21,000, at most 42,000 | 18,009 at synthesis, 23,629 routed | R12, E10 |
+| partition cells | planned 21,000, at most 42,000 | 18,009 at synthesis, 24,032 routed | R16 |
 | top's own cells | planned 16,000, at most 32,000 | 32,108 at synthesis; sign-off's count, buffers and ties aside, passes | S6, R7 |
-| partition utilization | 53% when placement starts | 52.9% at placement, 55.0% routed | R12, E10 |
-| partition setup at SS, routed | met | +9.8 ps in every mode (sign-off) | R12, E10 |
-| partition hold at SS and FF, routed | met | +8.1 ps at FF in every mode (sign-off) | R12, E10 |
+| partition utilization | 53% when placement starts | 52.9% at placement, 55.2% routed | R16 |
+| partition setup at SS, routed | met | +11.4 ps in every mode (sign-off) | R16 |
+| partition hold at SS and FF, routed | met | +9.4 ps at FF in every mode (sign-off) | R16 |
 | top setup and hold, routed | met | sign-off: setup -185.9 ps (texture inputs), hold -16.0 ps in func and -51.1 ps in capture and shift | R7 |
 | flat setup at SS | met | -256.4 ps (top command register to a partition SRAM address) | R4, R7 |
 | flat hold at SS and FF | met | -10.0 ps func, -51.1 ps capture and shift | R4, R7 |
 | scan chains | 16, lengths within 2% | 16, 1,558 to 1,559 flops (0.06%) | R7 |
 | shift clock arrivals | 100 ps spread, 1.0 ns +/- 100 ps offsets | spread up to 146.2 ps (phase 0 at SS), offsets 848.0 to 1,140.7 ps at SS: 15 misses | R4, R7 |
-| SLVT share of cells | at most 35% | partition 0.92% (E10); top 9.65%, whole design 3.68% (R4, R7) | E10, R4, R7 |
-| hold buffers | under 10% of cell area | partition 5.82% (R12 with E10); top 9.88%, whole design 11.97% on R4 and R7 (miss) | E10, R4, R7 |
-| clock-pin slew at TT | at most 60 ps | partition 40.3 ps (sign-off, R12 with E10); top 63.0 ps on 4 of 7,501 pins (miss, R7) | E10, R7 |
-| partition port register skew | at most 50 ps | 37.6 ps (sign-off) | R12, E10 |
-| partition clock tree | flops within 60 ps, mean insertion at most 600 ps, every corner | 59.9, 56.8, 54.8 ps spread and 464.7, 344.9, 278.6 ps insertion at SS, TT, FF on R8 with E9; not measured on E10, since the check reads the routed top too | R8, E9 |
-| partition slew at SS | at most 320 ps | 0 pins over (sign-off) | R12, E10 |
-| static IR drop | 0.8% partition, 1.6% top | partition 0.629% in func (0.786% at 1.25x, against 1.0%), 0.221% in shift (sign-off, R12 with E10); top 0.868% in func (1.085% at 1.25x), 0.778% in shift (R7) | E10, R7 |
-| partition DRC, LVS and routing | clean | pass, 0 markers (R4: 4 M4 markers) | R12, E10 |
+| SLVT share of cells | at most 35% | partition 1.03% (R16); top 9.65%, whole design 3.68% (R4, R7) | R16, R4, R7 |
+| hold buffers | under 10% of cell area | partition 6.77% (R16); top 9.88%, whole design 11.97% on R4 and R7 (miss) | R16, R4, R7 |
+| clock-pin slew at TT | at most 60 ps | partition 41.2 ps (sign-off, R16); top 63.0 ps on 4 of 7,501 pins (miss, R7) | R16, R7 |
+| partition port register skew | at most 50 ps | 32.9, 33.5, 33.5 ps at SS, TT, FF (sign-off) | R16 |
+| partition clock tree | flops within 60 ps, mean insertion at most 600 ps, every corner | 64.5 ps spread at SS (miss), 59.9 ps at TT, 55.8 ps at FF; insertion 443.9, 330.4, 267.4 ps (`clock_tree.py --levels vrf_quadrant`) | R16 |
+| partition slew at SS | at most 320 ps | 0 pins over (sign-off) | R16 |
+| static IR drop | 0.8% partition, 1.6% top | partition 0.386% in func, 0.166% in shift (sign-off, R16); top 0.868% in func (1.085% at 1.25x), 0.778% in shift (R7) | R16, R7 |
+| partition DRC, LVS and routing | clean | pass, 0 markers (R4: 4 M4 markers) | R16 |
 | four-state reset check | no unknown control output | `scan_out[12:15]` unknown (miss): chains 12 to 15 end on ring registers | R4, R7 |
 | scan shift simulation, final netlists | every bit | 103,870 bits, 0 mismatches | R4, R7 |
 | RTL line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, CI |
@@ -91,16 +91,18 @@ each seen to fail on a bad input in CI; `make signoff`.
 
 The partition is signed off: `signoff run` gives SIGNOFF PASS for
 `vrf_quadrant` in func and in shift (28 checks each, modes func, capture and
-shift in each), on run R12 with the ECO of commit 3bb2bd6 (E10), both runs
-recorded in `runs/signoff.csv`. R12 gives `result_valid` an earliest arrival of
-50 ps, derived from the top's global route (specification, section Partition
-budgets), and the ECO now keeps 12 ps of setup, since sign-off read 7 to 9 ps
-below the final stage's own extraction. Our own layout metrics pass on the same
-layout: hold buffers 5.82%, SLVT 0.92%, utilization 55.0%. The clock-tree check
-reads the routed top as well, so the tree's figures stand on R8 with E9 (flops
-within 59.9 ps, insertion 464.7 ps at SS; specification, section Partition
-clock tree) and were not measured on E10. Setup has +9.8 ps at SS and hold
-+8.1 ps at FF.
+shift in each), on run R16, both runs recorded in `runs/signoff.csv`. R16 is
+R14's layout (the result register's clock gate split into 16 clones,
+`result_valid` at 720 ps; specification, sections Partition clock tree and
+Partition budgets) with the ECO of commit 6385440. That ECO reads the
+constraints after the parasitics, as sign-off does, so that the port budgets
+count from the same reference register (R14 had read +10.3 ps where sign-off
+read -10.1 ps), and it mends the two far clock groups that put R14's port
+registers 57.3 ps after the mean. Setup has +11.4 ps at SS and hold +9.4 ps at
+FF. Our own layout metrics pass on the same layout: hold buffers 6.77%, SLVT
+1.03%, utilization 55.2%. Our clock-tree check, run on the partition alone,
+misses at SS: its flops spread over 64.5 ps against the specification's 60
+(59.9 ps at TT, 55.8 at FF; routing record, section R16).
 
 Open:
 - The partition's timing views come from `write_timing_model`, which leaves the
@@ -114,43 +116,25 @@ Open:
   figures (R7, on R4's partition): setup -185.9 ps at SS on 330 texture inputs,
   made by R7's ECO; hold -16.0 ps at FF in func (`result_valid` into partition
   1) and -51.1 ps in capture and shift on the ring synchronizer's D pins; 10
-  pins over the slew limit at SS; 4 clock pins at 63.0 ps at TT. Runs R9, R10,
-  R11 and R13 laid it out again up to the global route, each not routed
-  because setup missed on port paths: -111.3, -79.5, -132.6 and -111.9 ps on
-  their own estimates (routing record, sections C8 and R9 to R13). The input
-  paths need hold delay because their reference and capture clocks are
-  derated apart with no common-path credit, and the global route's hold cells
-  land up to 64 um from their pins where the top strip is full; hold cells on
-  failing setup paths are now made smaller after the repair's last estimate
-  (R13: 6 of 9).
-- `result_valid` is one pin for four partitions and misses partitions 0 and 3
-  by 111.9 and 111.7 ps at SS on R13's global route (partition 3 by 89.4 ps on
-  E10's views in R15). R11 found a 185 ps hold cell behind the pin inside the partition, put
-  there because its earliest arrival was 0 ps; the partition now takes 50 ps,
-  derived from R11's route (79.0 ps at FF to the nearest partition;
-  specification, section Partition budgets), and the cell is gone (R12). E10's
-  view asks for the pin 120.7 ps after the partition's clock pin, for the
-  enable of the result register's single clock gate, clocked 200 ps ahead of
-  its registers, and the top loses about 70 ps to the derates of the two
-  clocks. Commit 1e8a5fd splits that gate into 16 clones among their registers
-  and gives the pin 720 ps, derived from R13's route (run R14; specification,
-  sections Partition clock tree and Partition budgets). `signoff run` fails
-  R14 in both workloads on setup (-10.1 ps at SS on 6 SRAM write-data
-  endpoints, where our extraction read +10.3 ps) and on port register skew
-  (57.3 ps against 50, 4 registers); hold, equivalence and the RTL check pass
-  (routing record, section R14). No top has been laid out on its views. `make`
-  builds R14's partition, and the signed-off figures above stay E10's (commit
-  8b62b24's stages).
-- The top's texture inputs climbed through the channels between partitions,
-  because the placement-stage repairs buffered them halfway on the average wire
-  RC and a channel is the only place for such a buffer. The tree stage now
-  takes those buffers out and gives the port buffers a BUFx12f, so the nets
-  climb over the partitions on M7: on R13's tree stage the global route left
-  13 failing texture endpoints (worst -48.4 ps) against 64 (-60.6 ps), all at a
-  partition's edge, where the straight climb falls in a channel (G4); R15, a
-  whole top on E10's views, had 4 endpoints failing after its global route's
-  setup repair, the worst `result_valid` into partition 3 (-89.4 ps); its hold
-  repair had not finished by the end of the session.
+  pins over the slew limit at SS; 4 clock pins at 63.0 ps at TT. Runs R9 to R15
+  laid it out again up to the global route, each not routed because setup
+  missed on port paths (routing record, sections C8 and R9 to R15). R17, on
+  R14's views (the split result gate, `result_valid` at 720 ps), ended its
+  global route with no overflow, setup -12.2 ps (TNS -0.32 ns) on
+  `texture_data` input registers only and hold -31.1 ps on 231 endpoints that
+  it leaves to the ECO, nearly all texture input registers with under 30 ps of
+  setup (routing record, section R17). Its detailed route was still running at
+  the end of the session. `result_valid`, which missed partitions 0 and 3 by
+  111.9 ps on R13's route and partition 3 by 89.4 ps on R15's, no longer fails
+  there.
+- The texture inputs have a narrow window: at FF each needs about 60 ps of
+  hold delay, since the reference and capture clocks are derated apart with no
+  common-path credit, and at SS the straight climb over a partition leaves
+  little setup. The tree stage takes the placement repairs' buffers out of the
+  climbing nets and gives their port buffers a BUFx12f (G4: 13 failing texture
+  endpoints at a partition's edge against 64); R17's global route ends with
+  texture input registers short of setup (worst -12.2 ps, -0.32 ns in all)
+  and their hold left to the ECO.
 - Chains 12 to 15 of the top end on ring registers in R7 (R6's stitching):
   four-state and crossings fail there. The scan stage of commit c1f2912 ends
   them on core registers, as R9's scan stage did (chains of 1,558 to 1,559
@@ -177,15 +161,19 @@ Open:
   of the strip, would give those cells back.
 
 The top is not signed off. Every miss stands in `signoff/pending` with its
-figure. The partition's figures come from commit b6ac839's stages up to
-detailed routing (run R12) with the ECO of commit 3bb2bd6 and the second ECO
-round, final stage and views of commit 8b62b24 (E10), the top's last routed
-figures from commit 186792d's stages up to detailed routing with
+figure. The partition's figures come from commit 1e8a5fd's stages up to
+detailed routing (run R14) with the ECO, final stage and views of commit
+6385440 (R16); `make` now builds the partition with the later stages, which
+read the port budgets again at the global route (commit dda9a9f) and add the
+early-clock step to the ECO (commit 77413d7), so its figures await a run of
+their own. The top's last routed
+figures come from commit 186792d's stages up to detailed routing with
 the ECO and final stages of commit c1f2912 (run R7, on R4's partition of commit
 954a3e3's stages; its global-route figures R11 and R13 from commits 922c56f and
 b6ac839), the split result gate's figures (R14), the climbing-net trial (G4)
-and the top on E10's views (R15) from commit 1e8a5fd's stages, and the bench
-from commit df4f362.
+and the top on E10's views (R15) from commit 1e8a5fd's stages, the top on R14's
+views (R17) from commit a29f800's stages up to placement and commit 038a227's
+from the tree stage, and the bench from commit df4f362.
 
 ## Test command
 
