@@ -15,7 +15,8 @@
 # setup. A cell that is not kept is destroyed through the database, which leaves the resizer's
 # estimates inconsistent: a resizer repair after it stops with EST-0104 (R17's global route), and
 # so does the resizer's own remove_buffers in its place. No resizer repair follows this at the
-# top's global route or in the ECO. Returns the number of cells kept.
+# top's global route or in the ECO; in the top's tree stage one does, on placement estimates, and
+# has not stopped there. Returns the number of cells kept.
 proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0}} {
   global hold_buffers
   set ends [dict create]

@@ -123,8 +123,9 @@ Open:
   global route with no overflow, setup -12.2 ps (TNS -0.32 ns) on
   `texture_data` input registers only and hold -31.1 ps on 231 endpoints that
   it leaves to the ECO, nearly all texture input registers with under 30 ps of
-  setup (routing record, section R17). Its detailed route was still running at
-  the end of the session. `result_valid`, which missed partitions 0 and 3 by
+  setup (routing record, section R17). Its detailed route was stopped by the
+  kernel for memory (24.6 GB, beside the partition's sign-off runs and ECO)
+  and has to run again. `result_valid`, which missed partitions 0 and 3 by
   111.9 ps on R13's route and partition 3 by 89.4 ps on R15's, no longer fails
   there.
 - The texture inputs have a narrow window: at FF each needs about 60 ps of
