@@ -32,8 +32,8 @@ clocks, resets, ring and scan ports sit on the west edge. The east edge has no
 pins. A mirrored copy (MY) reverses the lane order along the south edge.
 
 The top has 32,108 cells of its own at synthesis (run S6) and 50,039 once
-routed (run R7). A partition has 18,009 at synthesis and 24,032 once routed
-(run R16). The specification, section Sizes, gives the plan and the
+routed (run R7). A partition has 18,009 at synthesis and 24,034 once routed
+(run R18). The specification, section Sizes, gives the plan and the
 reasons for the difference.
 
 Pins
@@ -118,8 +118,8 @@ Power).
 ================  ========  ==================================  =========================  ==========
 level             workload  drop at the workload power          limit                      run
 ================  ========  ==================================  =========================  ==========
-``vrf_quadrant``  func      0.386% (0.483% at 1.25 times)       0.8% (1.0% at 1.25 times)  R16
-``vrf_quadrant``  shift     0.166%                              0.8%                       R16
+``vrf_quadrant``  func      0.388% (0.485% at 1.25 times)       0.8% (1.0% at 1.25 times)  R18
+``vrf_quadrant``  shift     0.167%                              0.8%                       R18
 ``vrf_top``       func      0.868% on VSS and 0.668% on VDD     1.6% (2.0% at 1.25 times)  R7
                             (1.085% on VSS at 1.25 times)
 ``vrf_top``       shift     0.778% on VSS and 0.657% on VDD     1.6%                       R7
@@ -127,7 +127,7 @@ level             workload  drop at the workload power          limit           
 
 R7 is the last routed top, and it carries R4's partition. Sign-off puts the
 partition's power at 27.9 mW in the functional workload and 11.2 mW in shift
-(R16).
+(R18).
 
 Clocks and modes
 ----------------
@@ -387,19 +387,18 @@ Signed off and open
 
 The partition is signed off. ``signoff run`` gives SIGNOFF PASS for
 ``vrf_quadrant`` in the functional and the shift workload, 28 checks each over
-the func, capture and shift modes, on run R16 (R14's layout with the ECO of
-commit 6385440), and both runs are recorded.
+the func, capture and shift modes, on run R18 (R14's layout with the ECO of
+commits 6385440 and 77413d7), and both runs are recorded.
 
 =========================  ===============================  ========================================
-figure                     target                           R16
+figure                     target                           R18
 =========================  ===============================  ========================================
-setup at SS                met                              +11.4 ps in every mode
-hold at FF                 met                              +9.4 ps in every mode
-registers' clock spread    at most 60 ps at every corner    64.5 ps at SS (miss), 59.9 and 55.8 ps
-                                                            at TT and FF
-mean clock insertion       at most 600 ps at every corner   443.9, 330.4 and 267.4 ps at SS, TT
+setup at SS                met                              +11.7 ps in every mode
+hold at FF                 met                              +6.6 ps in every mode
+registers' clock spread    at most 60 ps at every corner    55.8, 53.5 and 52.8 ps
+mean clock insertion       at most 600 ps at every corner   443.9, 330.3 and 267.3 ps at SS, TT
                                                             and FF
-port register skew         at most 50 ps                    32.9, 33.5 and 33.5 ps
+port register skew         at most 50 ps                    26.9, 29.7 and 30.8 ps
 clock-pin slew at TT       at most 60 ps                    41.2 ps
 slew at SS                 at most 320 ps                   0 pins over
 hold buffers               under 10% of cell area           6.77%
@@ -409,10 +408,9 @@ DRC, LVS and routing       clean                            0 markers
 =========================  ===============================  ========================================
 
 The tree's spread and insertion come from the project's clock-tree check on the
-partition alone. Its spread misses the specification's 60 ps at SS by 4.5 ps:
-collector B's far groups come early and the texture registers' leaves late.
-The ECO of commit 77413d7 delays the first and strengthens the second; that
-run (R18) had not finished its sign-off when this was written.
+partition alone. On R16, the ECO's first round alone, the spread was 64.5 ps
+at SS; R18's second round delays collector B's two early far groups and
+strengthens the texture registers' leaves.
 
 The top is not signed off. Its latest routed run is R7, which carries R4's
 partition. In both workloads R7's sign-off passed equivalence, DRC, LVS,

@@ -56,6 +56,7 @@ G4   vrf_top       1e8a5fd  global route        -120.5 ps  -0.56 ns  +8.9   0   
 R15  vrf_top       1e8a5fd  global route        -89.4 ps   -0.20 ns  --     0         --   --          E10's views: result_valid only
 R16  vrf_quadrant  6385440  ECO, sign-off       +11.4 ps   0         +9.4   0         0    3,459       reference on parasitics: SIGNOFF PASS
 R17  vrf_top       038a227  global route        -12.2 ps   -0.32 ns  -31.1  0         --   --          R14's views: result_valid met
+R18  vrf_quadrant  77413d7  ECO, sign-off       +11.7 ps   0         +6.6   0         0    3,459       early clock nets: tree 55.8 ps, PASS
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -158,3 +159,7 @@ R17 laid the top out from its floorplan on R14's views, with commit a29f800's
 stages up to placement (the later commits do not change them) and commit
 038a227's from the tree stage on; its figures are the global-route stage's own
 estimate, and its hold column is what the stage leaves to the ECO.
+R18 ran the second ECO round of commit 77413d7 on R16's first round, with the
+final stage and views of the same commit, in a build folder of its own; its
+figures are sign-off's (setup at SS, hold at FF, every mode), both workloads'
+sign-off is recorded, and its area is the layout metrics' count.

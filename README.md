@@ -14,7 +14,7 @@ The picture is the routed top (run R7 of the runs table): the four partitions
 in a row along the south edge, the texture SRAMs above them, and the top's
 strip to the north. The pink M7 wires climb over each partition from the
 texture pins on the south edge to the texture SRAMs, as the floorplan intends.
-The routed partition is in `runs/vrf_quadrant_route.png` (run R16).
+The routed partition is in `runs/vrf_quadrant_route.png` (run R18).
 
 The design is described in `doc/`: the specification (floorplan, clocking,
 pipeline and the derivation of sizes and budgets), the interface (every port and
@@ -32,7 +32,7 @@ are in the table below and in the runs table.
 
 | level | cells at synthesis | standard-cell area | core | utilization | run |
 |---|---|---|---|---|---|
-| `vrf_quadrant` | 18,009 | 3,458.6 um2 routed (24,032 cells), with 76.0 um2 of taps and 12,448.8 um2 of SRAM | 187.92 x 154.17 um (die 190.08 x 156.33 um) | 52.9% when placement starts, 55.2% routed | R16 |
+| `vrf_quadrant` | 18,009 | 3,459.4 um2 routed (24,034 cells), with 76.0 um2 of taps and 12,448.8 um2 of SRAM | 187.92 x 154.17 um (die 190.08 x 156.33 um) | 52.9% when placement starts, 55.2% routed | R18 |
 | `vrf_top` | 32,108 | 7,491.7 um2 routed (50,039 cells of its own, without partitions and SRAMs) | 797.04 x 227.93 um (die 799.20 x 230.09 um) | 73.1% with the partitions and SRAMs | S6, R7 |
 
 ## Targets and measured figures
@@ -41,8 +41,8 @@ Each figure names its run; the runs table (`runs/runs.rst`) gives the commit of
 every run, and the clock-tree and routing record (`runs/routing.rst`) the
 details. The bench and mutant figures come from `signoff run --only` on the
 RTL of commit c142566 with the bench of commit df4f362, the partition's from
-its whole `signoff run` in both workloads on run R16 (R14's route with the
-ECO of commit 6385440, recorded in `runs/signoff.csv`), the top's from its whole
+its whole `signoff run` in both workloads on run R18 (R14's route with the
+ECO of commits 6385440 and 77413d7, recorded in `runs/signoff.csv`), the top's from its whole
 runs on R7, and the flat and whole-design figures from our own scripts on the
 final netlists of R4 and R7: the top has not yet been routed on the current
 partition.
@@ -52,24 +52,24 @@ partition.
 | issue rate, sustained workload | at least 99.5% | 100.0% | signoff bench, `test=workload` |
 | operand latency without contention | at most 12 cycles | 11 (worst), 8 to 11 | signoff bench, `test=latency` |
 | issue slots lost per consumed texture return | at most 4 | 4 | signoff bench, `test=buffer` |
-| partition cells | planned 21,000, at most 42,000 | 18,009 at synthesis, 24,032 routed | R16 |
+| partition cells | planned 21,000, at most 42,000 | 18,009 at synthesis, 24,034 routed | R18 |
 | top's own cells | planned 16,000, at most 32,000 | 32,108 at synthesis; sign-off's count, buffers and ties aside, passes | S6, R7 |
-| partition utilization | 53% when placement starts | 52.9% at placement, 55.2% routed | R16 |
-| partition setup at SS, routed | met | +11.4 ps in every mode (sign-off) | R16 |
-| partition hold at SS and FF, routed | met | +9.4 ps at FF in every mode (sign-off) | R16 |
+| partition utilization | 53% when placement starts | 52.9% at placement, 55.2% routed | R18 |
+| partition setup at SS, routed | met | +11.7 ps in every mode (sign-off) | R18 |
+| partition hold at SS and FF, routed | met | +6.6 ps at FF in every mode (sign-off) | R18 |
 | top setup and hold, routed | met | sign-off: setup -185.9 ps (texture inputs), hold -16.0 ps in func and -51.1 ps in capture and shift | R7 |
 | flat setup at SS | met | -256.4 ps (top command register to a partition SRAM address) | R4, R7 |
 | flat hold at SS and FF | met | -10.0 ps func, -51.1 ps capture and shift | R4, R7 |
 | scan chains | 16, lengths within 2% | 16, 1,558 to 1,559 flops (0.06%) | R7 |
 | shift clock arrivals | 100 ps spread, 1.0 ns +/- 100 ps offsets | spread up to 146.2 ps (phase 0 at SS), offsets 848.0 to 1,140.7 ps at SS: 15 misses | R4, R7 |
-| SLVT share of cells | at most 35% | partition 1.03% (R16); top 9.65%, whole design 3.68% (R4, R7) | R16, R4, R7 |
-| hold buffers | under 10% of cell area | partition 6.77% (R16); top 9.88%, whole design 11.97% on R4 and R7 (miss) | R16, R4, R7 |
-| clock-pin slew at TT | at most 60 ps | partition 41.2 ps (sign-off, R16); top 63.0 ps on 4 of 7,501 pins (miss, R7) | R16, R7 |
-| partition port register skew | at most 50 ps | 32.9, 33.5, 33.5 ps at SS, TT, FF (sign-off) | R16 |
-| partition clock tree | flops within 60 ps, mean insertion at most 600 ps, every corner | 64.5 ps spread at SS (miss), 59.9 ps at TT, 55.8 ps at FF; insertion 443.9, 330.4, 267.4 ps (`clock_tree.py --levels vrf_quadrant`) | R16 |
-| partition slew at SS | at most 320 ps | 0 pins over (sign-off) | R16 |
-| static IR drop | 0.8% partition, 1.6% top | partition 0.386% in func, 0.166% in shift (sign-off, R16); top 0.868% in func (1.085% at 1.25x), 0.778% in shift (R7) | R16, R7 |
-| partition DRC, LVS and routing | clean | pass, 0 markers (R4: 4 M4 markers) | R16 |
+| SLVT share of cells | at most 35% | partition 1.03% (R18); top 9.65%, whole design 3.68% (R4, R7) | R18, R4, R7 |
+| hold buffers | under 10% of cell area | partition 6.77% (R18); top 9.88%, whole design 11.97% on R4 and R7 (miss) | R18, R4, R7 |
+| clock-pin slew at TT | at most 60 ps | partition 41.2 ps (sign-off, R18); top 63.0 ps on 4 of 7,501 pins (miss, R7) | R18, R7 |
+| partition port register skew | at most 50 ps | 26.9, 29.7, 30.8 ps at SS, TT, FF (sign-off) | R18 |
+| partition clock tree | flops within 60 ps, mean insertion at most 600 ps, every corner | 55.8, 53.5, 52.8 ps spread and 443.9, 330.3, 267.3 ps insertion at SS, TT, FF (`clock_tree.py --levels vrf_quadrant`; R16: 64.5 ps at SS) | R18 |
+| partition slew at SS | at most 320 ps | 0 pins over (sign-off) | R18 |
+| static IR drop | 0.8% partition, 1.6% top | partition 0.388% in func, 0.167% in shift (sign-off, R18); top 0.868% in func (1.085% at 1.25x), 0.778% in shift (R7) | R18, R7 |
+| partition DRC, LVS and routing | clean | pass, 0 markers (R4: 4 M4 markers) | R18 |
 | four-state reset check | no unknown control output | `scan_out[12:15]` unknown (miss): chains 12 to 15 end on ring registers | R4, R7 |
 | scan shift simulation, final netlists | every bit | 103,870 bits, 0 mismatches | R4, R7 |
 | RTL line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, CI |
@@ -91,18 +91,20 @@ each seen to fail on a bad input in CI; `make signoff`.
 
 The partition is signed off: `signoff run` gives SIGNOFF PASS for
 `vrf_quadrant` in func and in shift (28 checks each, modes func, capture and
-shift in each), on run R16, both runs recorded in `runs/signoff.csv`. R16 is
+shift in each), on run R18, both runs recorded in `runs/signoff.csv`. R18 is
 R14's layout (the result register's clock gate split into 16 clones,
 `result_valid` at 720 ps; specification, sections Partition clock tree and
-Partition budgets) with the ECO of commit 6385440. That ECO reads the
-constraints after the parasitics, as sign-off does, so that the port budgets
-count from the same reference register (R14 had read +10.3 ps where sign-off
-read -10.1 ps), and it mends the two far clock groups that put R14's port
-registers 57.3 ps after the mean. Setup has +11.4 ps at SS and hold +9.4 ps at
-FF. Our own layout metrics pass on the same layout: hold buffers 6.77%, SLVT
-1.03%, utilization 55.2%. Our clock-tree check, run on the partition alone,
-misses at SS: its flops spread over 64.5 ps against the specification's 60
-(59.9 ps at TT, 55.8 at FF; routing record, section R16).
+Partition budgets) with the ECO of commit 6385440 (run R16, which signed off
+as well) and a second round of commit 77413d7. That ECO reads the constraints
+after the parasitics, as sign-off does, so that the port budgets count from
+the same reference register (R14 had read +10.3 ps where sign-off read -10.1
+ps); it mends the two far clock groups that put R14's port registers 57.3 ps
+after the mean, and R18's round delays the early clock nets that took R16's
+registers over 64.5 ps at SS. Setup has +11.7 ps at SS and hold +6.6 ps at FF.
+Our own checks pass on the same layout: layout metrics (hold buffers 6.77%,
+SLVT 1.03%, utilization 55.2%) and the clock-tree check on the partition alone
+(flops within 55.8 ps, insertion 443.9 ps at SS; routing record, sections R16
+and R18).
 
 Open:
 - The partition's timing views come from `write_timing_model`, which leaves the
@@ -163,10 +165,10 @@ Open:
 
 The top is not signed off. Every miss stands in `signoff/pending` with its
 figure. The partition's figures come from commit 1e8a5fd's stages up to
-detailed routing (run R14) with the ECO, final stage and views of commit
-6385440 (R16); `make` now builds the partition with the later stages, which
-read the port budgets again at the global route (commit dda9a9f) and add the
-early-clock step to the ECO (commit 77413d7), so its figures await a run of
+detailed routing (run R14) with the ECO's first round of commit 6385440 (R16)
+and its second round, final stage and views of commit 77413d7 (R18); `make` now builds the partition with the later stages, which
+read the port budgets again at the global route (commit dda9a9f) and run the
+early-clock step in the ECO's first round too, so its figures await a run of
 their own. The top's last routed
 figures come from commit 186792d's stages up to detailed routing with
 the ECO and final stages of commit c1f2912 (run R7, on R4's partition of commit
