@@ -166,11 +166,11 @@ Open:
 The top is not signed off. Every miss stands in `signoff/pending` with its
 figure. The partition's figures come from commit 1e8a5fd's stages up to
 detailed routing (run R14) with the ECO's first round of commit 6385440 (R16)
-and its second round, final stage and views of commit 77413d7 (R18); `make` now builds the partition with the later stages, which
-read the port budgets again at the global route (commit dda9a9f) and run the
-early-clock step in the ECO's first round too, so its figures await a run of
-their own. The top's last routed
-figures come from commit 186792d's stages up to detailed routing with
+and its second round, final stage and views of commit 77413d7 (R18). `make`
+now builds the partition with the later stages, which read the port budgets
+again at the global route (commit dda9a9f) and run the early-clock step in the
+ECO's first round too, so its figures await a run of their own. The top's last
+routed figures come from commit 186792d's stages up to detailed routing with
 the ECO and final stages of commit c1f2912 (run R7, on R4's partition of commit
 954a3e3's stages; its global-route figures R11 and R13 from commits 922c56f and
 b6ac839), the split result gate's figures (R14), the climbing-net trial (G4)
