@@ -46,6 +46,19 @@ proc net_pins {} {
   return $pins
 }
 
+# The wires of every net whose pins changed since $before go; returns how many nets changed
+proc take_out_touched {before} {
+  set touched 0
+  dict for {name pins} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [[ord::get_db_block] findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      incr touched
+    }
+  }
+  return $touched
+}
+
 # One measurement of a database in a helper session: the script prints a line that starts with
 # its key and gives worst setup and hold; returns {setup hold}, and fails the stage without it.
 proc measure_in_session {script db key what {spef ""}} {
@@ -262,6 +275,23 @@ if {$level eq "vrf_top"} {
 # over 20 ps short; a smaller shortfall would end further past the target.
 balance_sram_clocks 20.0
 
+# The clock changes move every port budget: sign-off counts the ports from the top's register mean
+# (at_mean_arrival), and at the top delay_top_to_partitions puts that mean on the partitions'
+# registers. On run R19 its three stages moved the reference 90 ps later at SS on the global
+# route's estimate, and the input ports into the partitions lost as much setup (result_valid at
+# -87.8 ps there, +244.9 ps routed before the ECO). These are moves the ECO means to make, judged
+# with the rest on the routed result (below); the repair that follows is judged against the
+# database as the clock changes leave it, on the global route's estimate.
+take_out_touched $before
+global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+global_connect
+write_db $build_dir/eco_clocked.odb
+lassign [measure_in_session grt_estimate.tcl $build_dir/eco_clocked.odb GLOBAL_ROUTE_ESTIMATE \
+  "the global-route estimate after the clock changes"] clocked_setup clocked_hold
+puts [format "After the clock changes, global-route estimate: worst setup %.1f ps, worst hold %.1f ps" $clocked_setup $clocked_hold]
+file delete $build_dir/eco_clocked.odb
+global_route -start_incremental
+
 # Worst setup and hold of the session, at the stage named
 proc report_worst_slacks {label} {
   puts [format "%s: worst setup %.1f ps, worst hold %.1f ps" $label \
@@ -355,17 +385,6 @@ check_placement -verbose
 
 # The wires of every net whose pins the repair changed or moved go, and the global router routes
 # those nets again on the updated placement.
-proc take_out_touched {before} {
-  set touched 0
-  dict for {name pins} [net_pins] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set net [[ord::get_db_block] findNet $name]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      incr touched
-    }
-  }
-  return $touched
-}
 set touched [take_out_touched $before]
 puts "Nets touched by the repair: $touched"
 if {!$touched} {
@@ -385,16 +404,73 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.
 # hold 55 ps worse than it was (run R8, trials of this stage).
 global_connect
 write_db $build_dir/eco_repaired.odb
-lassign [measure_in_session grt_estimate.tcl $build_dir/eco_repaired.odb GLOBAL_ROUTE_ESTIMATE \
-  "the repaired database's global-route estimate"] result_setup result_hold
-puts [format "Result, global-route estimate: worst setup %.1f ps (input %.1f), worst hold %.1f ps (input %.1f)" \
-  $result_setup $input_setup $result_hold $input_hold]
+
+# A cell that the ECO put on a data path, bypassed: its loads go back to its input's net, and the
+# cell and its output net go
+proc bypass_buffer_cell {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+
+# The repaired database on the global route's estimates, where the cells that the repair added have
+# their wires, against the input measured the same way
+# In this session the nets that the repair makes or changes have no parasitics: a hold cell at a
+# pin takes its input at the driver, without the wire that led to the pin, and a midpoint buffer's
+# nets have none. On run R19's top an HB4 at partition 1's result_valid pin read +105.2 ps of setup
+# here and -337.3 ps on the estimate, where the cell's input sat at the end of 300 um of wire along
+# the partitions' south edge (520 ps of slew at SS); an HB3 and a midpoint buffer on the climbing
+# net of texture_data[481] read -121.6 ps there (+19.1 ps routed before the ECO). So every such
+# cell on the path of an endpoint that the estimate puts below the input's worst setup (or below
+# 0 ps where the input has none) is taken out again, and the result is measured once more.
+proc measure_repaired {} {
+  global build_dir clocked_setup
+  set ::env(ESTIMATE_CELLS_OUT) $build_dir/eco_estimate_cells.txt
+  set ::env(ESTIMATE_SLACK_LIMIT) [expr {min($clocked_setup, 0.0)}]
+  file delete $::env(ESTIMATE_CELLS_OUT)
+  set result [measure_in_session grt_estimate.tcl $build_dir/eco_repaired.odb GLOBAL_ROUTE_ESTIMATE \
+    "the repaired database's global-route estimate"]
+  if {![file exists $::env(ESTIMATE_CELLS_OUT)]} {
+    stage_error "the repaired database's global-route estimate wrote no list of cells ($::env(ESTIMATE_CELLS_OUT))"
+  }
+  set channel [open $::env(ESTIMATE_CELLS_OUT)]
+  set cells [split [string trim [read $channel]] \n]
+  close $channel
+  unset ::env(ESTIMATE_CELLS_OUT) ::env(ESTIMATE_SLACK_LIMIT)
+  return [concat $result [list [lsearch -all -inline -not $cells ""]]]
+}
+lassign [measure_repaired] result_setup result_hold bad_cells
+puts [format "Result, global-route estimate: worst setup %.1f ps (after the clock changes %.1f), worst hold %.1f ps (after the clock changes %.1f); %d cells of the repair on paths under %.1f ps" \
+  $result_setup $clocked_setup $result_hold $clocked_hold [llength $bad_cells] [expr {min($clocked_setup, 0.0)}]]
+if {[llength $bad_cells]} {
+  global_route -start_incremental
+  foreach name $bad_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { stage_error "the estimate named $name, which the repaired database lacks" }
+    puts "Taken out again: $name ([[$inst getMaster] getName])"
+    bypass_buffer_cell $inst
+  }
+  # Their nets lost their wires with the repair's (take_out_touched), and route again here
+  take_out_touched $before
+  global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+  global_connect
+  write_db $build_dir/eco_repaired.odb
+  lassign [measure_repaired] result_setup result_hold bad_cells
+  puts [format "Result without them, global-route estimate: worst setup %.1f ps (after the clock changes %.1f), worst hold %.1f ps (after the clock changes %.1f); %d cells of the repair on paths under %.1f ps" \
+    $result_setup $clocked_setup $result_hold $clocked_hold [llength $bad_cells] [expr {min($clocked_setup, 0.0)}]]
+}
 # The estimate stops gross damage before routing; the routed result is judged on its extraction.
 # The two differ by more than a mending cell's delay: in run R8 the repaired partition read
 # -11.7 ps of setup on the estimate and +9.4 ps on the route's extraction, so the margin is 30 ps.
-foreach {label result input} [list setup $result_setup $input_setup hold $result_hold $input_hold] {
+foreach {label result input} [list setup $result_setup $clocked_setup hold $result_hold $clocked_hold] {
   if {$result < 0 && $result < $input - 30.0} {
-    stage_error [format "the ECO leaves %s at %.1f ps on the global route's estimate, over 30 ps worse than its input's %.1f ps" $label $result $input]
+    stage_error [format "the ECO's repair leaves %s at %.1f ps on the global route's estimate, over 30 ps worse than the %.1f ps after its clock changes" $label $result $input]
   }
 }
 
