@@ -27,15 +27,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 read_mode_sdc_on_parasitics func $build_dir/$eco_spef.spef
 set ::parasitics_extracted 1
 
-# Locations of every instance, to find the cells that the repair adds or moves
-proc inst_locations {} {
-  set found [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set found [$inst getName] [$inst getLocation]
-  }
-  return $found
-}
-
 # Pins of every net before the repair, to find the nets it touches
 proc net_pins {} {
   set pins [dict create]
@@ -99,7 +90,6 @@ remove_fillers
 # SRAM clock pins again, since the routed trees came out later than the placement estimate
 global_route -start_incremental
 set before [net_pins]
-set locations_before [inst_locations]
 
 # A clock buffer made stronger and moved halfway to its loads from its own driver, where it stands
 # over 20 um from the centre of its loads (far = loads) or over 40 um from its driver (far = driver)
@@ -474,99 +464,34 @@ foreach {label result input} [list setup $result_setup $clocked_setup hold $resu
   }
 }
 
-# Detailed routing, in this session
-# Routing only the changed nets stopped with DRT-1231 (no access point) on the scan-enable pin
-# of a flop that the repair had not touched, in the partition four minutes in and at the top
-# seven (run R6, 5,523 touched nets). The flop stood beside cells that the repair had added or
-# moved. So the nets of every cell within 2 um of an added or moved cell lose their wires too,
-# and so do those around a pin that still has no access point, before the route runs again (below).
-# In run R8 the first such stop came in the third pass (u_collector_a...stored[81]/SE).
-# The wires of every net of the cells within margin_um of the given boxes come out; returns how many
-proc take_out_around {boxes margin_um} {
-  set margin [dbu $margin_um]
-  set nets [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach other $boxes {
-      if {[$box xMax] + $margin < [$other xMin] || [$box xMin] - $margin > [$other xMax] ||
-          [$box yMax] + $margin < [$other yMin] || [$box yMin] - $margin > [$other yMax]} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-      }
-      break
-    }
-  }
-  set count 0
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr count }
-  }
-  return $count
-}
-
-proc take_out_neighbours {locations_before margin_um} {
-  set changed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $locations_before $name] || [dict get $locations_before $name] ne [$inst getLocation]} {
-      lappend changed [$inst getBBox]
-    }
-  }
-  set count [take_out_around $changed $margin_um]
-  puts "Cells added or moved: [llength $changed]; wires taken out of $count more nets around them"
-}
-take_out_neighbours $locations_before 2.0
-# Each attempt routes in a session of its own (eco_route.tcl) on the database written here. After
-# two stops on pins without access point every signal wire is taken out: R14's first round stopped
-# four times, each on a new pin of a net it had not touched and each after about 15 minutes,
-# before its fifth attempt routed.
-proc route_attempt {attempt} {
+# Detailed routing, every signal net again, in a session of its own (eco_route.tcl)
+# Routing only the changed nets has not once finished since run R14. It stopped with DRT-1231 (a
+# pin without access point) on flops that the repair had not touched, each time on other pins:
+# at the partition stored[125]/D, aligned[94]/SI, previous[179]/SE and operand_0[213]/D in every
+# round from R14 to R18, after taking out the wires of every net within 2 um of each added or
+# moved cell and of each such pin; at the top (run R19) stage_mask[0][31]/SE and
+# entry_valid[63]/SI, in the third pass after 1 h 32 min. Nor did it save time: R19's attempt
+# began its first pass with 20,212 violations, where the detailed route of every net from nothing
+# had 19,304. Every signal wire now comes out, the guides stay, and the nets are routed in one
+# session, as each round since R14 ended up doing (30 to 33 minutes at the partition). The cause of
+# the pin-access stops is not found.
+proc route_every_net {} {
   global build_dir
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr count }
+  }
+  puts "Wires of $count signal nets taken out"
   write_db $build_dir/eco_unrouted.odb
   set ::env(ROUTE_DB_IN) $build_dir/eco_unrouted.odb
   set ::env(ROUTE_DB_OUT) $build_dir/eco_routed.odb
-  set log $build_dir/eco_route_$attempt.log
+  set log $build_dir/eco_route.log
   file delete $build_dir/eco_routed.odb
-  set failed [catch {exec openroad -exit -no_init flow/scripts/eco_route.tcl > $log 2>@1}]
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
-  if {!$failed && [file exists $build_dir/eco_routed.odb]} { return "" }
-  set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] { set pin }]]
-  if {[llength $pins]} { return $pins }
-  return "stopped"
-}
-# A stop names one or more pins. Taking out their own nets' wires was not enough: the pins that
-# stopped R16's first round (stored[125]/D, previous[179]/SE, operand_0[213]/D) had stopped R14's
-# rounds as well, although the pin-access step finds an access point for every pin and a route of
-# every net from nothing never stopped. The likely cause, not confirmed, is neighbours' wires
-# left over each access point of such a pin, so the wires of every net of the cells within 2 um
-# of each such cell come out before the next attempt.
-set routed 0
-for {set attempt 0} {$attempt < 2} {incr attempt} {
-  set outcome [route_attempt $attempt]
-  if {$outcome eq ""} { set routed 1; break }
-  puts "Detailed routing attempt $attempt stopped: $outcome (see $build_dir/eco_route_$attempt.log)"
-  if {$outcome eq "stopped"} break
-  # The message names each pin as the database does: instance name, a slash, the pin
-  set boxes {}
-  foreach pin_name $outcome {
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    if {$inst ne "NULL"} { lappend boxes [$inst getBBox] }
-  }
-  if {![llength $boxes]} break
-  puts "Wires of [take_out_around $boxes 2.0] nets around [llength $boxes] cells taken out"
-}
-if {!$routed} {
-  puts "Routing the changed nets did not finish: every signal wire is taken out"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  if {[route_attempt full] ne ""} {
-    stage_error "the ECO's detailed route of every signal net stopped (see $build_dir/eco_route_full.log)"
+  if {[catch {exec openroad -exit -no_init flow/scripts/eco_route.tcl > $log 2>@1}] || ![file exists $build_dir/eco_routed.odb]} {
+    stage_error "the ECO's detailed route stopped (see $log)"
   }
 }
+route_every_net
 set channel [open $build_dir/eco_drc.rpt]
 set markers [regexp -all {violation type} [read $channel]]
 close $channel

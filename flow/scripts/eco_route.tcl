@@ -1,7 +1,7 @@
 # The ECO's detailed route, in a session of its own
 # In run R8 a detailed route that ran again in the ECO's session after a stop (DRT-1231) stalled at
 # 401 violations, both for the changed nets and for the whole level, while the first route of the
-# same nets had gone from 6,642 to 564 violations in two passes. So each attempt starts afresh.
+# same nets had gone from 6,642 to 564 violations in two passes. So it runs in a session of its own.
 
 source flow/scripts/common.tcl
 read_db $::env(ROUTE_DB_IN)
