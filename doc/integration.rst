@@ -412,12 +412,14 @@ partition alone. On R16, the ECO's first round alone, the spread was 64.5 ps
 at SS; R18's second round delays collector B's two early far groups and
 strengthens the texture registers' leaves.
 
-The top is not signed off. Its latest routed run is R7, which carries R4's
+The top is not signed off. Its latest final layout is R7's, which carries R4's
 partition. In both workloads R7's sign-off passed equivalence, DRC, LVS,
 routing, IR, the bench and the gate-level runs, among others. Runs R9 and R10
-laid the top out again on R8's partition and reached the global route only. The
-items below stay open, and each stands in sign-off's pending list with its
-figure.
+laid the top out again on R8's partition and reached the global route only.
+R19 routed the top on R18's partition, the signed-off one, with no routing
+violation; its ECO did not finish, so it has no final layout and no sign-off
+run. The items below stay open, and each stands in sign-off's pending list
+with its figure; where R19's route gives a newer figure, the table gives it.
 
 ==========================  ===================================================  ==========
 item                        figure                                               run
@@ -438,16 +440,21 @@ partition level             R7 carries R4's partition, whose own runs did not   
 layout on R8's partition    -111.3 ps at SS, then -79.5 ps (TNS -1.78 and        R9, R10
                             -1.23 ns) at the global route, on port paths, not
                             routed
-``result_valid``            one pin for four partitions, 111.9 ps short at SS    R13
-                            into partitions 0 and 3 at the global route; the
-                            partition with the split gate (R14) has no top yet
+``result_valid``            one pin for four partitions, 111.9 ps short at SS    R13, R19
+                            into partitions 0 and 3 at the global route (R13);
+                            on the split gate's partition, routed, +244.9 ps
+                            into partition 1 at SS and -37.1 ps of hold at FF
+                            (R19, before its ECO)
 shift budgets in sign-off   the port-budget check counts ``scan_clk1`` to        R7
                             ``scan_clk3`` from their source
-flat timing                 setup -256.4 ps at SS, hold -10.0 ps in func and     R4 with R7
-                            -51.1 ps in capture and shift
-shift clock arrivals        15 misses, phase 0 over 146.2 ps at SS               R4 with R7
-hold buffers                11.97% of the whole design's cell area, against      R4 with R7
-                            under 10% (the top alone 9.88%)
+flat timing                 setup -166.05 ps at SS, hold -43.50 ps at FF in      R19
+                            func, -67.49 ps at SS in capture and shift, on
+                            R19's route before its ECO
+shift clock arrivals        no miss on R19's route before its ECO (phase 0       R19
+                            over 87.6 ps at SS); R4 with R7: 15 misses
+hold buffers                7.69% of the whole design's cell area on R19's       R19
+                            route before its ECO (the top alone 9.42%); R4
+                            with R7: 11.97%, against under 10%
 hand-off models             optimistic by 45 to 66 ps at the ports               R7
 whole sign-off record       no whole run of the top recorded                     none
 ==========================  ===================================================  ==========
@@ -458,7 +465,8 @@ credit. ``result_valid`` had 50 ps between the top's 450 ps input budget and the
 partition's 500 ps for up to 300 um of wire along the south margin. The block's
 450 ps stays; the partition's budget was derived again from the top's global
 route of R13 and is 720 ps, which the partition meets with its result register's
-clock gate split into clones beside their registers (R14). No top has been laid
-out on that partition yet, so the table above still gives R13's figure. Flat timing stands in for sign-off's reading
+clock gate split into clones beside their registers (R14). On R19's route, on
+that partition, ``result_valid`` has +244.9 ps of setup into partition 1 at SS.
+Flat timing stands in for sign-off's reading
 of the shift budgets. In shift the ports of partitions 1 to 3 have at least
 +976.4 ps of setup at SS and +50.3 ps of hold at FF (R4 with R7).

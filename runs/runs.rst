@@ -57,6 +57,7 @@ R15  vrf_top       1e8a5fd  global route        -89.4 ps   -0.20 ns  --     0   
 R16  vrf_quadrant  6385440  ECO, sign-off       +11.4 ps   0         +9.4   0         0    3,459       reference on parasitics: SIGNOFF PASS
 R17  vrf_top       038a227  global route        -12.2 ps   -0.32 ns  -31.1  0         --   --          R14's views: result_valid met
 R18  vrf_quadrant  77413d7  ECO, sign-off       +11.7 ps   0         +6.6   0         0    3,459       early clock nets: tree 55.8 ps, PASS
+R19  vrf_top       9f2dd6a  detailed route      -96.6 ps   -0.70 ns  -40.2  0         0    7,331       R18's views; ECO stopped in its route
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -163,3 +164,10 @@ R18 ran the second ECO round of commit 77413d7 on R16's first round, with the
 final stage and views of the same commit, in a build folder of its own; its
 figures are sign-off's (setup at SS, hold at FF, every mode), both workloads'
 sign-off is recorded, and its area is the layout metrics' count.
+R19 took R17's database up to the global route into a build folder of its own
+with R18's partition (the same abstract, byte for byte) and ran the detailed
+route of commit 9f2dd6a on it; its figures are its own extraction's (setup at
+SS and hold at FF in func, scan_enable free), its DRC column the router's own
+report and its area the layout metrics' count. Its ECO's first round (commit
+7291b0a) passed the estimate check, and its detailed route was stopped after
+the attempt on the changed nets stopped with DRT-1231.

@@ -41,11 +41,13 @@ Each figure names its run; the runs table (`runs/runs.rst`) gives the commit of
 every run, and the clock-tree and routing record (`runs/routing.rst`) the
 details. The bench and mutant figures come from `signoff run --only` on the
 RTL of commit c142566 with the bench of commit df4f362, the partition's from
-its whole `signoff run` in both workloads on run R18 (R14's route with the
-ECO of commits 6385440 and 77413d7, recorded in `runs/signoff.csv`), the top's from its whole
-runs on R7, and the flat and whole-design figures from our own scripts on the
-final netlists of R4 and R7: the top has not yet been routed on the current
-partition.
+its whole `signoff run` in both workloads on run R18 (R14's route with the ECO
+of commits 6385440 and 77413d7, recorded in `runs/signoff.csv`), the top's
+sign-off figures from its whole runs on R7, and the flat and whole-design
+figures from our own scripts: on R19's detailed route (the top routed on R18's
+partition, before its ECO, with R18's final netlist and parasitics) where the
+row names R19, else on the final netlists of R4 and R7. R19 has no ECO, final
+stage or sign-off yet.
 
 | target | goal | measured | run |
 |---|---|---|---|
@@ -57,13 +59,13 @@ partition.
 | partition utilization | 53% when placement starts | 52.9% at placement, 55.2% routed | R18 |
 | partition setup at SS, routed | met | +11.7 ps in every mode (sign-off) | R18 |
 | partition hold at SS and FF, routed | met | +6.6 ps at FF in every mode (sign-off) | R18 |
-| top setup and hold, routed | met | sign-off: setup -185.9 ps (texture inputs), hold -16.0 ps in func and -51.1 ps in capture and shift | R7 |
-| flat setup at SS | met | -256.4 ps (top command register to a partition SRAM address) | R4, R7 |
-| flat hold at SS and FF | met | -10.0 ps func, -51.1 ps capture and shift | R4, R7 |
+| top setup and hold, routed | met | R19's route before its ECO, on its own extraction in func: setup -96.6 ps (33 endpoints, texture input registers of bits 0 to 8 the worst), hold -40.2 ps (1,151 endpoints, 1,020 of them the partitions' `result_data` pins); last sign-off (R7): setup -185.9 ps, hold -16.0 ps in func and -51.1 ps in capture and shift | R19, R7 |
+| flat setup at SS | met | -166.05 ps on R19's route before its ECO (a top command register into partition 0, 968 ps of slew on the top's net); R4 with R7: -256.4 ps | R19 |
+| flat hold at SS and FF | met | -43.50 ps at FF in func and capture, -67.49 ps at SS in capture and shift, on R19's route before its ECO; R4 with R7: -10.0 ps func, -51.1 ps capture and shift | R19 |
 | scan chains | 16, lengths within 2% | 16, 1,558 to 1,559 flops (0.06%) | R7 |
-| shift clock arrivals | 100 ps spread, 1.0 ns +/- 100 ps offsets | spread up to 146.2 ps (phase 0 at SS), offsets 848.0 to 1,140.7 ps at SS: 15 misses | R4, R7 |
-| SLVT share of cells | at most 35% | partition 1.03% (R18); top 9.65%, whole design 3.68% (R4, R7) | R18, R4, R7 |
-| hold buffers | under 10% of cell area | partition 6.77% (R18); top 9.88%, whole design 11.97% on R4 and R7 (miss) | R18, R4, R7 |
+| shift clock arrivals | 100 ps spread, 1.0 ns +/- 100 ps offsets | on R19's route before its ECO (R18 with R19): phase 0 over 87.6 / 88.5 / 89.3 ps at SS / TT / FF, phases 1 to 3 over 55.9 ps at most, offsets 915.6 to 1,064.0 ps, no miss (R4 with R7: 15 misses) | R19 |
+| SLVT share of cells | at most 35% | partition 1.03% (R18); top 10.53%, whole design 4.20% on R19's route before its ECO | R18, R19 |
+| hold buffers | under 10% of cell area | partition 6.77% (R18); top 9.42%, whole design 7.69% on R19's route before its ECO (R4 with R7: 11.97%, a miss) | R18, R19 |
 | clock-pin slew at TT | at most 60 ps | partition 41.2 ps (sign-off, R18); top 63.0 ps on 4 of 7,501 pins (miss, R7) | R18, R7 |
 | partition port register skew | at most 50 ps | 26.9, 29.7, 30.8 ps at SS, TT, FF (sign-off) | R18 |
 | partition clock tree | flops within 60 ps, mean insertion at most 600 ps, every corner | 55.8, 53.5, 52.8 ps spread and 443.9, 330.3, 267.3 ps insertion at SS, TT, FF (`clock_tree.py --levels vrf_quadrant`; R16: 64.5 ps at SS) | R18 |
@@ -113,23 +115,26 @@ Open:
   the top's own models optimistic by 45 to 66 ps at the ports for the same
   reasons (on R7's top). Sign-off of the top reads the partitions through such
   views, so flat timing, which reads both netlists, is the check of the
-  boundaries; it has not run on the current partition yet.
-- The top is not yet routed on the signed-off partition. Its last routed
-  figures (R7, on R4's partition): setup -185.9 ps at SS on 330 texture inputs,
-  made by R7's ECO; hold -16.0 ps at FF in func (`result_valid` into partition
-  1) and -51.1 ps in capture and shift on the ring synchronizer's D pins; 10
-  pins over the slew limit at SS; 4 clock pins at 63.0 ps at TT. Runs R9 to R15
-  laid it out again up to the global route, each not routed because setup
-  missed on port paths (routing record, sections C8 and R9 to R15). R17, on
-  R14's views (the split result gate, `result_valid` at 720 ps), ended its
-  global route with no overflow, setup -12.2 ps (TNS -0.32 ns) on
-  `texture_data` input registers only and hold -31.1 ps on 231 endpoints that
-  it leaves to the ECO, nearly all texture input registers with under 30 ps of
-  setup (routing record, section R17). Its detailed route was stopped by the
-  kernel for memory (24.6 GB, beside the partition's sign-off runs and ECO)
-  and has to run again. `result_valid`, which missed partitions 0 and 3 by
-  111.9 ps on R13's route and partition 3 by 89.4 ps on R15's, no longer fails
-  there.
+  boundaries; on the current partition it has run on R19's route, before
+  the top's ECO (below).
+- The top is routed on the signed-off partition but has no ECO, final stage
+  or sign-off on it yet (run R19: R17's database up to its global route,
+  detailed route of commit 9f2dd6a on R18's views, 1 h 50 min, no routing
+  violation). On its own extraction in func it has setup -96.6 ps at SS (33
+  endpoints: texture input registers of bits 0 to 8 the worst, the sequencer
+  queue's clock-gate enables, `candidate_match`) and hold -40.2 ps at FF
+  (1,151 endpoints, 1,020 of them the partitions' `result_data` pins, which
+  the ECO's alignment of the top's registers with the partitions' moves by
+  90 ps). The ECO's first round got past its estimate check only with commit
+  7291b0a, which times the ECO's own cells on the global route's estimate and
+  takes out those that break setup there, and judges the clock changes by
+  themselves; its route of the changed nets then stopped with DRT-1231 after
+  1 h 32 min and the round did not finish (routing record, section R19).
+  Commit ea49d13 routes every signal net in each ECO round. The last signed-off
+  figures of a top are R7's, on R4's partition: setup -185.9 ps at SS on 330
+  texture inputs, made by R7's ECO; hold -16.0 ps at FF in func and -51.1 ps
+  in capture and shift; 10 pins over the slew limit at SS; 4 clock pins at
+  63.0 ps at TT.
 - The texture inputs have a narrow window: at FF each needs about 60 ps of
   hold delay, since the reference and capture clocks are derated apart with no
   common-path credit, and at SS the straight climb over a partition leaves
@@ -137,7 +142,8 @@ Open:
   climbing nets and gives their port buffers a BUFx12f (G4: 13 failing texture
   endpoints at a partition's edge against 64); R17's global route ends with
   texture input registers short of setup (worst -12.2 ps, -0.32 ns in all)
-  and their hold left to the ECO.
+  and their hold left to the ECO. On R19's route 17 texture input registers
+  miss setup (bits 0 to 8 by 61.7 to 96.6 ps) and 67 miss hold.
 - Chains 12 to 15 of the top end on ring registers in R7 (R6's stitching):
   four-state and crossings fail there. The scan stage of commit c1f2912 ends
   them on core registers, as R9's scan stage did (chains of 1,558 to 1,559
@@ -148,14 +154,19 @@ Open:
   check counts those clocks from their source (signoff/pending row
   `vrf_top:sdc`); flat timing, which finds the partitions' registers, is the
   check of these budgets.
-- Flat timing and the shift clock arrivals (R4 with R7): setup -256.4 ps (the
-  partition's hold buffers ahead of its port buffers, now gone in R8), hold
-  -10.0 ps in func and -51.1 ps in the test modes, phase 0 over 146.2 ps. On R7
-  the top's registers ran 47.5 to 55.7 ps ahead of the partitions', and
-  commands reached the partitions up to 71.0 ps before their mean at FF
-  (boundary-arrival report), so the partitions' 0 ps minimum on the commands
-  holds only once the top meets the partitions on the routed top.
-- Hold buffers of the whole design 11.97% (R4 with R7) against under 10%.
+- Flat timing on R19's route before its ECO (with R18's final netlist):
+  setup -166.05 ps at SS (a command from the top's `u_command0` into
+  partition 0, whose top-level net reaches the partition's port buffer at 968
+  ps of slew, one of the nets over the slew limit that the ECO mends), hold
+  -43.50 ps at FF in func and capture (a write mask into an SRAM of partition
+  3) and -67.49 ps at SS in capture and shift. The shift clock arrivals and
+  the clock-tree check pass on the same route (phase 0 over 87.6 ps at SS,
+  offsets 915.6 to 1,064.0 ps). All three judge final layouts and run again
+  on the final top. R4 with R7 read setup -256.4 ps, hold -51.1 ps in the
+  test modes and phase 0 over 146.2 ps.
+- Hold buffers of the whole design: 7.69% on R19's route before its ECO (R18
+  with R19; R4 with R7: 11.97%, a miss). The check judges the final layouts,
+  and the top's ECO adds hold cells, so it stays listed until a final top.
 - Mutant survivors: the top's draw kills 27 of 30 (19 of 20 in control logic),
   and every survivor is answered in the test plan, section Mutants.
 - The top's cell count is about twice its plan: the enable of the texture
@@ -166,17 +177,21 @@ Open:
 The top is not signed off. Every miss stands in `signoff/pending` with its
 figure. The partition's figures come from commit 1e8a5fd's stages up to
 detailed routing (run R14) with the ECO's first round of commit 6385440 (R16)
-and its second round, final stage and views of commit 77413d7 (R18). `make`
-now builds the partition with the later stages, which read the port budgets
-again at the global route (commit dda9a9f) and run the early-clock step in the
-ECO's first round too, so its figures await a run of their own. The top's last
-routed figures come from commit 186792d's stages up to detailed routing with
-the ECO and final stages of commit c1f2912 (run R7, on R4's partition of commit
-954a3e3's stages; its global-route figures R11 and R13 from commits 922c56f and
-b6ac839), the split result gate's figures (R14), the climbing-net trial (G4)
-and the top on E10's views (R15) from commit 1e8a5fd's stages, the top on R14's
-views (R17) from commit a29f800's stages up to placement and commit 038a227's
-from the tree stage, and the bench from commit df4f362.
+and its second round, final stage and views of commit 77413d7 (R18). `make` now
+builds the partition with the later stages, which read the port budgets again
+at the global route (commit dda9a9f) and run the early-clock step in the ECO's
+first round too, so its figures await a run of their own; since then the ECO
+also times its own cells on the global route's estimate (commit 7291b0a) and
+routes every signal net in each round (commit ea49d13). R19's figures come from
+R17's database with the detailed route of commit 9f2dd6a on R18's views. The
+top's last final-layout figures come from commit 186792d's stages up to
+detailed routing with the ECO and final stages of commit c1f2912 (run R7, on
+R4's partition of commit 954a3e3's stages; its global-route figures R11 and R13
+from commits 922c56f and b6ac839), the split result gate's figures (R14), the
+climbing-net trial (G4) and the top on E10's views (R15) from commit 1e8a5fd's
+stages, the top on R14's views (R17) from commit a29f800's stages up to
+placement and commit 038a227's from the tree stage, and the bench from commit
+df4f362.
 
 ## Test command
 
