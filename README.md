@@ -14,7 +14,8 @@ The picture is the routed top (run R7 of the runs table): the four partitions
 in a row along the south edge, the texture SRAMs above them, and the top's
 strip to the north. The pink M7 wires climb over each partition from the
 texture pins on the south edge to the texture SRAMs, as the floorplan intends.
-The routed partition is in `runs/vrf_quadrant_route.png` (run R18).
+The routed partition is in `runs/vrf_quadrant_route.png` (run R18), and R19's
+detailed route of the top on it, before its ECO, in `runs/vrf_top_r19_route.png`.
 
 The design is described in `doc/`: the specification (floorplan, clocking,
 pipeline and the derivation of sizes and budgets), the interface (every port and
