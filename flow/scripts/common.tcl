@@ -178,6 +178,20 @@ proc port_nets {} {
   return $nets
 }
 
+# A buffer taken out through the database: its loads go over to its input's net, and the buffer
+# and its output net go
+proc bypass_buffer_cell {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+
 # Every buffer below a net comes out, its loads moving up onto the net, until the net drives no
 # buffer; returns how many went. Used before the resizer's estimates are set up in a session, since
 # a net destroyed through the database leaves them inconsistent (EST-0104 at the next repair).
@@ -192,14 +206,7 @@ proc strip_buffers_below {net} {
     }
     if {![llength $buffers]} break
     foreach buffer $buffers {
-      set out [[$buffer findITerm Y] getNet]
-      foreach iterm [$out getITerms] {
-        if {[$iterm getInst] eq $buffer} continue
-        $iterm disconnect
-        $iterm connect $net
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $out
+      bypass_buffer_cell $buffer
       incr removed
     }
   }

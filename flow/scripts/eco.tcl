@@ -395,20 +395,6 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.
 global_connect
 write_db $build_dir/eco_repaired.odb
 
-# A cell that the ECO put on a data path, bypassed: its loads go back to its input's net, and the
-# cell and its output net go
-proc bypass_buffer_cell {inst} {
-  set in [[$inst findITerm A] getNet]
-  set out [[$inst findITerm Y] getNet]
-  foreach iterm [$out getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $in
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out
-}
-
 # The repaired database on the global route's estimates, where the cells that the repair added have
 # their wires, against the input measured the same way
 # In this session the nets that the repair makes or changes have no parasitics: a hold cell at a
