@@ -58,6 +58,7 @@ R16  vrf_quadrant  6385440  ECO, sign-off       +11.4 ps   0         +9.4   0   
 R17  vrf_top       038a227  global route        -12.2 ps   -0.32 ns  -31.1  0         --   --          R14's views: result_valid met
 R18  vrf_quadrant  77413d7  ECO, sign-off       +11.7 ps   0         +6.6   0         0    3,459       early clock nets: tree 55.8 ps, PASS
 R19  vrf_top       9f2dd6a  detailed route      -96.6 ps   -0.70 ns  -40.2  0         0    7,331       R18's views; ECO stopped in its route
+R20  vrf_quadrant  ea49d13  ECO, first round    +12.1 ps   0         +6.7   0         0    --          ECO's own cells on the estimate
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -171,3 +172,9 @@ SS and hold at FF in func, scan_enable free), its DRC column the router's own
 report and its area the layout metrics' count. Its ECO's first round (commit
 7291b0a) passed the estimate check, and its detailed route was stopped after
 the attempt on the changed nets stopped with DRT-1231.
+R20 ran the ECO's first round of commit ea49d13 (the ECO's own cells judged on
+the global route's estimate, every signal net routed) on R14's route in a
+build folder of its own, to try the commit on the partition; its figures are
+the stage's own extraction of its routed result (setup at SS, hold at FF in
+func, scan_enable free) and its DRC column the router's report. It has no
+second round, final stage or sign-off run.

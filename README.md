@@ -153,8 +153,9 @@ Open:
   partitions' registers, since the top has no register on `scan_clk1` to
   `scan_clk3` (specification, section Partition budgets). Sign-off's port-budget
   check counts those clocks from their source (signoff/pending row
-  `vrf_top:sdc`); flat timing, which finds the partitions' registers, is the
-  check of these budgets.
+  `vrf_top:sdc`; tried again with signoff 1.6d on R19's route: 35 of 37 items
+  pass, and the two shift-budget items fail for this reason); flat timing,
+  which finds the partitions' registers, is the check of these budgets.
 - Flat timing on R19's route before its ECO (with R18's final netlist):
   setup -166.05 ps at SS (a command from the top's `u_command0` into
   partition 0, whose top-level net reaches the partition's port buffer at 968
