@@ -403,8 +403,9 @@ write_db $build_dir/eco_repaired.odb
 # here and -337.3 ps on the estimate, where the cell's input sat at the end of 300 um of wire along
 # the partitions' south edge (520 ps of slew at SS); an HB3 and a midpoint buffer on the climbing
 # net of texture_data[481] read -121.6 ps there (+19.1 ps routed before the ECO). So every such
-# cell on the path of an endpoint that the estimate puts below the input's worst setup (or below
-# 0 ps where the input has none) is taken out again, and the result is measured once more.
+# cell on the path of an endpoint that the estimate puts below the worst setup after the clock
+# changes (or below 0 ps where that has none) is taken out again, and the result is measured once
+# more.
 proc measure_repaired {} {
   global build_dir clocked_setup
   set ::env(ESTIMATE_CELLS_OUT) $build_dir/eco_estimate_cells.txt
