@@ -178,6 +178,25 @@ proc port_nets {} {
   return $nets
 }
 
+# Cells named after a pattern that drive a pin on the worst setup path of an endpoint with under
+# slack_max ps of setup; returns {cells endpoints}: a dict of name to instance, and how many
+# endpoints were read
+proc cells_on_setup_paths {slack_max pattern} {
+  set cells [dict create]
+  set endpoints 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $slack_max] {
+    incr endpoints
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && [regexp $pattern [$inst getName]]} { dict set cells [$inst getName] $inst }
+    }
+  }
+  return [list $cells $endpoints]
+}
+
 # A buffer taken out through the database: its loads go over to its input's net, and the buffer
 # and its output net go
 proc bypass_buffer_cell {inst} {

@@ -406,8 +406,8 @@ write_db $build_dir/eco_repaired.odb
 # cell on the path of an endpoint that the estimate puts below the worst setup after the clock
 # changes (or below 0 ps where that has none) is taken out again, and the result is measured once
 # more.
-proc measure_repaired {} {
-  global build_dir clocked_setup
+proc measure_repaired {label} {
+  global build_dir clocked_setup clocked_hold
   set ::env(ESTIMATE_CELLS_OUT) $build_dir/eco_estimate_cells.txt
   set ::env(ESTIMATE_SLACK_LIMIT) [expr {min($clocked_setup, 0.0)}]
   file delete $::env(ESTIMATE_CELLS_OUT)
@@ -419,12 +419,14 @@ proc measure_repaired {} {
   set channel [open $::env(ESTIMATE_CELLS_OUT)]
   set cells [split [string trim [read $channel]] \n]
   close $channel
+  set cells [lsearch -all -inline -not $cells ""]
+  lassign $result setup hold
+  puts [format "%s, global-route estimate: worst setup %.1f ps (after the clock changes %.1f), worst hold %.1f ps (after the clock changes %.1f); %d cells of the repair on paths under %.1f ps" \
+    $label $setup $clocked_setup $hold $clocked_hold [llength $cells] $::env(ESTIMATE_SLACK_LIMIT)]
   unset ::env(ESTIMATE_CELLS_OUT) ::env(ESTIMATE_SLACK_LIMIT)
-  return [concat $result [list [lsearch -all -inline -not $cells ""]]]
+  return [concat $result [list $cells]]
 }
-lassign [measure_repaired] result_setup result_hold bad_cells
-puts [format "Result, global-route estimate: worst setup %.1f ps (after the clock changes %.1f), worst hold %.1f ps (after the clock changes %.1f); %d cells of the repair on paths under %.1f ps" \
-  $result_setup $clocked_setup $result_hold $clocked_hold [llength $bad_cells] [expr {min($clocked_setup, 0.0)}]]
+lassign [measure_repaired Result] result_setup result_hold bad_cells
 if {[llength $bad_cells]} {
   global_route -start_incremental
   foreach name $bad_cells {
@@ -438,9 +440,7 @@ if {[llength $bad_cells]} {
   global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
   global_connect
   write_db $build_dir/eco_repaired.odb
-  lassign [measure_repaired] result_setup result_hold bad_cells
-  puts [format "Result without them, global-route estimate: worst setup %.1f ps (after the clock changes %.1f), worst hold %.1f ps (after the clock changes %.1f); %d cells of the repair on paths under %.1f ps" \
-    $result_setup $clocked_setup $result_hold $clocked_hold [llength $bad_cells] [expr {min($clocked_setup, 0.0)}]]
+  lassign [measure_repaired "Result without them"] result_setup result_hold bad_cells
 }
 # The estimate stops gross damage before routing; the routed result is judged on its extraction.
 # The two differ by more than a mending cell's delay: in run R8 the repaired partition read

@@ -21,20 +21,7 @@ puts [format "GLOBAL_ROUTE_ESTIMATE setup %.2f hold %.2f" \
 # worst path of each endpoint under ESTIMATE_SLACK_LIMIT ps of setup are written there, one name a
 # line, for the ECO to take out (eco.tcl).
 if {[info exists ::env(ESTIMATE_CELLS_OUT)]} {
-  set cells [dict create]
-  set endpoints 0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $::env(ESTIMATE_SLACK_LIMIT)] {
-    incr endpoints
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst ne "NULL" && [regexp {^(hold_pin|slew_mid)_\d+$} [$inst getName]]} {
-        dict set cells [$inst getName] 1
-      }
-    }
-  }
+  lassign [cells_on_setup_paths $::env(ESTIMATE_SLACK_LIMIT) {^(hold_pin|slew_mid)_\d+$}] cells endpoints
   set channel [open $::env(ESTIMATE_CELLS_OUT) w]
   foreach name [dict keys $cells] { puts $channel $name }
   close $channel

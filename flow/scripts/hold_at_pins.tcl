@@ -83,16 +83,7 @@ proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0}} {
 proc trim_hold_cells {margin floor} {
   global hold_buffers
   set smaller [lreverse [concat BUFx2_ASAP7_75t_R $hold_buffers]]
-  set cells [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || ![regexp {^hold} [$inst getName]]} continue
-      dict set cells [$inst getName] $inst
-    }
-  }
+  set cells [lindex [cells_on_setup_paths 0.0 {^hold}] 0]
   set trimmed 0
   dict for {name inst} $cells {
     set master [[$inst getMaster] getName]
