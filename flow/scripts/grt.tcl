@@ -16,8 +16,42 @@ set_max_fanout 24 [current_design]
 # The channels between the SRAM columns carry most of the partition's vertical wiring. With
 # the stock 25% of each layer held back, the router stayed at about 8,700 overflows there and
 # did not converge; holding back 10% (flow/scripts/grt_layers.tcl) left 742 after two passes.
+#
+# The clock nets go first, alone, and the signal nets after them with the clock nets' guides held.
+# Routed with the rest, the clock nets took their share of each congested edge like any net: on
+# R23's tree stage the global router sent delaynet_13_clk, a BUFx16f 94 um from bank 1's read-clock
+# buffer in the channel between SRAM columns 0 and 1, west over SRAM column 0 and back (190.4 um
+# of guides at first, 355 um after the stage, routed 276 um), and the flops spread over 103.5 ps at
+# SS after routing against the 60 ps of the specification (section Partition clock tree). Routed
+# alone, the same net takes 128.2 um; on R23's tree-stage database the flops then spread over
+# 42.4 ps at SS on the global route's estimate against 107.0 ps with one route of all nets, with
+# setup -51.3 against -73.2 ps and hold -6.0 against -61.0 ps there (trial G8).
+# The second route holds the clock nets out as special nets, so that it keeps their guides and
+# routes around nothing of theirs; the incremental route after it takes every guide as usage again.
+proc global_route_clocks_first {report} {
+  set block [ord::get_db_block]
+  set clocks {}
+  set signals {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK"} { lappend clocks $net } else { lappend signals $net }
+  }
+  if {![llength $clocks]} { stage_error "no clock net to route first" }
+  puts "Global route: [llength $clocks] clock nets first, then [llength $signals] signal nets"
+  foreach net $signals { $net setSpecial }
+  global_route -verbose
+  foreach net $signals { $net clearSpecial }
+  foreach net $clocks {
+    if {![llength [$net getGuides]] && [$net getTermCount] > 1} { stage_error "clock net [$net getName] has no guides after its own route" }
+    $net setSpecial
+  }
+  global_route -congestion_report_file $report -verbose
+  foreach net $clocks { $net clearSpecial }
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $report
+}
 pin_access
-global_route -congestion_report_file $build_dir/congestion.rpt -verbose
+global_route_clocks_first $build_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
