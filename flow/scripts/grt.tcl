@@ -17,41 +17,35 @@ set_max_fanout 24 [current_design]
 # the stock 25% of each layer held back, the router stayed at about 8,700 overflows there and
 # did not converge; holding back 10% (flow/scripts/grt_layers.tcl) left 742 after two passes.
 #
-# The clock nets go first, alone, and the signal nets after them with the clock nets' guides held.
-# Routed with the rest, the clock nets took their share of each congested edge like any net: on
-# R23's tree stage the global router sent delaynet_13_clk, a BUFx16f 94 um from bank 1's read-clock
+# At the partition each clock net keeps the guides of a route of the clock nets alone wherever the
+# route of all nets takes it over 20 um further (restore_clock_guides, at the end of this stage).
+# Routed with the rest, a clock net takes its share of each congested edge like any net: on R23's
+# tree-stage database the router sent delaynet_13_clk, a BUFx16f 94 um from bank 1's read-clock
 # buffer in the channel between SRAM columns 0 and 1, west over SRAM column 0 and back (190.4 um
-# of guides at first, 355 um after the stage, routed 276 um), and the flops spread over 103.5 ps at
-# SS after routing against the 60 ps of the specification (section Partition clock tree). Routed
-# alone, the same net takes 128.2 um; on R23's tree-stage database the flops then spread over
-# 42.4 ps at SS on the global route's estimate against 107.0 ps with one route of all nets, with
-# setup -51.3 against -73.2 ps and hold -6.0 against -61.0 ps there (trial G8).
-# The second route holds the clock nets out as special nets, so that it keeps their guides and
-# routes around nothing of theirs; the incremental route after it takes every guide as usage again.
-proc global_route_clocks_first {report} {
-  set block [ord::get_db_block]
-  set clocks {}
-  set signals {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getSigType] eq "CLOCK"} { lappend clocks $net } else { lappend signals $net }
+# of guides at first, 355 um after this stage, 276 um routed), and the flops spread over 103.5 ps
+# at SS after routing against the 60 ps of the specification (section Partition clock tree).
+# Routed alone the net took 128.2 um, and with every clock net routed so and the signal nets
+# routed after them around the clock nets' guides, the flops spread over 42.4 ps at SS on the
+# global route's estimate against 107.0 ps, with setup -51.3 against -73.2 ps and hold -6.0
+# against -61.0 ps (trial G8). That second route, read back for this stage's repairs, stopped the
+# router in its first incremental route of a clock net (GRT-0183, heap underflow during 3D maze
+# routing, run R25's first tries), and a route of the clock nets alone in this session left the
+# later routes of all nets congested (GRT-0116). So the clock nets are routed alone in a session of
+# their own (clock_guides.tcl), the route of all nets stands for the repairs here, and the clock
+# nets' own guides go in only for the detailed route. At the top the order made no difference
+# worth having (G8 on R24's tree-stage database: its registers over 72.3 against 65.9 ps, setup
+# -257.2 against -250.7 ps, hold -51.4 against -61.9 ps): its tree's nets run in the strip north
+# of the partitions and meet no channel.
+set ::clock_guides_procs_only 1
+source flow/scripts/clock_guides.tcl
+if {$level eq "vrf_quadrant"} {
+  if {[catch {exec openroad -exit -no_init -threads 4 flow/scripts/clock_guides.tcl > $build_dir/clock_guides.log 2>@1} message]} {
+    stage_error "the route of the clock nets alone failed: $message (see $build_dir/clock_guides.log)"
   }
-  if {![llength $clocks]} { stage_error "no clock net to route first" }
-  puts "Global route: [llength $clocks] clock nets first, then [llength $signals] signal nets"
-  foreach net $signals { $net setSpecial }
-  global_route -verbose
-  foreach net $signals { $net clearSpecial }
-  foreach net $clocks {
-    if {![llength [$net getGuides]] && [$net getTermCount] > 1} { stage_error "clock net [$net getName] has no guides after its own route" }
-    $net setSpecial
-  }
-  global_route -congestion_report_file $report -verbose
-  foreach net $clocks { $net clearSpecial }
-  global_route -start_incremental
-  global_route -end_incremental -congestion_report_file $report
+  source $build_dir/clock_guides_alone.tcl
 }
 pin_access
-global_route_clocks_first $build_dir/congestion.rpt
+global_route -congestion_report_file $build_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -172,4 +166,7 @@ report_checks -path_delay min -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area
 
+if {$level eq "vrf_quadrant"} {
+  restore_clock_guides $::clock_guides_alone 20.0
+}
 write_db $build_dir/grt.odb
