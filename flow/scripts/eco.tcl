@@ -22,6 +22,7 @@ set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 source flow/scripts/grt_layers.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+source flow/scripts/clock_layers.tcl
 
 # Parasitics extracted from the detailed route in a session of their own
 # The resizer has no estimate for the nets that the repair adds or changes and takes them as
@@ -111,6 +112,10 @@ remove_fillers
 # SRAM clock pins again, since the routed trees came out later than the placement estimate
 global_route -start_incremental
 set before [net_pins]
+# and each cell's master and place, so that the repair's legalization moves only what the ECO adds,
+# resizes or moves
+set masters_before [dict create]
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]] }
 
 # A clock buffer made stronger and moved halfway to its loads from its own driver, where it stands
 # over 20 um from the centre of its loads (far = loads) or over 40 um from its driver (far = driver)
@@ -242,8 +247,29 @@ proc mend_late_clock_pins {limit} {
 # over 64.5 ps at SS: the far groups of collector B's entries 0 and 1 came 32.9 and 28.2 ps and
 # three leaf nets of the operand registers 25 to 26 ps before the mean, while the texture
 # registers' leaves came 31.6 ps after it. A net that drives only registers, all over the limit
-# before the mean, gets one BUFx4 ahead of its driver (about 25 ps at SS on the tree stage's
-# balancing).
+# before the mean, gets a second buffer behind its driver, of the driver's own kind, which takes
+# over the registers; the driver then drives that buffer alone. The stage went ahead of the driver
+# until run R24, whose first round put 24 such stages on the top: each changed the pins of the
+# tree's net above the driver, which lost its wires, and one of those nets, 120 um long, was laid
+# on M2 and M3 by the incremental route (clock_layers.tcl). Behind the driver only the leaf net
+# changes, which routes on the signal layers anyway.
+proc insert_clock_buffer_behind {inst name} {
+  set block [ord::get_db_block]
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+  set link [odb::dbNet_create $block ${name}_net]
+  $link setSigType CLOCK
+  $output disconnect
+  $output connect $link
+  [$buffer findITerm A] connect $link
+  [$buffer findITerm Y] connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation [expr {$x + [dbu 2.0]}] $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc mend_early_clock_pins {limit} {
   set mean [mean_clock_arrival clk slow]
   set arrivals [register_arrivals]
@@ -269,12 +295,12 @@ proc mend_early_clock_pins {limit} {
     set label [string map {/ _ . _ \\ "" \[ _ \] _} $name]
     set buffer_name early_delay_eco_$label
     for {set serial 0} {[$block findInst $buffer_name] ne "NULL"} {incr serial} { set buffer_name early_delay_eco_${serial}_$label }
-    insert_clock_buffer [[$driver getInst] findITerm A] BUFx4_ASAP7_75t_L $buffer_name
-    puts [format "Clock net %s: %d registers, latest %.1f ps at SS, %.1f ps before the mean; %s ahead of %s" \
+    insert_clock_buffer_behind [$driver getInst] $buffer_name
+    puts [format "Clock net %s: %d registers, latest %.1f ps at SS, %.1f ps before the mean; %s behind %s" \
       $name [llength $values] $latest [expr {$mean - $latest}] $buffer_name [[$driver getInst] getName]]
     incr added
   }
-  puts "Delay stages ahead of early clock nets: $added"
+  puts "Delay stages behind the drivers of early clock nets: $added"
 }
 source flow/scripts/clock_balance.tcl
 mend_late_clock_pins 30.0
@@ -295,6 +321,7 @@ balance_sram_clocks 20.0
 # database as the clock changes leave it, on the global route's estimate.
 take_out_touched $before
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+check_clock_layers "the clock changes"
 global_connect
 write_db $build_dir/eco_clocked.odb
 lassign [measure_in_session grt_estimate.tcl $build_dir/eco_clocked.odb GLOBAL_ROUTE_ESTIMATE \
@@ -410,8 +437,25 @@ source flow/scripts/hold_at_pins.tcl
 # -1.1 ps after the third round).
 mend_hold_at_pins 6.0 hold_pin
 report_worst_slacks Repaired
+# Only the cells that the ECO adds, resizes or moves are legalized; the rest stay LOCKED. In run R24's first
+# round the legalization moved cells by up to 2.8 um (248.9 um in all), and every net of a moved
+# cell lost its wires with the repair's own (1,178 nets routed again), clock nets among them: a tree
+# buffer moved by one row took its long input net onto M2 and M3 (clock_layers.tcl).
+set ::locked_cells {}
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
+  if {[dict get $masters_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend ::locked_cells $inst
+  incr locked
+}
+puts "Cells held in place for the legalization: $locked"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+foreach inst $::locked_cells { $inst setPlacementStatus PLACED }
+set ::locked_cells {}
 check_placement -verbose
 
 # The wires of every net whose pins the repair changed or moved go, and the global router routes
@@ -425,6 +469,7 @@ if {!$touched} {
   exit
 }
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+check_clock_layers "the repair"
 
 # The repair timed on global-route estimates, where its own nets have wire too
 # In run R7 the repair read -27.7 ps of setup against the extracted parasitics, which gave its
@@ -479,6 +524,7 @@ if {[llength $bad_cells]} {
   # Their nets lost their wires with the repair's (take_out_touched), and route again here
   take_out_touched $before
   global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+  check_clock_layers "taking the cells out"
   global_connect
   write_db $build_dir/eco_repaired.odb
   lassign [measure_repaired "Result without them"] result_setup result_hold bad_cells
