@@ -72,7 +72,9 @@ E17  vrf_quadrant  a01bf84  ECO, third round    +0.1 ps    0         +4.6   0   
 G5   vrf_top       wip      global route        -76.8 ps   -0.73 ns  -32.9  0         --   --          edge strips blocked: 149 nets off M7
 G6   vrf_top       wip      global route        -17.9 ps   --        -44.4  0         --   --          resistance-aware again: EST-0104
 G7   vrf_quadrant  wip      global route        --         --        --     0         --   --          critical nets first: the same routes
-R24  vrf_top       edca0f1  detailed route      --         --        --     --        --   --          top on R23: running, no figures yet
+R24  vrf_top       dd0ee6a  ECO, first round    -48.5 ps   --        -33.9  0         0    --          hold worse than input: stopped
+G8   both          wip      global route        -51.3 ps   --        -6.0   0         --   --          partition clocks alone: spread 42.4 ps
+R25  vrf_quadrant  f0ce5c7  ECO, sign-off       +15.0 ps   0         +6.7   0         0    3,478       clock nets' own guides: PASS, tree 53.3
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -241,7 +243,26 @@ stage, once as it stands and once with ``-critical_nets_percentage 10``
 (working tree), and wrote the database after that route; both gave 232,418
 vias and the same guides for the clock net ``delaynet_13_clk`` (190 um; R18's
 route of it is 117 um long), so it has no slack figures.
-R24 is ``make route-top`` at commit edca0f1 on R23's partition, from synthesis,
-in R23's build folder; it reached its detailed route (0 violations in its
-latest pass) when this table was written, and has no extraction, ECO, final
-stage or sign-off yet.
+R24 is ``make route-top`` at commit edca0f1 on R23's partition, from synthesis
+to the scan-input repair, in R23's build folder. Its first ECO round of commit
+edca0f1 failed its estimate check (hold -99.3 ps on the global route's
+estimate); the round of commit dd0ee6a, run by hand with the Makefile's
+commands, passed it and routed its changed nets with no violation, and its
+figures are that route's own extraction after the threshold swaps (setup at
+SS, hold at FF in func, scan_enable free). Since hold came out worse than its
+input's, the stage began a route of every net, which was stopped for time and
+memory (it takes about two hours at the top), so R24 has no final stage or
+sign-off.
+G8 ran the first global route of the global-route stage on the tree-stage
+databases of R23 (partition) and R24 (top), once as it stands and once with
+the clock nets routed alone first and the signal nets after them around the
+clock nets' guides (working tree), and measured each on its global route's
+estimate in a session of its own: the partition's figures are the second
+kind's, before any repair (the stock route: setup -73.2 ps, hold -61.0 ps,
+flops over 107.0 ps at SS). At the top the two differed little.
+R25 is R23's build folder up to the tree stage (commit bcda942's stages) with
+the global-route stage of commit be183f0 and the detailed route, ECO, final
+stage and views of commit f0ce5c7 (the same files as be183f0 but the ECO),
+run by hand with the Makefile's commands in a build folder of its own; its
+figures are sign-off's (setup at SS, hold at FF, every mode), both workloads'
+sign-off is recorded, and its area is the layout metrics' count.

@@ -14,7 +14,7 @@ The picture is the routed top (run R7 of the runs table): the four partitions
 in a row along the south edge, the texture SRAMs above them, and the top's
 strip to the north. The pink M7 wires climb over each partition from the
 texture pins on the south edge to the texture SRAMs, as the floorplan intends.
-The routed partition is in `runs/vrf_quadrant_route.png` (run R23), and R19's
+The routed partition is in `runs/vrf_quadrant_route.png` (run R25), and R19's
 detailed route of the top on it, before its ECO, in `runs/vrf_top_r19_route.png`.
 
 The design is described in `doc/`: the specification (floorplan, clocking,
@@ -33,7 +33,7 @@ are in the table below and in the runs table.
 
 | level | cells at synthesis | standard-cell area | core | utilization | run |
 |---|---|---|---|---|---|
-| `vrf_quadrant` | 18,009 | 3,486.3 um2 routed (24,212 cells), with 76.0 um2 of taps and 12,448.8 um2 of SRAM | 187.92 x 154.17 um (die 190.08 x 156.33 um) | 52.9% when placement starts, 55.3% routed | R23 |
+| `vrf_quadrant` | 18,009 | 3,478.4 um2 routed (24,192 cells), with 76.0 um2 of taps and 12,448.8 um2 of SRAM | 187.92 x 154.17 um (die 190.08 x 156.33 um) | 52.9% when placement starts, 55.2% routed | R25 |
 | `vrf_top` | 32,108 | 7,491.7 um2 routed (50,039 cells of its own, without partitions and SRAMs) | 797.04 x 227.93 um (die 799.20 x 230.09 um) | 73.1% with the partitions and SRAMs | S6, R7 |
 
 ## Targets and measured figures
@@ -42,8 +42,9 @@ Each figure names its run; the runs table (`runs/runs.rst`) gives the commit of
 every run, and the clock-tree and routing record (`runs/routing.rst`) the
 details. The bench and mutant figures come from `signoff run --only` on the
 RTL of commit c142566 with the bench of commit df4f362, the partition's from
-its whole `signoff run` in both workloads on run R23 (the partition as `make`
-builds it at commit edca0f1, recorded in `runs/signoff.csv`; R18's figures,
+its whole `signoff run` in both workloads on run R25 (the partition as `make`
+builds it at commit f0ce5c7 from the tree stage on, recorded in
+`runs/signoff.csv`; R18's figures,
 where a row names R18, from R14's route with the ECO of commits 6385440 and
 77413d7), the top's
 sign-off figures from its whole runs on R7, and the flat and whole-design
@@ -57,24 +58,24 @@ stage or sign-off yet; its first ECO round (E12) failed its own check.
 | issue rate, sustained workload | at least 99.5% | 100.0% | signoff bench, `test=workload` |
 | operand latency without contention | at most 12 cycles | 11 (worst), 8 to 11 | signoff bench, `test=latency` |
 | issue slots lost per consumed texture return | at most 4 | 4 | signoff bench, `test=buffer` |
-| partition cells | planned 21,000, at most 42,000 | 18,009 at synthesis, 24,212 routed | R23 |
+| partition cells | planned 21,000, at most 42,000 | 18,009 at synthesis, 24,192 routed | R25 |
 | top's own cells | planned 16,000, at most 32,000 | 32,108 at synthesis; sign-off's count, buffers and ties aside, passes | S6, R7 |
-| partition utilization | 53% when placement starts | 52.9% at placement, 55.3% routed | R23 |
-| partition setup at SS, routed | met | +3.8 ps in every mode (sign-off; R18: +11.7 ps) | R23 |
-| partition hold at SS and FF, routed | met | +3.0 ps at FF in every mode (sign-off; R18: +6.6 ps) | R23 |
+| partition utilization | 53% when placement starts | 52.9% at placement, 55.2% routed | R25 |
+| partition setup at SS, routed | met | +15.0 ps in every mode (sign-off; R23: +3.8 ps) | R25 |
+| partition hold at SS and FF, routed | met | +6.7 ps at FF in every mode (sign-off; R23: +3.0 ps) | R25 |
 | top setup and hold, routed | met | R19's route before its ECO, on its own extraction in func: setup -96.6 ps (33 endpoints, texture input registers of bits 0 to 8 the worst), hold -40.2 ps (1,151 endpoints, 1,020 of them the partitions' `result_data` pins); after its first ECO round, routed (E12): setup -129.3 ps, hold -43.4 ps, so the stage failed; last sign-off (R7): setup -185.9 ps, hold -16.0 ps in func and -51.1 ps in capture and shift | R19, E12, R7 |
 | flat setup at SS | met | -166.05 ps on R19's route before its ECO (a top command register into partition 0, 968 ps of slew on the top's net); R4 with R7: -256.4 ps | R19 |
 | flat hold at SS and FF | met | -43.50 ps at FF in func and capture, -67.49 ps at SS in capture and shift, on R19's route before its ECO; R4 with R7: -10.0 ps func, -51.1 ps capture and shift | R19 |
 | scan chains | 16, lengths within 2% | 16, 1,558 to 1,559 flops (0.06%) | R7 |
 | shift clock arrivals | 100 ps spread, 1.0 ns +/- 100 ps offsets | on R19's route before its ECO (R18 with R19): phase 0 over 87.6 / 88.5 / 89.3 ps at SS / TT / FF, phases 1 to 3 over 55.9 ps at most, offsets 915.6 to 1,064.0 ps, no miss (R4 with R7: 15 misses) | R19 |
-| SLVT share of cells | at most 35% | partition 1.58% (R23); top 10.53%, whole design 4.20% on R19's route before its ECO | R23, R19 |
-| hold buffers | under 10% of cell area | partition 7.10% (R23; R18 6.77%); top 9.42%, whole design 7.69% on R19's route before its ECO (R4 with R7: 11.97%, a miss) | R23, R19 |
-| clock-pin slew at TT | at most 60 ps | partition 41.3 ps (sign-off, R23); top 63.0 ps on 4 of 7,501 pins (miss, R7) | R23, R7 |
-| partition port register skew | at most 50 ps | 31.1, 27.7, 25.6 ps at SS, TT, FF (sign-off) | R23 |
-| partition clock tree | flops within 60 ps, mean insertion at most 600 ps, every corner | R23: 103.5, 92.8, 86.2 ps spread (miss) and 452.4, 337.6, 274.0 ps insertion at SS, TT, FF; R18: 55.8, 53.5, 52.8 ps spread and 443.9, 330.3, 267.3 ps (`clock_tree.py --levels vrf_quadrant`) | R23, R18 |
-| partition slew at SS | at most 320 ps | 0 pins over, worst 319.1 ps (sign-off) | R23 |
-| static IR drop | 0.8% partition, 1.6% top | partition 0.358% in func, 0.122% in shift (sign-off, R23); top 0.868% in func (1.085% at 1.25x), 0.778% in shift (R7) | R23, R7 |
-| partition DRC, LVS and routing | clean | pass, 0 markers (R4: 4 M4 markers) | R23 |
+| SLVT share of cells | at most 35% | partition 1.90% (R25); top 10.53%, whole design 4.20% on R19's route before its ECO | R25, R19 |
+| hold buffers | under 10% of cell area | partition 7.09% (R25; R23 7.10%); top 9.42%, whole design 7.69% on R19's route before its ECO (R4 with R7: 11.97%, a miss) | R25, R19 |
+| clock-pin slew at TT | at most 60 ps | partition 42.1 ps (sign-off, R25); top 63.0 ps on 4 of 7,501 pins (miss, R7) | R25, R7 |
+| partition port register skew | at most 50 ps | 23.7, 20.4, 18.9 ps at SS, TT, FF (sign-off) | R25 |
+| partition clock tree | flops within 60 ps, mean insertion at most 600 ps, every corner | 53.3, 47.1, 43.7 ps spread and 441.4, 328.1, 265.3 ps insertion at SS, TT, FF (`clock_tree.py --levels vrf_quadrant`); R23: 103.5, 92.8, 86.2 ps (miss) | R25, R23 |
+| partition slew at SS | at most 320 ps | 0 pins over, worst 318.3 ps (sign-off) | R25 |
+| static IR drop | 0.8% partition, 1.6% top | partition 0.343% in func, 0.123% in shift (sign-off, R25); top 0.868% in func (1.085% at 1.25x), 0.778% in shift (R7) | R25, R7 |
+| partition DRC, LVS and routing | clean | pass, 0 markers (R4: 4 M4 markers) | R25 |
 | four-state reset check | no unknown control output | `scan_out[12:15]` unknown (miss): chains 12 to 15 end on ring registers | R4, R7 |
 | scan shift simulation, final netlists | every bit | 103,870 bits, 0 mismatches | R4, R7 |
 | RTL line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, CI |
@@ -96,23 +97,20 @@ each seen to fail on a bad input in CI; `make signoff`.
 
 The partition is signed off as `make` builds it: `signoff run` gives SIGNOFF
 PASS for `vrf_quadrant` in func and in shift (27 checks each, modes func,
-capture and shift in each), on run R23, both runs recorded in
-`runs/signoff.csv`. R23 is `make route-quadrant` with the stages of commit
-bcda942 up to the scan-input repair (R21's build folder) and the ECO, final
-stage and views of commit edca0f1. That ECO swaps thresholds on each round's
-routed result, which changes no wire, since the kit's R, L and SL cells share
-outline and pins: its first round routed to setup -2.8 ps and hold +0.9 ps,
-and the swaps (31 cells faster, 12 slower) took that to +7.4 and +4.2 ps on
-the same extraction, where every route of R21 and R22 had lost 12 to 25 ps
-against its repair (routing record, section R22 and R23). Sign-off reads setup
-+3.8 ps at SS and hold +3.0 ps at FF. Our layout metrics pass on R23 (hold
-buffers 7.10%, SLVT 1.58%, utilization 55.3%). Our clock-tree check does not:
-the flops spread over 103.5 ps at SS against 60 ps, because one clock net of
-the tree stage (`delaynet_13_clk`, into bank 1's read clock) was routed over
-276 um where R18's took 117 um between the same cells, and bank 1's read
-registers come 72 ps after the mean. R18 (R14's layout with the ECO of commits
-6385440 and 77413d7, stages no longer what `make` builds) passes both sign-off
-(+11.7 ps, +6.6 ps) and the clock-tree check (55.8 ps).
+capture and shift in each), on run R25, both runs recorded in
+`runs/signoff.csv`, and our clock-tree check and layout metrics pass on the
+same layout. R25 is R23's build folder up to the tree stage (commit bcda942's
+stages) with the global-route stage of commit be183f0 and the detailed route,
+ECO, final stage and views of commit f0ce5c7, run with the Makefile's
+commands. Its global route routes the clock nets alone in a session of their
+own and gives a clock net those guides back where the route of all nets takes
+it over 20 um further: R23's route had taken `delaynet_13_clk`, into bank 1's
+read clock, over 276 um around SRAM column 0 (R25: 116.7 um), and R23's flops
+spread over 103.5 ps at SS against 60 ps (R25: 53.3 ps; routing record,
+section G8 and R25). Its ECO swaps thresholds on each round's routed result
+(commit edca0f1), which changes no wire, and keeps the tree's nets as routed
+(commit dd0ee6a). Sign-off reads setup +15.0 ps at SS and hold +6.7 ps at FF;
+our layout metrics read hold buffers 7.09%, SLVT 1.90%, utilization 55.2%.
 
 Open:
 - The partition's timing views come from `write_timing_model`, which leaves the
@@ -123,15 +121,19 @@ Open:
   views, so flat timing, which reads both netlists, is the check of the
   boundaries; on the current partition it has run on R19's route, before
   the top's ECO (below).
-- The partition's clock-tree target (flops within 60 ps at every corner) is
-  missed on R23 (103.5 ps at SS), which `make` builds; the cause is one
-  detoured clock net of the tree stage, which the ECO's clock steps cannot
-  reach (routing record, section R22 and R23). A rerun of the global route
-  with critical nets first routed it the same. R18 meets it.
-- The top is being laid out on R23 with `make route-top` at commit edca0f1
-  (run R24, from synthesis). It reached its detailed route in this session and
-  has no ECO, final stage or sign-off yet, so no figure of it is in this
-  README or the runs table.
+- The top on R23 (run R24, `make route-top` at commit edca0f1 from synthesis
+  to the scan-input repair) routed with no violation; its input to the ECO
+  read setup -126.5 ps and hold -20.0 ps on its extraction. Its first ECO
+  round failed its estimate check (hold -99.3 ps): a tree net of the top,
+  whose pins the round's clock step and legalization had changed, was laid on
+  M2 and M3 by the incremental route (101.6 ps of wire at FF). Commit dd0ee6a
+  keeps the tree's nets as routed (delay stages behind leaf drivers, unchanged
+  cells held in place), and with it the round passed the check and routed its
+  changes with no violation: setup -48.5 ps and hold -33.9 ps after its
+  threshold swaps, hold still worse than its input on the texture input
+  registers, so the stage began a route of every net, which was stopped for
+  time (routing record, section R24's first ECO round). R24 has no final stage
+  or sign-off, and it stands on R23's partition, which R25 replaces.
 - The top has no final stage or sign-off on a current partition (run R19:
   R17's database up to its global route,
   detailed route of commit 9f2dd6a on R18's views, 1 h 50 min, no routing
@@ -213,10 +215,12 @@ Open:
   of the strip, would give those cells back.
 
 The top is not signed off. Every miss stands in `signoff/pending` with its
-figure. The partition's figures come from run R23: commit bcda942's stages up
-to the scan-input repair (R21, `make route-quadrant` from an empty build
-folder; the same files at commit b4ffce1) with the ECO, final stage and views
-of commit edca0f1, in R21's build folder. R18's figures come from commit
+figure. The partition's figures come from run R25: commit bcda942's stages up
+to the tree stage (R21, `make route-quadrant` from an empty build folder; the
+same files at commit b4ffce1) with the global route of commit be183f0 and the
+later stages of commit f0ce5c7. R23's figures, where a row names R23, come
+from R21's stages up to the scan-input repair with the ECO, final stage and
+views of commit edca0f1. R18's figures come from commit
 1e8a5fd's stages up to detailed routing (R14) with the ECO's first round of
 commit 6385440 (R16) and its second round, final stage and views of commit
 77413d7. The rounds before commit edca0f1 did not finish on R21's route (R21,
