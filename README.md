@@ -43,7 +43,7 @@ every run, and the clock-tree and routing record (`runs/routing.rst`) the
 details. The bench and mutant figures come from `signoff run --only` on the
 RTL of commit c142566 with the bench of commit df4f362, the partition's from
 its whole `signoff run` in both workloads on run R25 (the partition as `make`
-builds it at commit f0ce5c7 from the tree stage on, recorded in
+builds it at commit f0ce5c7 after the tree stage, recorded in
 `runs/signoff.csv`; R18's figures,
 where a row names R18, from R14's route with the ECO of commits 6385440 and
 77413d7), the top's
