@@ -69,7 +69,6 @@ proc restore_clock_guides {alone margin_um} {
   puts "Clock nets given the guides of their own route: $restored"
 }
 
-
 # Run on its own (not sourced by grt.tcl): the route of the clock nets alone on the tree stage's
 # database, written out for grt.tcl
 if {![info exists ::clock_guides_procs_only]} {

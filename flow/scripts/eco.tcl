@@ -441,21 +441,18 @@ report_worst_slacks Repaired
 # round the legalization moved cells by up to 2.8 um (248.9 um in all), and every net of a moved
 # cell lost its wires with the repair's own (1,178 nets routed again), clock nets among them: a tree
 # buffer moved by one row took its long input net onto M2 and M3 (clock_layers.tcl).
-set ::locked_cells {}
-set locked 0
+set locked_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
   if {[dict get $masters_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
   $inst setPlacementStatus LOCKED
-  lappend ::locked_cells $inst
-  incr locked
+  lappend locked_cells $inst
 }
-puts "Cells held in place for the legalization: $locked"
+puts "Cells held in place for the legalization: [llength $locked_cells]"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-foreach inst $::locked_cells { $inst setPlacementStatus PLACED }
-set ::locked_cells {}
+foreach inst $locked_cells { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # The wires of every net whose pins the repair changed or moved go, and the global router routes
