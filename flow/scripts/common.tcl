@@ -278,21 +278,31 @@ proc repair_hold {margin {setup_margin 0.0}} {
   puts "repair_hold: [llength $held] port nets held"
 }
 
-# A buffer right at one input pin: the pin moves to the buffer's output net, the buffer sits
-# offset_um west of the pin, and the new net takes the signal type given. Clock buffers and the
-# ECO's hold cells at failing pins are made here. Returns the buffer.
+# A buffer at one pin, on a new net of the signal type given. At an input pin the buffer drives the
+# pin from its net and sits offset_um west of it; behind an output pin the pin drives the buffer
+# alone, the buffer drives the net, and it sits offset_um east of the pin's cell. Clock buffers,
+# the ECO's delay stages behind clock drivers and its hold cells at failing pins are made here.
+# Returns the buffer.
 proc insert_pin_buffer {pin master name sig_type offset_um} {
   set block [ord::get_db_block]
   set net [$pin getNet]
+  set behind [$pin isOutputSignal]
   set box [$pin getBBox]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set out [odb::dbNet_create $block ${name}_net]
-  $out setSigType $sig_type
+  set link [odb::dbNet_create $block ${name}_net]
+  $link setSigType $sig_type
   $pin disconnect
-  $pin connect $out
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out
-  $buffer setLocation [expr {[$box xMin] - [dbu $offset_um]}] [$box yMin]
+  $pin connect $link
+  if {$behind} {
+    [$buffer findITerm A] connect $link
+    [$buffer findITerm Y] connect $net
+    lassign [[$pin getInst] getLocation] x y
+    $buffer setLocation [expr {$x + [dbu $offset_um]}] $y
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $link
+    $buffer setLocation [expr {[$box xMin] - [dbu $offset_um]}] [$box yMin]
+  }
   $buffer setPlacementStatus PLACED
   return $buffer
 }

@@ -253,23 +253,6 @@ proc mend_late_clock_pins {limit} {
 # tree's net above the driver, which lost its wires, and one of those nets, 120 um long, was laid
 # on M2 and M3 by the incremental route (clock_layers.tcl). Behind the driver only the leaf net
 # changes, which routes on the signal layers anyway.
-proc insert_clock_buffer_behind {inst name} {
-  set block [ord::get_db_block]
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  set buffer [odb::dbInst_create $block [$inst getMaster] $name]
-  set link [odb::dbNet_create $block ${name}_net]
-  $link setSigType CLOCK
-  $output disconnect
-  $output connect $link
-  [$buffer findITerm A] connect $link
-  [$buffer findITerm Y] connect $net
-  lassign [$inst getLocation] x y
-  $buffer setLocation [expr {$x + [dbu 2.0]}] $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
 proc mend_early_clock_pins {limit} {
   set mean [mean_clock_arrival clk slow]
   set arrivals [register_arrivals]
@@ -295,7 +278,7 @@ proc mend_early_clock_pins {limit} {
     set label [string map {/ _ . _ \\ "" \[ _ \] _} $name]
     set buffer_name early_delay_eco_$label
     for {set serial 0} {[$block findInst $buffer_name] ne "NULL"} {incr serial} { set buffer_name early_delay_eco_${serial}_$label }
-    insert_clock_buffer_behind [$driver getInst] $buffer_name
+    insert_pin_buffer $driver [[[$driver getInst] getMaster] getName] $buffer_name CLOCK 2.0
     puts [format "Clock net %s: %d registers, latest %.1f ps at SS, %.1f ps before the mean; %s behind %s" \
       $name [llength $values] $latest [expr {$mean - $latest}] $buffer_name [[$driver getInst] getName]]
     incr added
