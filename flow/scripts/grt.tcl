@@ -1,6 +1,13 @@
 # Global routing, then repair on its parasitics
 
 source flow/scripts/common.tcl
+# The route of nets alone, in a session of its own (below)
+set ::nets_alone_procs_only 1
+source flow/scripts/nets_alone.tcl
+if {[catch {exec openroad -exit -no_init -threads 4 flow/scripts/nets_alone.tcl > $build_dir/nets_alone.log 2>@1} message]} {
+  stage_error "the route of nets alone failed: $message (see $build_dir/nets_alone.log)"
+}
+source $build_dir/guides_alone.tcl
 read_db $build_dir/cts.odb
 read_corner_views
 set block [ord::get_db_block]
@@ -18,7 +25,7 @@ set_max_fanout 24 [current_design]
 # did not converge; holding back 10% (flow/scripts/grt_layers.tcl) left 742 after two passes.
 #
 # At the partition each clock net keeps the guides of a route of the clock nets alone wherever the
-# route of all nets takes it over 20 um further (restore_clock_guides, at the end of this stage).
+# route of all nets takes it over 20 um further (restore_guides, at the end of this stage).
 # Routed with the rest, a clock net takes its share of each congested edge like any net: on R23's
 # tree-stage database the router sent delaynet_13_clk, a BUFx16f 94 um from bank 1's read-clock
 # buffer in the channel between SRAM columns 0 and 1, west over SRAM column 0 and back (190.4 um
@@ -31,21 +38,24 @@ set_max_fanout 24 [current_design]
 # router in its first incremental route of a clock net (GRT-0183, heap underflow during 3D maze
 # routing, run R25's first tries), and a route of the clock nets alone in this session left the
 # later routes of all nets congested (GRT-0116). So the clock nets are routed alone in a session of
-# their own (clock_guides.tcl), the route of all nets stands for the repairs here, and the clock
+# their own (nets_alone.tcl), the route of all nets stands for the repairs here, and the clock
 # nets' own guides go in only for the detailed route. At the top the order made no difference
 # worth having (G8 on R24's tree-stage database: its registers over 72.3 against 65.9 ps, setup
 # -257.2 against -250.7 ps, hold -51.4 against -61.9 ps): its tree's nets run in the strip north
 # of the partitions and meet no channel.
-set ::clock_guides_procs_only 1
-source flow/scripts/clock_guides.tcl
-if {$level eq "vrf_quadrant"} {
-  if {[catch {exec openroad -exit -no_init -threads 4 flow/scripts/clock_guides.tcl > $build_dir/clock_guides.log 2>@1} message]} {
-    stage_error "the route of the clock nets alone failed: $message (see $build_dir/clock_guides.log)"
-  }
-  source $build_dir/clock_guides_alone.tcl
-}
+# At the top the climbing nets (texture_data and texture_mask, from their port buffers on the south
+# edge over a partition to the strip north of it) are what is routed alone, with the channels
+# between the partitions and the strips at the die's edges shut (nets_alone.tcl), and each one that
+# the route of all nets takes up a channel is held through the repairs and gets its own guides,
+# up M7 over a partition, at the end (hold_climbs_off_course, give_back_guides). On
+# R24's detailed route 106 of the 1,056 climbed off M7; texture_data[0] ran 176 um of M3
+# up the 1.3 um strip west of partition 0 and 49 um of M2 (7.1 kohm, 45.5 fF on its extraction):
+# 193.6 ps of wire at SS with 585 ps of slew at its input mux, which the global route's estimate
+# had put at 125.5 ps, and its register missed setup by 126.5 ps, the worst of the level. G5 shut
+# the edge strips for the route of all nets, and 149 nets took the channels instead.
 pin_access
 global_route -congestion_report_file $build_dir/congestion.rpt -verbose
+set held_climbs [expr {$level eq "vrf_top" ? [hold_climbs_off_course $::guides_alone 40.0] : {}}]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -112,7 +122,9 @@ if {$level eq "vrf_top"} {
 } else {
   repair_design
 }
-repair_timing -setup -repair_tns 100 -setup_margin 5
+# With the climbs off course held, no pin swap at the top: the placement stages' setup repair
+# stopped with ODB-0372 on a pin swap while these nets were held (cts.tcl)
+repair_timing -setup -repair_tns 100 -setup_margin 5 {*}[expr {[llength $held_climbs] ? "-skip_pin_swap" : ""}]
 # The resizer's hold repair re-routes globally after each of its moves, and at the top it had not
 # finished 1,951 endpoints after 40 minutes (run R9). There the failing pins get their hold cells
 # first (hold_at_pins.tcl), and the resizer takes what is left.
@@ -167,6 +179,8 @@ report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area
 
 if {$level eq "vrf_quadrant"} {
-  restore_clock_guides $::clock_guides_alone 20.0
+  restore_guides $::guides_alone 20.0
+} else {
+  give_back_guides $::guides_alone $held_climbs
 }
 write_db $build_dir/grt.odb

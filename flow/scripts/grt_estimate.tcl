@@ -11,10 +11,15 @@ set ::clock_tree_built 1
 read_mode_sdc func
 source $platform_dir/setRC.tcl
 source flow/scripts/grt_layers.tcl
-unset_case_analysis [get_ports scan_enable]
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
+# Port budgets again on these estimates, as the global-route stage and sign-off take them: read
+# before them, the reference register was picked with no wire, and on R24's route the texture
+# inputs' budgets started 57 ps later than on the extraction (969.8 against 912.4 ps at SS).
+read_mode_sdc func
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_enable]
 puts [format "GLOBAL_ROUTE_ESTIMATE setup %.2f hold %.2f" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 # With ESTIMATE_CELLS_OUT set, the ECO's own data-path cells (hold_pin_N and slew_mid_N) on the
