@@ -75,6 +75,9 @@ G7   vrf_quadrant  wip      global route        --         --        --     0   
 R24  vrf_top       dd0ee6a  ECO, first round    -48.5 ps   --        -33.9  0         0    --          hold worse than input: stopped
 G8   both          wip      global route        -51.3 ps   --        -6.0   0         --   --          partition clocks alone: spread 42.4 ps
 R25  vrf_quadrant  f0ce5c7  ECO, sign-off       +15.0 ps   0         +6.7   0         0    3,478       clock nets' own guides: PASS, tree 53.3
+R26  vrf_top       3855ab6  global route        -18.5 ps   -0.41 ns  -26.1  0         --   --          R25's views; 119 climbs off M7 (guides)
+G9   vrf_top       wip      global route        --         --        --     0         --   --          climbing nets alone: two router stops
+R27  vrf_top       4d574ca  detailed route      -36.5 ps   --        -44.0  0         0    --          routed: 42 climbing nets off M7
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -266,3 +269,22 @@ stage and views of commit f0ce5c7 (the same files as be183f0 but the ECO),
 run by hand with the Makefile's commands in a build folder of its own; its
 figures are sign-off's (setup at SS, hold at FF, every mode), both workloads'
 sign-off is recorded, and its area is the layout metrics' count.
+R26 is the top laid out again on R25's partition at commit 3855ab6, from its
+floorplan, with the Makefile's commands run by hand in a build folder of its
+own holding R25's partition; its figures are its global-route stage's own
+estimate after the repairs (setup at SS, hold at either corner in func). Its
+detailed route was stopped after 50 minutes to give the machine to R27, so
+it has no routed figures.
+G9 ran variants of the top's global-route stage on the tree-stage databases of
+R24 and R26 (working tree): the climbing nets routed alone with M6 as their
+lowest layer, alone with the channels shut (a congestion stop after 15
+minutes, then through with the 51 nets that have a pin in a channel left
+out), their guides given back after the stage's repairs, and the other nets
+routed around them in the same session (stopped with signal 11) and in a
+session of its own (stopped with GRT-0183). Its figures are counts of guides;
+no variant reached a timed result.
+R27 is R26's build folder up to the tree stage with the global-route stage of
+commit 4d574ca (run from a working copy that differs from it only in a
+comment and in a branch for held nets whose pins change, which did not occur)
+and the detailed route and later stages of that commit, by hand with the
+Makefile's commands; its figures are its detailed route's own extraction (setup at SS, hold at either corner in func, scan_enable free), the ECO's input, and its first ECO round's where the routing record names them.

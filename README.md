@@ -14,8 +14,9 @@ The picture is the routed top (run R7 of the runs table): the four partitions
 in a row along the south edge, the texture SRAMs above them, and the top's
 strip to the north. The pink M7 wires climb over each partition from the
 texture pins on the south edge to the texture SRAMs, as the floorplan intends.
-The routed partition is in `runs/vrf_quadrant_route.png` (run R25), and R19's
-detailed route of the top on it, before its ECO, in `runs/vrf_top_r19_route.png`.
+The routed partition is in `runs/vrf_quadrant_route.png` (run R25), and R27's
+detailed route of the top on it, before its ECO, in `runs/vrf_top_r27_route.png`:
+the climbs over the partitions on M7, and the 42 that still take a channel.
 
 The design is described in `doc/`: the specification (floorplan, clocking,
 pipeline and the derivation of sizes and budgets), the interface (every port and
@@ -48,10 +49,10 @@ builds it at commit f0ce5c7 after the tree stage, recorded in
 where a row names R18, from R14's route with the ECO of commits 6385440 and
 77413d7), the top's
 sign-off figures from its whole runs on R7, and the flat and whole-design
-figures from our own scripts: on R19's detailed route (the top routed on R18's
-partition, before its ECO, with R18's final netlist and parasitics) where the
-row names R19, else on the final netlists of R4 and R7. R19 has no final
-stage or sign-off yet; its first ECO round (E12) failed its own check.
+figures from our own scripts: on R27's detailed route (the top laid out again
+on R25's partition, before its ECO, with R25's final netlist and parasitics)
+where the row names R27, else on R19's route or the final netlists of R4 and
+R7 where the row names them. R27 has no final stage or sign-off yet: its first ECO round (commit 4d574ca's: 287 hold cells at failing pins, 30 delay stages behind early clock drivers, one SRAM clock stage) was routing its changes when these records were written (five passes of the detailed route, 20 violations left), so it has no figures here; the second and third rounds, with the partition views of commit 9649b68, and the final stage follow it in the same build folder.
 
 | target | goal | measured | run |
 |---|---|---|---|
@@ -63,13 +64,13 @@ stage or sign-off yet; its first ECO round (E12) failed its own check.
 | partition utilization | 53% when placement starts | 52.9% at placement, 55.2% routed | R25 |
 | partition setup at SS, routed | met | +15.0 ps in every mode (sign-off; R23: +3.8 ps) | R25 |
 | partition hold at SS and FF, routed | met | +6.7 ps at FF in every mode (sign-off; R23: +3.0 ps) | R25 |
-| top setup and hold, routed | met | R19's route before its ECO, on its own extraction in func: setup -96.6 ps (33 endpoints, texture input registers of bits 0 to 8 the worst), hold -40.2 ps (1,151 endpoints, 1,020 of them the partitions' `result_data` pins); after its first ECO round, routed (E12): setup -129.3 ps, hold -43.4 ps, so the stage failed; last sign-off (R7): setup -185.9 ps, hold -16.0 ps in func and -51.1 ps in capture and shift | R19, E12, R7 |
-| flat setup at SS | met | -166.05 ps on R19's route before its ECO (a top command register into partition 0, 968 ps of slew on the top's net); R4 with R7: -256.4 ps | R19 |
-| flat hold at SS and FF | met | -43.50 ps at FF in func and capture, -67.49 ps at SS in capture and shift, on R19's route before its ECO; R4 with R7: -10.0 ps func, -51.1 ps capture and shift | R19 |
-| scan chains | 16, lengths within 2% | 16, 1,558 to 1,559 flops (0.06%) | R7 |
-| shift clock arrivals | 100 ps spread, 1.0 ns +/- 100 ps offsets | on R19's route before its ECO (R18 with R19): phase 0 over 87.6 / 88.5 / 89.3 ps at SS / TT / FF, phases 1 to 3 over 55.9 ps at most, offsets 915.6 to 1,064.0 ps, no miss (R4 with R7: 15 misses) | R19 |
-| SLVT share of cells | at most 35% | partition 1.90% (R25); top 10.53%, whole design 4.20% on R19's route before its ECO | R25, R19 |
-| hold buffers | under 10% of cell area | partition 7.09% (R25; R23 7.10%); top 9.42%, whole design 7.69% on R19's route before its ECO (R4 with R7: 11.97%, a miss) | R25, R19 |
+| top setup and hold, routed | met | R27's route before its ECO, on its own extraction in func: setup -36.5 ps, hold -44.0 ps (R24 on R23's partition: -126.5 and -20.0 ps); its first ECO round was still routing; last sign-off (R7): setup -185.9 ps, hold -16.0 ps in func and -51.1 ps in capture and shift | R27, R7 |
+| flat setup at SS | met | -182.62 ps in func and capture on R27's route before its ECO (`u_command0/row_n[8]` into a partition 0 SRAM address: the top's BUFx3 drives 244 um of M2 into the partition's pin at 954.7 ps of slew, which the partition's view did not limit until commit 9649b68); R19: -166.05 ps; R4 with R7: -256.4 ps | R27 |
+| flat hold at SS and FF | met | on R27's route before its ECO and its scan-input repair: -35.10 ps at FF in func (`u_command2/write_n[1]` into a partition 2 SRAM), -95.34 ps at SS in capture and shift (the scan hop from `u_ring_core.snapshot[3]` into the ring's `snapshot_copy[5]`, which that repair mends in shift), -59.84 ps at FF there; R19: -43.50 ps and -67.49 ps | R27 |
+| scan chains | 16, lengths within 2% | 16, 1,558 to 1,559 flops (0.06%), chains 12 to 15 ending on `u_ring_core` counters of the core domain (scan stage of R26, which R27 keeps) | R27 |
+| shift clock arrivals | 100 ps spread, 1.0 ns +/- 100 ps offsets | on R27's route before its ECO: phase 0 over 120.6 / 105.8 / 97.1 ps at SS / TT / FF (`texture_buffer.input_data[34]` early at 772.9 ps at SS), offsets 889.2 to 1,145.3 ps, 6 misses; R19 had none | R27 |
+| SLVT share of cells | at most 35% | partition 1.90% (R25); top 10.41%, whole design 4.76% on R27's route before its ECO | R25, R27 |
+| hold buffers | under 10% of cell area | partition 7.09% (R25; R23 7.10%); top 9.96% (7,691 cells, 733.2 of 7,360.7 um2), whole design 8.09% on R27's route before its ECO, whose first round adds 287 hold cells (R4 with R7: 11.97%, a miss) | R25, R27 |
 | clock-pin slew at TT | at most 60 ps | partition 42.1 ps (sign-off, R25); top 63.0 ps on 4 of 7,501 pins (miss, R7) | R25, R7 |
 | partition port register skew | at most 50 ps | 23.7, 20.4, 18.9 ps at SS, TT, FF (sign-off) | R25 |
 | partition clock tree | flops within 60 ps, mean insertion at most 600 ps, every corner | 53.3, 47.1, 43.7 ps spread and 441.4, 328.1, 265.3 ps insertion at SS, TT, FF (`clock_tree.py --levels vrf_quadrant`); R23: 103.5, 92.8, 86.2 ps (miss) | R25, R23 |
@@ -121,39 +122,29 @@ Open:
   views, so flat timing, which reads both netlists, is the check of the
   boundaries; on the current partition it has run on R19's route, before
   the top's ECO (below).
-- The top on R23 (run R24, `make route-top` at commit edca0f1 from synthesis
-  to the scan-input repair) routed with no violation; its input to the ECO
-  read setup -126.5 ps and hold -20.0 ps on its extraction. Its first ECO
-  round failed its estimate check (hold -99.3 ps): a tree net of the top,
-  whose pins the round's clock step and legalization had changed, was laid on
-  M2 and M3 by the incremental route (101.6 ps of wire at FF). Commit dd0ee6a
-  keeps the tree's nets as routed (delay stages behind leaf drivers, unchanged
-  cells held in place), and with it the round passed the check and routed its
-  changes with no violation: setup -48.5 ps and hold -33.9 ps after its
-  threshold swaps, hold still worse than its input on the texture input
-  registers, so the stage began a route of every net, which was stopped for
-  time (routing record, section R24's first ECO round). R24 has no final stage
-  or sign-off, and it stands on R23's partition, which R25 replaces.
-- The top has no final stage or sign-off on a current partition (run R19:
-  R17's database up to its global route,
-  detailed route of commit 9f2dd6a on R18's views, 1 h 50 min, no routing
-  violation). On its own extraction in func it has setup -96.6 ps at SS (33
-  endpoints: texture input registers of bits 0 to 8 the worst, the sequencer
-  queue's clock-gate enables, `candidate_match`) and hold -40.2 ps at FF
-  (1,151 endpoints, 1,020 of them the partitions' `result_data` pins). Its
-  first ECO round, run to its end with every net routed again (E12, commit
-  ea49d13), left setup -129.3 ps and hold -43.4 ps, worse than its input, so
-  the stage failed: the slew step's buffer on `texture_data[1020]` was meant
-  for the middle of a 165 um wire over partition 3 and was placed 80 um away
-  at its far end, and a hold cell followed (routing record, section E12 and
-  E13). Commit b4ffce1 leaves such nets unbuffered at the top and lists them
-  (17 of 21 nets over the slew limit on R19); its run of the round (E13) was
-  stopped by the kernel for memory in its route, beside the partition's own
-  run, so the change is not yet judged on a routed top. The last signed-off
-  figures of a top are R7's, on R4's partition: setup -185.9 ps at SS on 330
-  texture inputs, made by R7's ECO; hold -16.0 ps at FF in func and -51.1 ps
-  in capture and shift; 10 pins over the slew limit at SS; 4 clock pins at
-  63.0 ps at TT.
+- The top on R25's partition: R26 laid it out again from its floorplan
+  (commit 3855ab6; its detailed route was stopped for R27), and R27 takes
+  R26's tree stage with the global-route stage of commit 4d574ca, whose
+  climbing nets (`texture_data` and `texture_mask`) that the route of all
+  nets takes up a channel are held through the stage's repairs and get the
+  guides of a route of their own, up M7 (routing record, section R26, G9 and
+  R27). R27's detailed route took 1 h 34 min with no violation; 42 climbing
+  nets climb off M7 (R24: 106), and its extraction reads setup -36.5 ps and
+  hold -44.0 ps in func (R24 on R23: -126.5 and -20.0 ps). Its first ECO round (commit 4d574ca's: 287 hold cells at failing pins, 30 delay stages behind early clock drivers, one SRAM clock stage) was routing its changes when these records were written (five passes of the detailed route, 20 violations left), so it has no figures here; the second and third rounds, with the partition views of commit 9649b68, and the final stage follow it in the same build folder. R27 has
+  no final stage or sign-off, so the top's own checks below ran on its
+  route before the ECO. The last signed-off figures of a top are R7's, on
+  R4's partition: setup -185.9 ps at SS on 330 texture inputs, made by R7's
+  ECO; hold -16.0 ps at FF in func and -51.1 ps in capture and shift; 10 pins
+  over the slew limit at SS; 4 clock pins at 63.0 ps at TT.
+- The partition's timing views had no slew limit on their pins, so neither
+  the top's repairs nor its sign-off saw the wires into a partition: on R27's
+  route `u_command0`'s registers stand near x = 400 um and a BUFx3 drives
+  244 um of M2 to partition 0's `command_row[8]` at 954.7 ps of slew, and flat
+  setup reads -182.6 ps there. Since commit 9649b68 each input pin of the
+  views carries the kit's 320 ps limit; on R27's route the top then reads 55
+  pins over the limit against 17 (38 of them partition inputs: command rows
+  of partitions 0 and 3, scan inputs of partitions 1 to 3, `result_valid`).
+  The ECO's later rounds of R27 read these views; the partition's own sign-off is unchanged by them, and `make` builds them again.
 - The ECO's route of the changed nets alone stopped with DRT-1231 in every
   round from R14 to R19. The cause is found: SDFHx1's D, SE and SI pins carry
   an M2 shape, the detailed route stores wires that end on it away from the
@@ -167,13 +158,16 @@ Open:
   visits the whole level; on R21's second round the route of every net left
   11 ps more setup (E14), on R20's the two read alike (routing record,
   sections The pin-access stops of the ECO's route, and R21).
-- 111 of the top's 1,056 climbing nets climb on M3 or M5 (the die's edge
-  strips beside partitions 0 and 3, and the channels) instead of M7 on R19;
-  17 of them end over the slew limit. Obstructions on the edge strips (G5)
-  sent 38 more nets up the channels (setup -76.8 ps at the global route,
-  against -12.2 ps), and the resistance-aware global route (G6, as G3)
-  stopped the first repair after it with EST-0104, so neither is taken
-  (routing record, section G5 and G6).
+- The climbing nets: on R24's route 106 of the 1,056 climbed on M3 or M5 in
+  the channels or the die's edge strips instead of M7 (`texture_data[0]`:
+  176 um of M3, 193.6 ps of wire at SS, setup -126.5 ps), and R27 leaves 42.
+  Obstructions on the edge strips (G5) sent more nets up the channels, the
+  resistance-aware route (G6) stopped a repair with EST-0104, and routing the
+  other nets around the climbs (G9) stopped the global router (signal 11,
+  then GRT-0183), so commit 4d574ca holds the off-course nets through the
+  repairs instead. The global router, reading the given-back guides again in
+  a later session, estimates those nets without wire (a weakness of the
+  ECO's estimates; routing record, section R26, G9 and R27).
 - The texture inputs have a narrow window: at FF each needs about 60 ps of
   hold delay, since the reference and capture clocks are derated apart with no
   common-path credit, and at SS the straight climb over a partition leaves
@@ -184,9 +178,9 @@ Open:
   and their hold left to the ECO. On R19's route 17 texture input registers
   miss setup (bits 0 to 8 by 61.7 to 96.6 ps) and 67 miss hold.
 - Chains 12 to 15 of the top end on ring registers in R7 (R6's stitching):
-  four-state and crossings fail there. The scan stage of commit c1f2912 ends
-  them on core registers, as R9's scan stage did (chains of 1,558 to 1,559
-  flops), but no top with it has been routed, so neither check has run on it.
+  four-state and crossings fail there. R26's scan stage (R27 keeps it) ends
+  them on `u_ring_core` counters of the core domain, chains of 1,558 to 1,559
+  flops; neither check has run on a final layout with it.
 - The shift budgets of the partitions' slices and scan inputs count from the
   partitions' registers, since the top has no register on `scan_clk1` to
   `scan_clk3` (specification, section Partition budgets). Sign-off's port-budget
@@ -194,19 +188,26 @@ Open:
   `vrf_top:sdc`; tried again with signoff 1.6d on R19's route: 35 of 37 items
   pass, and the two shift-budget items fail for this reason); flat timing,
   which finds the partitions' registers, is the check of these budgets.
-- Flat timing on R19's route before its ECO (with R18's final netlist):
-  setup -166.05 ps at SS (a command from the top's `u_command0` into
-  partition 0, whose top-level net reaches the partition's port buffer at 968
-  ps of slew, one of the nets over the slew limit that the ECO mends), hold
-  -43.50 ps at FF in func and capture (a write mask into an SRAM of partition
-  3) and -67.49 ps at SS in capture and shift. The shift clock arrivals and
-  the clock-tree check pass on the same route (phase 0 over 87.6 ps at SS,
-  offsets 915.6 to 1,064.0 ps). All three judge final layouts and run again
-  on the final top. R4 with R7 read setup -256.4 ps, hold -51.1 ps in the
-  test modes and phase 0 over 146.2 ps.
-- Hold buffers of the whole design: 7.69% on R19's route before its ECO (R18
-  with R19; R4 with R7: 11.97%, a miss). The check judges the final layouts,
-  and the top's ECO adds hold cells, so it stays listed until a final top.
+- Flat timing on R27's route before its ECO (with R25's final netlist):
+  setup -182.62 ps at SS in func and capture (above), hold -35.10 ps at FF in
+  func (`u_command2/write_n[1]` into an SRAM of partition 2) and -95.34 ps at
+  SS in capture and shift: the scan hop from `u_ring_core.snapshot[3]` into
+  the ring's `snapshot_copy[5]`, whose clock comes 176 ps (late against early) after the core
+  register's there (R19: -67.49 ps; R7: -51.1 ps). The route was read before
+  the top's scan-input repair, which then found 87 scan inputs short of hold
+  in shift (worst -125.6 ps) and left none. The shift clock arrivals miss on the same route:
+  phase 0 spreads over 120.6 ps at SS (a texture input register early at
+  772.9 ps against partition 0's read registers at 893.6 ps) and the offsets
+  run from 889.2 to 1,145.3 ps (6 misses; R19 had none). Our clock-tree check
+  passes there (the partition's spread and insertion are judged, the top's
+  reported). All three judge final layouts and run again on the final top.
+- Hold buffers: the top alone holds 9.96% of its cell area in hold cells on
+  R27's route before the ECO (7,691 cells, 733.2 um2), the whole design
+  8.09%. Half of the top's (3,568 cells, 361.1 um2) sit on scan-input hops
+  between its own registers, 1,048 at the texture SRAMs' write data and 902
+  on `result_data` into the partitions (`hold_census.py` on R27's route), so
+  the top's chain order is where the share can come down, as ordering the
+  partition's chains by clock gate did there (C6). with the ECO's hold cells the share of a final top is likely to pass 10% unless the chain order changes, so the row stays listed.
 - Mutant survivors: the top's draw kills 27 of 30 (19 of 20 in control logic),
   and every survivor is answered in the test plan, section Mutants.
 - The top's cell count is about twice its plan: the enable of the texture
@@ -215,7 +216,12 @@ Open:
   of the strip, would give those cells back.
 
 The top is not signed off. Every miss stands in `signoff/pending` with its
-figure. The partition's figures come from run R25: commit bcda942's stages up
+figure. R27's figures come from R26's build folder up to the tree stage
+(commit 3855ab6's stages, on R25's partition) with the global-route stage,
+detailed route and ECO of commit 4d574ca, run with the Makefile's commands
+(its global route from a working copy that differs from that commit only in
+a comment and in a branch that did not run); the partition views that the
+ECO's later rounds read are those of commit 9649b68 (from its second round on). The partition's figures come from run R25: commit bcda942's stages up
 to the tree stage (R21, `make route-quadrant` from an empty build folder; the
 same files at commit b4ffce1) with the global route of commit be183f0 and the
 later stages of commit f0ce5c7. R23's figures, where a row names R23, come
