@@ -27,9 +27,13 @@ def settings(level):
     tcl = tkinter.Tcl()
     tcl.eval(f"cd {{{ROOT}}}")
     tcl.eval("source flow/scripts/common.tcl")
+    # A test may source a file of its own after the flow's settings, to see a check fail on a bad setting.
+    if os.environ.get("FLOORPLAN_SETTINGS_EXTRA"):
+        tcl.eval(f"source {{{os.environ['FLOORPLAN_SETTINGS_EXTRA']}}}")
     names = ["utilization_target", "utilization_window", "rtl_frozen", "macro_halo", "signal_layers",
              "top_signal_layer", "supply_pin_layer", "chains_per_quadrant", "chain_count", "chain_spread",
-             "synchronizer_pattern", "bank_pattern", "bank_orient", "pin_order_file", "sram_master"]
+             "synchronizer_pattern", "bank_pattern", "bank_orient", "pin_order_file", "sram_master",
+             "top_channel"]
     return {name: tcl.eval(f"set {name}") for name in names}
 
 
@@ -220,6 +224,20 @@ def check_level(data, config, quadrant_chains, report):
                         f"(target {100 * target:.0f}% at RTL freeze)", text)
     else:
         print(f"  info utilization: {text}")
+
+    # Channels between partitions: the requirement's 12 um at most, in the flow's setting and, at the
+    # top, between the placed partitions
+    channel_limit = 12.0
+    report.item(float(config["top_channel"]) <= channel_limit + 1e-6,
+                f"channels between partitions at most {channel_limit:.0f} um (flow setting top_channel)",
+                f"{float(config['top_channel']):.3f} um")
+    if level == "vrf_top":
+        partitions = sorted((m["box"] for m in data["macros"] if re.search(r"u_quadrant\d", m["name"])),
+                            key=lambda b: b[0])
+        gaps = [right[0] - left[2] for left, right in zip(partitions, partitions[1:])]
+        report.item(len(partitions) == 4 and all(g <= channel_limit + 1e-6 for g in gaps),
+                    f"channels between placed partitions at most {channel_limit:.0f} um",
+                    ", ".join(f"{g:.3f} um" for g in gaps) or f"{len(partitions)} partitions found")
 
     # Macros: inside the core, no overlap, keep-outs free of cells
     halo = float(config["macro_halo"])

@@ -172,9 +172,12 @@ def check_level(level, data, report, settings):
     low, high = settings["utilization_window"]
     report.item(low <= utilization <= high, f"utilization, {100 * low:.0f} to {100 * high:.0f}% "
                 f"(target {100 * target:.0f}% at RTL freeze)", text)
+    # The requirement sets the utilization at which placement starts; check_floorplan.py judges it on the
+    # placed database once the RTL is frozen. The routed figure grows with repair cells and is judged
+    # against the window alone.
     if settings["rtl_frozen"][0]:
-        report.item(abs(utilization - target) <= 0.01, f"utilization within 1% of the {100 * target:.0f}% target "
-                    "(RTL frozen)", f"{100 * utilization:.1f}%")
+        report.info("utilization at RTL freeze", f"{100 * target:.0f}% when placement starts, judged by "
+                    "check_floorplan.py on the placed database; the routed figure is judged against the window")
 
 
 def main():

@@ -19,4 +19,13 @@ cat $LOG
 for miss in "MISS bank 0 half 0 orientation" "MISS pin sides and layers" "MISS chains traced"; do
   grep -q "$miss" $LOG || { echo "FAIL: no '$miss'"; exit 1; }
 done
-echo "PASS: the check failed on the broken floorplan, as it must"
+
+LOG=build/pnr_test/check_wide_channel.log
+if FLOORPLAN_SETTINGS_EXTRA=tests/cases/check_floorplan_wide_channel.tcl \
+    python3 scripts/check_floorplan.py vrf_quadrant --db vrf_quadrant=$GOOD_DB > $LOG 2>&1; then
+  cat $LOG
+  echo "FAIL: the check passed channels of 12.096 um"
+  exit 1
+fi
+grep -q "MISS channels between partitions at most 12 um" $LOG || { cat $LOG; echo "FAIL: no channel miss"; exit 1; }
+echo "PASS: the check failed on the broken floorplan and on wide channels, as it must"

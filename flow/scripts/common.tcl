@@ -38,7 +38,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 # Floorplan
 set utilization_target 0.53
 set utilization_window {0.45 0.60}
-set rtl_frozen 0
+set rtl_frozen 1
 set core_margin 1.08
 set macro_halo 2.0
 set sram_width 33.25
@@ -49,7 +49,7 @@ set sram_clock_offset [expr {$level eq "vrf_top" ? 30.0 : 0.0}]
 set quadrant_south_band 48.06
 set quadrant_north_band 12.42
 set top_south_margin 4.05
-set top_channel 12.096
+set top_channel 11.664
 set top_strip 67.5
 set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
