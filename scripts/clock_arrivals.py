@@ -74,15 +74,18 @@ def judge(corner, pins):
         if spread > SPREAD_LIMIT:
             misses.append(f"MISS {corner} phase {phase} spread {spread:.1f} ps, over {SPREAD_LIMIT:.0f} ps"
                           f" ({first[1]} at {first[0]:.1f}, {last[1]} at {last[0]:.1f})")
-    for phase in range(PHASES - 1):
-        low, high = figures["phases"][phase], figures["phases"][phase + 1]
-        smallest = high["earliest"] - low["latest"]
-        largest = high["latest"] - low["earliest"]
-        figures["offsets"].append({"from": phase, "to": phase + 1,
+    # Phase 3 hands over to the phase-0 edge of the next shift cycle, one period later
+    for phase in range(PHASES):
+        following = (phase + 1) % PHASES
+        period = PHASES * PHASE_STEP if following == 0 else 0.0
+        low, high = figures["phases"][phase], figures["phases"][following]
+        smallest = high["earliest"] + period - low["latest"]
+        largest = high["latest"] + period - low["earliest"]
+        figures["offsets"].append({"from": phase, "to": following,
                                    "smallest": round(smallest, 2), "largest": round(largest, 2)})
         for label, offset in (("smallest", smallest), ("largest", largest)):
             if abs(offset - PHASE_STEP) > OFFSET_TOLERANCE:
-                misses.append(f"MISS {corner} {label} offset from phase {phase} to phase {phase + 1}"
+                misses.append(f"MISS {corner} {label} offset from phase {phase} to phase {following}"
                               f" {offset:.1f} ps, outside {PHASE_STEP:.0f} +/- {OFFSET_TOLERANCE:.0f} ps")
     return figures, misses
 

@@ -30,4 +30,19 @@ for miss in "MISS SS phase 0 spread" "MISS SS smallest offset from phase 0 to ph
   grep -q "$miss" $OUT/late.log || { echo "FAIL: no '$miss'"; exit 1; }
 done
 
-echo "PASS: the arrival check failed on late clocks, as it must"
+# Partitions 1 to 3 each a little later: every offset up to phase 3 holds, the hand-over from
+# phase 3 to the next phase 0 comes about 200 ps short at SS.
+status=0
+python3 scripts/clock_arrivals.py --quadrant-netlist $CASE/vrf_quadrant.v --top-netlist $CASE/vrf_top_wrapped_offset.v \
+  --quadrant-spef $OUT/spef/vrf_quadrant.spef --top-spef $OUT/spef/vrf_top_wrapped_offset.spef --sdc-dir $CASE/sdc \
+  --out $OUT/wrapped > $OUT/wrapped.log 2>&1 || status=$?
+cat $OUT/wrapped.log
+[ $status -eq 1 ] || { echo "FAIL: exit status $status on a short phase 3 hand-over, not 1"; exit 1; }
+grep -q "MISS SS smallest offset from phase 3 to phase 0" $OUT/wrapped.log \
+  || { echo "FAIL: no miss of the offset from phase 3 to phase 0"; exit 1; }
+if grep "^MISS" $OUT/wrapped.log | grep -v "offset from phase 3 to phase 0"; then
+  echo "FAIL: misses other than the phase 3 hand-over"
+  exit 1
+fi
+
+echo "PASS: the arrival check failed on late clocks and on a short phase 3 hand-over, as it must"

@@ -7,7 +7,7 @@ import re
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 PARTITION = "vrf_quadrant.v"
-NETLISTS = ("vrf_quadrant.v", "vrf_top.v", "vrf_top_late_clocks.v")
+NETLISTS = ("vrf_quadrant.v", "vrf_top.v", "vrf_top_late_clocks.v", "vrf_top_wrapped_offset.v")
 
 # Parasitic rules
 # Every node of a net gets the same capacitance, so a net's total grows with its fanout, and
