@@ -10,6 +10,7 @@
     "rtl/vrf_quadrant.sv",
     "rtl/vrf_clock_mux.sv",
     "rtl/vrf_reset_sync.sv",
+    "rtl/vrf_synchronizer.sv",
     "rtl/vrf_control_ring.sv",
     "rtl/vrf_ring_core.sv",
     "rtl/vrf_op_queue.sv",

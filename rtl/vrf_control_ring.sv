@@ -8,6 +8,7 @@
 module vrf_control_ring (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
+  input  logic        ring_state_reset_n,
   input  logic        ring_in,
   input  logic        ring_in_shift,
   input  logic        ring_in_capture,
@@ -24,28 +25,37 @@ module vrf_control_ring (
   logic [6:0]   threshold;
   logic [15:0]  enable;
   logic [79:0]  snapshot_copy;
-  logic         acknowledge_meta;
   logic         acknowledge_sync;
+  logic         answered;
   logic         exchange;
 
-  // Acknowledge synchronizer
-  always_ff @(posedge ring_clk) begin
-    acknowledge_meta <= acknowledge;
-    acknowledge_sync <= acknowledge_meta;
-  end
+  vrf_synchronizer u_acknowledge_sync (
+    .clk     (ring_clk),
+    .data_in (acknowledge),
+    .data_out(acknowledge_sync)
+  );
 
-  // The core has answered the current request level, so its snapshot is
-  // held and it reads the transfer register only after the request flips.
-  assign exchange = ring_reset_n & (request == acknowledge_sync);
+  // The registers take ring_state_reset_n, which asserts on a ring_clk edge, so that an
+  // assertion between edges never leaves some of them reset and others not while the
+  // transfer register loads from them.
+  assign exchange = ring_state_reset_n & (request == acknowledge_sync);
 
+  // The first answer after a reset is to a request made before it, so its snapshot is
+  // stale (or, after power-up, never loaded). We copy snapshots from the second on.
+  // The request stops flipping as soon as ring_rst_n asserts, so the core takes no transfer
+  // from the two edges before the registers see their reset.
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
+    if (!ring_state_reset_n) begin
       request <= 1'b0;
+      answered <= 1'b0;
       snapshot_copy <= '0;
-    end else begin
-      request <= ~acknowledge_sync;
-      if (exchange) begin
+    end else if (exchange) begin
+      if (answered) begin
         snapshot_copy <= snapshot;
+      end
+      if (ring_reset_n) begin
+        request <= ~request;
+        answered <= 1'b1;
       end
     end
   end
@@ -60,7 +70,7 @@ module vrf_control_ring (
 
   // Chain and registers
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
+    if (!ring_state_reset_n) begin
       chain <= '0;
       threshold <= vrf_pkg::THRESHOLD_RESET;
       enable <= '1;
@@ -74,6 +84,8 @@ module vrf_control_ring (
     end
   end
 
-  assign ring_out = chain[0];
+  // ring_reset_n asserts at once, so ring_out shows the chain's reset value from the
+  // assertion on, before the registers see their reset at a ring_clk edge.
+  assign ring_out = chain[0] & ring_reset_n;
 
 endmodule

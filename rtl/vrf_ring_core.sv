@@ -7,6 +7,7 @@
 module vrf_ring_core (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        counter_reset_n,
   input  logic        request,
   output logic        acknowledge,
   input  logic [6:0]  transfer_threshold,
@@ -22,16 +23,18 @@ module vrf_ring_core (
   input  logic        count_dropped_op
 );
 
-  logic             request_meta;
   logic             request_sync;
   logic             exchange;
   logic [4:0]       count_event;
   logic [4:0][15:0] counter;
 
-  // Request synchronizer and acknowledge
+  vrf_synchronizer u_request_sync (
+    .clk     (clk),
+    .data_in (request),
+    .data_out(request_sync)
+  );
+
   always_ff @(posedge clk) begin
-    request_meta <= request;
-    request_sync <= request_meta;
     acknowledge <= request_sync;
   end
 
@@ -57,11 +60,13 @@ module vrf_ring_core (
     end
   end
 
-  // Saturating counters, in the field order of the chain
+  // Saturating counters, in the field order of the chain. They take counter_reset_n, which
+  // asserts on a clk edge, so that the snapshot never copies a counter that is reset in
+  // some bits and not yet in others.
   assign count_event = {count_dropped_op, count_texture_slot, count_hazard_stall, count_texture_stall, count_op_stall};
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!counter_reset_n) begin
       counter <= '0;
     end else begin
       for (int index = 0; index < 5; index++) begin

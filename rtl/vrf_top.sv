@@ -120,6 +120,30 @@ module vrf_top
     .sync_reset_n(ring_reset_n)
   );
 
+  // Resets that assert on a clock edge, for registers whose values another register without
+  // reset copies: the ring's registers (into the transfer register) and the stall counters
+  // (into the snapshot). An assertion between edges must not reset some of their flops one
+  // edge before the others.
+  logic ring_state_sync_n;
+  logic ring_state_reset_n;
+  logic counter_sync_n;
+  logic counter_reset_n;
+
+  vrf_synchronizer u_ring_state_sync (
+    .clk     (ring_core_clk),
+    .data_in (ring_rst_n),
+    .data_out(ring_state_sync_n)
+  );
+
+  vrf_synchronizer u_counter_reset_sync (
+    .clk     (core_clk),
+    .data_in (rst_n),
+    .data_out(counter_sync_n)
+  );
+
+  assign ring_state_reset_n = test_mode ? ring_rst_n : ring_state_sync_n;
+  assign counter_reset_n = test_mode ? rst_n : counter_sync_n;
+
   // Control ring
   logic        request;
   logic        acknowledge;
@@ -138,6 +162,7 @@ module vrf_top
   vrf_control_ring u_control_ring (
     .ring_clk          (ring_core_clk),
     .ring_reset_n      (ring_reset_n),
+    .ring_state_reset_n(ring_state_reset_n),
     .ring_in           (ring_in),
     .ring_in_shift     (ring_in_shift),
     .ring_in_capture   (ring_in_capture),
@@ -153,6 +178,7 @@ module vrf_top
   vrf_ring_core u_ring_core (
     .clk                (core_clk),
     .reset_n            (core_reset_n),
+    .counter_reset_n    (counter_reset_n),
     .request            (request),
     .acknowledge        (acknowledge),
     .transfer_threshold (transfer_threshold),

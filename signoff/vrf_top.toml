@@ -62,7 +62,7 @@ reason = "held through the handshake and loaded on the other side only after its
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion and two-stage synchronous release in each domain"
+reason = "asynchronous assertion and two-stage synchronous release in each domain, and a two-flop synchronizer of each reset pin for the registers that take their reset on a clock edge"
 
 [[crossing]]
 scheme = "other"
