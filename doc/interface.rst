@@ -14,12 +14,15 @@ Conventions
 Every signal is active high unless its name ends in ``_n``. All core ports are
 sampled and driven on the rising edge of ``clk``. Cycle *n* is the clock period
 that ends with edge *n + 1*. A transfer on a valid/ready port happens in a cycle
-in which both valid and ready are high. Registers are numbered 0 to 31 and thread
+in which both valid and ready are high. A source may change or withdraw an offer
+in any cycle without a transfer. Registers are numbered 0 to 31 and thread
 groups 0 to 15. Lane *l* of a 1,024-bit bus is bits ``32*l+31`` to ``32*l``, and
 bit *l* of a lane mask belongs to lane *l*.
 
-The ALU latency ``ALU_LATENCY`` is a design constant (planned 8). The testbench
-reads it as ``vrf_pkg::ALU_LATENCY``.
+The delivered block has an ALU latency ``ALU_LATENCY`` of 8 and 3 collector
+entries per source slot (``COLLECTOR_ENTRIES``). A build may set 7 to 10 and 1
+to 3 with the macros ``VRF_ALU_LATENCY`` and ``VRF_COLLECTOR_ENTRIES``. The
+testbench reads both from ``vrf_pkg``.
 
 Top-level ports
 ---------------
@@ -129,8 +132,9 @@ port                   dir    width  meaning
 A return writes ``texture_data`` to one register in the lanes of
 ``texture_mask``. Returns are accepted whatever the thread-group enables are.
 Up to 64 returns can be held. ``texture_ready`` is low while 64 returns are held
-(the input register counts as one of them), in reset, and until the first ring
-transfer after a core reset has landed (see Resets).
+(the input register counts as one of them), in a cycle in which a drain read of
+the buffer keeps a return in the input register, in reset, and until the first
+ring transfer after a core reset has landed (see Resets).
 
 Control ring
 ~~~~~~~~~~~~
@@ -142,7 +146,7 @@ port                   dir    width  meaning
 ``ring_in_shift``      in     1      shift the chain by one bit
 ``ring_in_capture``    in     1      load the chain from the ring's registers
 ``ring_in_update``     in     1      load the ring's registers from the chain
-``ring_out``           out    1      registered, the last bit of the chain
+``ring_out``           out    1      the last bit of the chain, low while ``ring_rst_n`` is low
 =====================  =====  =====  =====================================================
 
 All ring ports are sampled and driven on the rising edge of ``ring_clk``. Rings
@@ -246,23 +250,38 @@ bits        field              reset       meaning
 22:7        ``enable``         all ones    thread-group enables, bit 7 for group 0
 38:23       ``op_stall``       0           cycles with ``op_valid`` high and ``op_ready`` low
 54:39       ``texture_stall``  0           cycles with ``texture_valid`` high and ``texture_ready`` low
-70:55       ``hazard_stall``   0           issue slots left empty while the bank's head op waited
-86:71       ``texture_slots``  0           issue slots left empty to drain a return
+70:55       ``hazard_stall``   0           issue slots in which the bank had a candidate that did not
+                                           issue, for any reason other than the threshold
+86:71       ``texture_slots``  0           issue slots that a candidate able to issue gave up for the
+                                           threshold
 102:87      ``dropped_ops``    0           ops discarded because their group was disabled
 ==========  =================  ==========  ======================================================
+
+A bank's candidate in an issue slot is its queue head, or the op in the op
+input register when the queue is empty. A slot without a candidate counts in
+neither ``hazard_stall`` nor ``texture_slots``.
 
 Threshold and enable are written by update and read back by capture. The
 counters count in the core domain, stop at 65,535, and are cleared by a core
 reset. Capture returns the latest counter snapshot that has crossed to the
-ring domain, which is at most 8 ``ring_clk`` cycles old. A new threshold or
-enable reaches the core domain at most 8 ``ring_clk`` cycles after the update.
+ring domain, which is at most 8 ``ring_clk`` cycles old. After a ring reset,
+captures read zero counters until the first snapshot taken after the reset has
+crossed, at most 8 ``ring_clk`` cycles after the ring leaves reset. A new
+threshold or enable reaches the core domain at most 8 ``ring_clk`` cycles after
+the update. A ring reset within 8 ``ring_clk`` cycles after an update may keep
+that update from the core, which then takes the reset values.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
 asserted asynchronously and released through a two-stage synchronizer, so the
-logic leaves reset on the second rising edge of its clock after the release.
+logic leaves reset on the second rising edge of its clock after the release,
+and the third rising edge after the release is the first that acts on
+``ring_in_shift``, ``ring_in_capture`` and ``ring_in_update``. The ports
+follow an assertion at once: ``op_ready``, ``texture_ready`` and
+``operand_valid`` fall with ``rst_n``, and ``ring_out`` with ``ring_rst_n``.
+The registers behind them take the reset within two edges of their clock.
 
 ======================  ==========================================================================
 event                   outcome
@@ -273,9 +292,11 @@ core reset alone        every accepted op and held return is dropped, operand an
                         The ring keeps its registers. ``op_ready`` and ``texture_ready`` stay low
                         until the first ring transfer after the reset has landed, so the
                         core's copy then equals the ring's registers.
-ring reset alone        the chain and the ring's registers return to their reset values, and the
-                        next transfer carries them to the core. Core traffic goes on. The core
-                        keeps its earlier copy until that transfer lands.
+ring reset alone        the chain clears to all zeros and the ring's registers return to the
+                        reset values of the table above, which a capture then loads into the
+                        chain. The next transfer carries them to the core, within 8 ``ring_clk``
+                        cycles after the ring leaves reset. Core traffic goes on. The core keeps
+                        its earlier copy until that transfer lands.
 both                    as both rows above
 ======================  ==========================================================================
 
@@ -290,8 +311,8 @@ Minimum reset lengths. ``rst_n`` must be low for at least 4 ``clk`` cycles and
 covers the two synchronizer stages and one more edge that clears every
 pipeline register. A transfer between the domains needs no longer reset,
 because the handshake recovers from any state (see the specification, Control
-ring). After ``rst_n`` rises, the core accepts again within 16 ``ring_clk``
-cycles.
+ring). The core accepts again within 16 ``ring_clk`` cycles after ``rst_n`` rises, or
+after ``ring_rst_n`` rises where that is later.
 
 Partition ports
 ---------------

@@ -331,7 +331,10 @@ other round the loop. Data moves at both edges of the request.
 
 * Whenever the synchronized acknowledge equals the request, the ring loads the
   transfer register from its threshold and enable registers, copies the core's
-  snapshot, and flips the request.
+  snapshot, and flips the request. The first such exchange after a ring reset
+  answers a request made before the reset (or, after power-up, never made), so
+  its snapshot is not copied, and captures read zero counters until the next
+  exchange.
 * Whenever the synchronized request differs from the acknowledge, the core
   copies the transfer register into its own copy, takes a snapshot of the five
   counters into a held register, sets ``configured`` and flips the acknowledge.
@@ -346,7 +349,17 @@ forced transfer needs special logic. The transfer register and the core snapshot
 register are loaded only inside the handshake, and the core's request
 synchronizer and acknowledge have no reset, so a reset of either domain can't
 change a value while the other side samples it. Only the ring's request is
-reset. After a core reset the op and texture ports stay closed until the first
+reset. Both synchronizers are ``vrf_synchronizer`` instances, two flops that the
+flow keeps whole, side by side and with nothing else on the first stage's output.
+
+The resets assert asynchronously, but a register that takes its reset at a clock
+edge may see an assertion close to that edge one edge later than its neighbour.
+Registers that a register without reset copies therefore take a reset that
+asserts on a clock edge, from a ``vrf_synchronizer`` of the reset pin: the ring's
+chain, threshold, enable and handshake registers (copied into the transfer
+register) and the five counters (copied into the snapshot). ``ring_out`` is
+masked by the ring's asynchronously asserted reset, so it falls with
+``ring_rst_n``. After a core reset the op and texture ports stay closed until the first
 copy has landed, which takes under 3 ring cycles. A ring reset must last at
 least 4 ring cycles, which is much longer than the core's three-cycle
 synchronizer, so the core never sees a half-reset ring.
@@ -368,14 +381,16 @@ top's tree, which selects ``scan_clk`` q when ``test_mode`` and
 ``scan_clk0`` in shift. The ring registers take ``ring_clk`` when ``test_mode`` is
 0 and the top's clock otherwise, so capture runs every register on the core
 clock. Resets pass through ``vrf_reset_sync`` (asynchronous assertion, two-stage
-synchronous release, bypassed in ``test_mode`` so the tester controls reset).
+synchronous release, bypassed in ``test_mode`` so the tester controls reset), and
+the edge-asserted resets of the ring's registers and the counters through a
+``vrf_synchronizer``, also bypassed in ``test_mode``.
 
 Scan is full scan with the kit's SDFH flops, which have only QN, so chains
 invert. Chain j starts in partition ``j div 4`` (its chain ``j mod 4``) and ends in
 a segment of top registers. The crossing from phase k to phase 0 is captured at
 the next phase-0 edge, 4 - k ns later, so it needs no lockup latch. A chain never
-runs from the top into a partition. The reset synchronizers stay out of the
-chains.
+runs from the top into a partition. The flops of every synchronizer stay out of
+the chains.
 
 Partition clock tree
 --------------------
@@ -501,7 +516,7 @@ Floorplan
 ---------
 
 The outline is about 805 by 230 um (3.5:1) with the ALU on the south side. The
-partitions stand in a row along the south edge with channels of 12 um, and the
+partitions stand in a row along the south edge with channels of 11.664 um, and the
 top's strip of about 70 um lies to the north with texture SRAM q above quadrant q,
 the sequencer at the centre and the ring, clock and scan logic at the west end.
 Inside a partition the banks stand as columns of two SRAMs, banks 0 and 1 facing
@@ -517,8 +532,11 @@ to give 53%, and the outline is fixed at RTL freeze: core 187.92 x 154.17 um,
 die 190.08 x 156.33 um (52.9% as the stage counts it). The tree, repair and hold
 buffers come later, so the routed utilization is higher (56.0% in run R4); it is
 a figure to report, not a reason to widen the partition. The top's outline
-follows from four partitions in a row with 12 um channels, the texture SRAMs and
-the strip above: die 799.20 x 230.09 um (3.47:1). The 4 um margin below the
+follows from four partitions in a row with channels of 11.664 um, the texture
+SRAMs and the strip above: die 797.90 x 230.09 um (3.47:1). The channel is 27
+steps of the 0.432 um grid on which the partitions' origins stand, so that their
+pins fall on the top's M4 to M6 tracks, and the widest such channel under the
+12 um limit. The 4 um margin below the
 partitions holds the port buffers of the south pins and no register: the top's
 registers sit in the channels or the strip, where the clock tree reaches them.
 In run C8 the placer put 20 texture mask input registers in the margin, 170 um
