@@ -69,6 +69,8 @@ module vrf_sequencer
 
   localparam int STAGES = 16;
   localparam bit SINGLE_ENTRY = (COLLECTOR_ENTRIES == 1);
+  localparam int FAIRNESS_REFUSALS = 3;
+  localparam int REFUSAL_BITS = $clog2(FAIRNESS_REFUSALS + 1);
 
   // An older op whose write to a register is still pending conflicts with a candidate that
   // reads or writes that register. Ops with an all-zero mask write nothing.
@@ -430,6 +432,8 @@ module vrf_sequencer
   logic        ready;
   logic        texture_take;
   logic [1:0]  slots_given [BANKS];
+  logic        refused;
+  logic [REFUSAL_BITS-1:0] refusals [BANKS];
   logic [BANKS-1:0] fairness_pending;
   logic [ENTRY_BITS-1:0] collector_entry;
 
@@ -440,10 +444,15 @@ module vrf_sequencer
   // sources needs for itself.
   assign merge_blocked = stage_valid[11] & any_partial(stage_mask[11]) & (decision_source_count >= 2'd2);
 
-  // With one collector entry an op blocks the next slot, and a bank refused for that gets
-  // the slot before its next one left empty.
+  // With one collector entry an op blocks the next slot. Once a bank's candidate has been
+  // refused for that FAIRNESS_REFUSALS times, every refusal gets the slot before the bank's
+  // next one left empty, and the count clears when the bank issues. We don't hold after the
+  // first refusal, since four busy banks would then move between odd and even slots after
+  // every two ops, and each move costs a slot.
   assign collector_blocked = SINGLE_ENTRY & stage_valid[0];
   assign fairness_hold = SINGLE_ENTRY & fairness_pending[phase];
+  assign refused = SINGLE_ENTRY & present & collector_blocked
+                 & ~alu_hazard & ~texture_hazard & ~merge_blocked;
 
   assign ready = present & ~alu_hazard & ~texture_hazard & ~merge_blocked
                & ~collector_blocked & ~fairness_hold;
@@ -455,6 +464,7 @@ module vrf_sequencer
     if (!reset_n) begin
       for (int b = 0; b < BANKS; b++) begin
         slots_given[b] <= '0;
+        refusals[b] <= '0;
       end
       fairness_pending <= '0;
       collector_entry <= '0;
@@ -466,8 +476,13 @@ module vrf_sequencer
       end else if (ready & texture_take) begin
         slots_given[decision_bank] <= slots_given[decision_bank] + 2'd1;
       end
-      fairness_pending[decision_bank] <= SINGLE_ENTRY & present & collector_blocked
-                                       & ~alu_hazard & ~texture_hazard & ~merge_blocked;
+      if (issue) begin
+        refusals[decision_bank] <= '0;
+      end else if (refused & (refusals[decision_bank] != REFUSAL_BITS'(FAIRNESS_REFUSALS))) begin
+        refusals[decision_bank] <= refusals[decision_bank] + 1'b1;
+      end
+      fairness_pending[decision_bank] <= refused
+                                       & (refusals[decision_bank] >= REFUSAL_BITS'(FAIRNESS_REFUSALS - 1));
       if (issue) begin
         collector_entry <= (collector_entry == ENTRY_BITS'(COLLECTOR_ENTRIES - 1))
                          ? '0 : collector_entry + 1'b1;
@@ -631,13 +646,14 @@ module vrf_sequencer
 
   // Op port ready. Every queue must take the op in the input register and one more. We
   // register the room of each bank after this cycle's issue, and the op accepted now, which
-  // stands in the input register next cycle, then takes its bank's last place. The bank of
-  // the offered op gets a flop of its own, loaded in every cycle, to keep the wide fanout of
-  // the input register off op_ready.
+  // stands in the input register next cycle, then takes its bank's last place unless its
+  // group is disabled. The group of the offered op gets a flop of its own, loaded in every
+  // cycle, to keep the wide fanout of the input register off op_ready.
   logic [BANKS-1:0] room;
   logic [BANKS-1:0] last_place;
   logic             room_all;
-  logic [1:0]       offered_bank;
+  logic [3:0]       offered_group;
+  logic             offered_live;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_room
     logic [2:0] remaining;
@@ -651,7 +667,7 @@ module vrf_sequencer
   end
 
   always_ff @(posedge clk) begin
-    offered_bank <= op_group[1:0];
+    offered_group <= op_group;
   end
 
   always_ff @(posedge clk) begin
@@ -664,7 +680,9 @@ module vrf_sequencer
     end
   end
 
-  assign op_ready = room_all & ~(input_valid & last_place[offered_bank]);
+  // The same as input_live, since the input register loaded the offered op
+  assign offered_live = input_valid & enable[offered_group];
+  assign op_ready = room_all & ~(offered_live & last_place[offered_group[1:0]]);
 
   assign count_texture_stall = texture_stall;
 
@@ -673,6 +691,7 @@ module vrf_sequencer
   assert property (@(posedge clk) disable iff (!reset_n) (queue_pop & (queue_pop - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (!reset_n) !(issue && (alu_hazard || texture_hazard)));
   assert property (@(posedge clk) disable iff (!reset_n) !stage_valid[0] || stage_group[0][1:0] == bank_a);
+  assert property (@(posedge clk) disable iff (!reset_n) !input_valid || offered_group == input_group);
 
   // A write slot goes to an ALU result or to a return, never to both
   assert property (@(posedge clk) disable iff (!reset_n) !(drain && stage_valid[11]));

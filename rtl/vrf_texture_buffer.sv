@@ -180,11 +180,13 @@ module vrf_texture_buffer
   logic [ENTRIES-1:0]    in_sram_next;
   logic [ENTRIES-1:0]    eligible_next;
   logic [ENTRIES-1:0]    eligible;
+  logic                  waited_outside;
 
   // Drain choice and pipeline
   logic [ENTRIES-1:0]    eligible_full;
   logic [ENTRIES-1:0]    eligible_waited;
   logic [ENTRIES-1:0]    select;
+  logic                  make_room;
   logic [ENTRIES-1:0]    drain_select;
   logic [ENTRIES-1:0]    drain_0_select;
   logic                  drain_0_valid;
@@ -458,10 +460,12 @@ module vrf_texture_buffer
       candidate_match <= '0;
       eligible <= '0;
       eligible_any <= 1'b0;
+      waited_outside <= 1'b0;
     end else begin
       candidate_match <= candidate_match_next;
       eligible <= eligible_next;
       eligible_any <= |eligible_next;
+      waited_outside <= |(candidate_match_next & ~in_sram_next);
     end
   end
 
@@ -476,6 +480,12 @@ module vrf_texture_buffer
   assign eligible_full = eligible & ~entry_partial;
   assign eligible_waited = eligible & candidate_match;
 
+  // A return that the candidate waits for but that is still in the input register stays there
+  // while drains read in every cycle, and never becomes eligible. When the drains under way
+  // take the SRAMs in this cycle and the next two, we give up this decision's drain, so that
+  // the return is written three cycles on and can drain in the bank's next rotation.
+  assign make_room = waited_outside & ~(|eligible_waited) & drain_0_valid & drain_1_valid & drain_2_valid;
+
   always_comb begin
     if (issue) begin
       select = issue_uses_slot_b ? first_one(eligible_full) : first_one(eligible);
@@ -486,7 +496,7 @@ module vrf_texture_buffer
     end
   end
 
-  assign drain_select = slot_free ? select : '0;
+  assign drain_select = (slot_free & ~make_room) ? select : '0;
   assign drain = |drain_select;
 
   // Drain stage 0: entry chosen, metadata read out and the next return of its register released
