@@ -157,12 +157,14 @@ Second review
      - With one collector entry, ops to banks 0 and 2 every other cycle keep
        bank 1's slot blocked for ever.
      - medium
-     - A bank refused for collector space gets the slot before its next slot
-       left empty.
+     - From its third refusal for collector space until it issues, a bank gets
+       the slot before its next slot left empty after every refusal. Acting on
+       the first refusal would cost the issue rate at one entry (2 ops in 5
+       cycles against 6 in 13).
      - fairness phases of ``test=latency``, in the testbench built with
        ``COLLECTOR_ENTRIES`` = 1 (CI, outside sign-off). Past the threshold a
        return can still take the slot that fairness kept free. The bound that
-       holds (six empty slots in a row, the op leaving 28 cycles after the
+       holds (eight empty slots in a row, the op leaving 36 cycles after the
        bank's previous one) is in the specification, section Collector
        fairness, and the one-entry build checks it in its last ``test=latency``
        phase

@@ -218,20 +218,26 @@ different registers may pass each other.
 
 When an op waits for a held return at the head of its bank queue, that return
 drains first. Each such return costs the bank at most 4 issue slots (the
-figure ``issue_slots_lost_per_return`` of the directed texture run).
+figure ``issue_slots_lost_per_return`` of the directed texture run). With one
+collector entry the op can then also wait for collector space (see Collector
+fairness).
 
 Collector fairness
 ~~~~~~~~~~~~~~~~~~
 
 A block built with one collector entry (``vrf_pkg::COLLECTOR_ENTRIES`` = 1)
-issues no op in the slot right after another op, and collector fairness then
-keeps the refused bank's next slot free. Below the threshold a bank with an op
-that could issue leaves at most two of its issue slots in a row empty. Past the
-threshold a return can take the slot that fairness kept free, and the bank
-leaves at most six in a row empty, so that op's operands leave at most 28
+issues no op in the slot right after another op. Collector fairness counts the
+slots in which collector space alone, of issue rules 1 to 4 of the
+specification, holds a bank's candidate back (an op with an all-zero mask is no
+pending write for rule 1). From the third such refusal until the bank issues,
+every refusal keeps the bank's next slot free. Below the threshold a bank with an
+op that could issue leaves at most four of its issue slots in a row empty, so
+that op's operands leave at most 20 cycles after the bank's previous operands.
+Past the threshold a return can take the slot that fairness kept free, and the
+bank leaves at most eight in a row empty, so that op's operands leave at most 36
 cycles after the bank's previous operands. The two slots given up for returns
 are then counted until the op issues, and the op need not issue in the slot
-after them.
+after them. With four busy banks such a block issues 6 ops in 13 cycles.
 
 Ring registers
 --------------

@@ -222,7 +222,15 @@ A return is eligible to drain into a free write slot at *w* when
 * it is already in the SRAM.
 
 Among eligible returns of the bank, a return that the bank's candidate op waits
-for drains first. Otherwise the lowest-numbered eligible entry drains. The
+for drains first. Otherwise the lowest-numbered eligible entry drains.
+
+A return that the candidate waits for can still be in the input register, and
+while drains read in every cycle it would stay there and never become eligible.
+When none of the returns that the candidate waits for is eligible, one of them
+is in the input register, and the drains already chosen read the SRAMs in this
+cycle and the next two, the bank drains nothing in this decision. The return is
+then written three cycles later and can drain in the bank's next rotation, at
+the cost of one free write slot. The
 decision for the write at *w* is made in cycle *w - 6*, together with the issue
 decision of the same rotation. The texture SRAMs read the entry at *w - 2*, each
 partition's texture register takes the data at *w - 1*, and the bank writes at
@@ -244,7 +252,9 @@ Texture consumers
 
 When the candidate of bank b waits for a held return, its empty slot at *a* frees
 the write slot at *a + 15*, and that return takes it unless an earlier free slot
-took it already. The candidate can issue at *a + 16*, the first slot A after the
+took it already. A return still in the input register is written into the SRAMs
+by *a + 4* at the latest (section Texture return buffer), before the decision
+for that write at *a + 9*. The candidate can issue at *a + 16*, the first slot A after the
 write. A consumed return therefore costs its bank at most 4 issue slots at full
 load (``issue_slots_lost_per_return``), and the other banks lose nothing.
 
@@ -252,21 +262,34 @@ Collector fairness
 ~~~~~~~~~~~~~~~~~~
 
 With one collector entry an op at *a* blocks slot *a + 1*. If two banks kept their
-queues full, a bank between them could be starved. When a bank's ready candidate
-is refused for collector space, the slot just before its next slot is left
-empty, so that no op blocks its next slot.
+queues full, a bank between them could be starved. Each bank therefore counts the
+refusals of its candidate for collector space, that is the slots in which rule 3
+alone of rules 1 to 4 holds the candidate back, and the count clears when the
+bank issues. From the third refusal on, every refusal leaves the slot just
+before the bank's next slot empty, so that no op blocks its next slot.
 
-Below the threshold the candidate issues in that next slot. A bank with a ready
-candidate then leaves at most two of its slots in a row empty: the slot right
-after its own issue, which the next bank's fairness can take, and one refusal.
+Fairness could act on the first refusal, but four busy banks would then move
+between the even slots (banks 0 and 2) and the odd slots (banks 1 and 3) after
+every two ops. Each move costs a slot, which gives 2 ops in 5 cycles. With three
+refusals they move after about six ops, which gives 6 ops in 13 cycles (46%).
+One op every two cycles can't be reached, because issue in every other slot
+serves one pair of banks, and the queues of the other pair fill and close the op
+port within a few rotations. Waiting for more refusals raises the rate to at
+most 48%, where the 4-entry queues set the length of the runs, and adds a
+rotation to a bank's wait for each refusal.
+
+Below the threshold the candidate issues in the slot after its third refusal. A
+bank with a ready candidate then leaves at most four of its slots in a row empty:
+the slot right after its own issue, which the next bank's fairness can take, and
+three refusals. It issues in the fifth, 20 cycles after its previous op.
 
 Past the threshold the slot that fairness kept free can go to a return instead.
 With one entry the two slots that a bank gives up for returns count from its
-last issue, and refusals for collector space between them do not restart the
-count. A refusal is never followed by another, and the next bank's fairness can
-only take the slot right after the bank's own issue, so a bank with a ready
-candidate leaves at most six slots in a row empty and issues in the seventh,
-28 cycles after its previous op. The worst case runs as follows.
+last issue, and neither count clears before the bank issues. Once three
+refusals are counted a refusal is never followed by another, and the next bank's
+fairness can only take the slot right after the bank's own issue. A bank with a
+ready candidate therefore leaves at most eight slots in a row empty and issues
+in the ninth, 36 cycles after its previous op. The worst case runs as follows.
 
 ======  ===============================================
 slot    bank b
@@ -274,11 +297,13 @@ slot    bank b
 S       issues an op, with another ready behind it
 S + 4   left empty for the fairness of bank b + 1
 S + 8   refused, bank b - 1 issued at S + 7
-S + 12  given to a return
+S + 12  refused, bank b - 1 issued at S + 11
 S + 16  refused, bank b - 1 issued at S + 15
 S + 20  given to a return
 S + 24  refused, bank b - 1 issued at S + 23
-S + 28  issues
+S + 28  given to a return
+S + 32  refused, bank b - 1 issued at S + 31
+S + 36  issues
 ======  ===============================================
 
 Commands to the partitions
@@ -300,8 +325,9 @@ Each bank has a read register that takes the SRAM output after the 2:1 SRAM
 select one edge after a read, and holds it until the bank's next read. The A and B
 collectors each hold ``COLLECTOR_ENTRIES`` entries of 256 bits behind a 4:1 bank
 select. Two entries are enough for one op per cycle. With one, an op blocks the
-next cycle's slot, and with the fairness rule four busy banks settle at 2 ops in
-5 cycles. C uses its 4:1 bank select only, because its data goes straight from
+next cycle's slot, and with the fairness rule four busy banks settle at 6 ops in
+13 cycles (46%), short of the one op every two cycles that the requirements give
+for one entry (section Collector fairness). C uses its 4:1 bank select only, because its data goes straight from
 the read register into the output register.
 
 ``COLLECTOR_ENTRIES`` is 3. The accepted range is 1 to 3, and the value was
