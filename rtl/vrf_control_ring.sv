@@ -60,9 +60,14 @@ module vrf_control_ring (
     end
   end
 
-  // Transfer register, not reset so that a ring reset never changes it while the core copies it
+  // Transfer register. The reset of the request can flip it, and the core then copies this
+  // register, so it takes the reset values at the same edge. That edge comes at least a ring
+  // cycle after the last flip, when the core's copy has long landed.
   always_ff @(posedge ring_clk) begin
-    if (exchange) begin
+    if (!ring_state_reset_n) begin
+      transfer_threshold <= vrf_pkg::THRESHOLD_RESET;
+      transfer_enable <= '1;
+    end else if (exchange) begin
       transfer_threshold <= threshold;
       transfer_enable <= enable;
     end
