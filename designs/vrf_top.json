@@ -84,7 +84,7 @@
       "+test=buffer",
       "+test=ring",
       "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+53",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+11",
       "+test=shift"
     ]

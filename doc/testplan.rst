@@ -163,7 +163,12 @@ plusargs                           what it checks                               
                                    reads. Last, 54 returns are held, the last to one register,
                                    and all drain with the texture port idle. A second return to
                                    that register then takes entry 54 with a reader right behind
-                                   it, which must leave. Read-back of every register.
+                                   it, which must leave. Then 60 returns are held behind a full
+                                   op stream, and while they drain one per cycle two more
+                                   returns arrive, 20 and about 35 cycles after its last op,
+                                   each with a reader that heads its bank's queue one cycle
+                                   later. Each reader is a consumer whose lost slots count from
+                                   its first slot. Read-back of every register.
 ``+test=ring``                     enables: ops of disabled groups are dropped and never stall
                                    the port, ops queued when their group is disabled complete,
                                    and around an update the outcome of each group's ops changes
@@ -171,22 +176,35 @@ plusargs                           what it checks                               
                                    ``op_stall``, ``texture_stall`` and ``dropped_ops`` equal the
                                    bench's own counts, ``hazard_stall`` and ``texture_slots``
                                    move where the traffic makes them. Capture wins over update
-                                   and shift, and update over shift.
+                                   and shift, and update over shift. In each bank, three ops
+                                   wait in the queue behind their group's write and an op of a
+                                   disabled group of the bank follows them. It takes no place,
+                                   so the op offered in the next cycle must be taken at once.
 ``+test=reset_core``               core reset of 4 cycles in mid-traffic with ops in flight and     DR7
                                    returns held, the next op and return offered through it and
                                    in the first cycle after it. Then a core reset at every ring
                                    cycle 0 to 9 after an update, each followed by a check of the
                                    core's copy by behaviour (ops of disabled groups dropped,
                                    issue slots taken or not) and traffic against the model.
-``+test=reset_ring``               ring reset of 4 ring cycles during a ring access and core        DR7
-                                   traffic, with a ring access that reads the reset values in
-                                   the first ring cycle after it. Then a ring reset at every
-                                   ring cycle 0 to 9 after an update; the core must take the
-                                   reset values each time. Last, in capture mode (``test_mode``
-                                   high, ``clk`` driving the ring), ``ring_rst_n`` must clear a
-                                   chain of ones at the next edge, and ones shifted in after the
-                                   release must reach ``ring_out`` exactly 103 edges later, as
-                                   the synchronizer is bypassed.
+``+test=reset_ring``               power-up from a random start, with ``rst_n`` released after 70   DR7
+``+verilator+rand+reset+2``        cycles and ``ring_rst_n`` after 10 ring cycles. A capture two
+``+verilator+seed+53``             ring cycles after the first acting edge must read zero
+                                   counters. Then a ring reset of 4 ring cycles during a ring
+                                   access and core traffic, with a ring access that reads the
+                                   reset values in the first ring cycle after it. Then a ring
+                                   reset at every ring cycle 0 to 9 after an update; the core must
+                                   take the reset values each time. Then, in capture mode
+                                   (``test_mode`` high, ``clk`` driving the ring), ``ring_rst_n``
+                                   must clear a chain of ones at the next edge, and ones shifted
+                                   in after the release must reach ``ring_out`` exactly 103 edges
+                                   later, as the synchronizer is bypassed. Last, 24 ring resets
+                                   asserted at offsets spread over the ring cycle (at an edge, 1
+                                   ps after it, 3 ps before the next and around the falling edge
+                                   among them), each with ``ring_out`` high and held 4 to 50 ring
+                                   cycles, while a chain of ops of one group keeps ``op_stall``
+                                   rising. Every other reset is followed by a capture 0 to 11 ring
+                                   cycles after the first acting edge, which must read the reset
+                                   values and a snapshot as in Checks in every run.
 ``+test=reset_both``               a random start (random state, one short core reset as at         DR7
 ``+verilator+rand+reset+2``        power-on, then random inputs on every functional port and the
 ``+verilator+seed+11``             ring), both resets at their minimum length with the inputs
@@ -227,7 +245,32 @@ Checks in every run
 * While ``rst_n`` is low and in the first two cycles after it rises,
   ``op_ready``, ``texture_ready`` and ``operand_valid`` are low, and no transfer
   is taken.
-* After ``rst_n`` rises, both ports open within 16 ring cycles.
+* After ``rst_n`` rises, both ports open within 16 ring cycles, counted from
+  ``ring_rst_n`` rising where that is later.
+* In functional mode ``ring_out`` is low 2 ps after ``ring_rst_n`` falls and
+  after every ring edge while it stays low, from time zero at power-up.
+* Every capture whose access shifts ``op_stall`` out is dated against the
+  bench's own counts of the core cycles before it. Each of ``op_stall``,
+  ``texture_stall`` and ``dropped_ops`` that the access reads must equal a
+  value that the bench's count held in the 8 ring cycles before the capture
+  (with 4 cycles more for the counters to follow the ports). Zeros pass
+  within 8 ring cycles after the ring left reset. After random inputs the
+  counts are unknown until the next core reset, and ``dropped_ops`` while an
+  op that may be dropped is unresolved, and those captures are not dated.
+* In runs of ``tb/run_bench.sh``, checkers that it binds into
+  ``vrf_control_ring``, ``vrf_ring_core`` and ``vrf_synchronizer`` check the
+  crossing itself, which the ports cannot show. The ring's ``exchange``, which
+  loads the transfer register, changes only at a ring edge in functional
+  mode, even when ``ring_rst_n`` falls between edges. Once the transfer
+  register has been loaded, the core's copy of threshold and enable takes only
+  values that the ring's registers held together, or the reset values. The
+  request and the acknowledge cross through ``u_ring_core.u_request_sync`` and
+  ``u_control_ring.u_acknowledge_sync``, each ``vrf_synchronizer`` shows
+  ``data_in`` two edges later, the acknowledge follows the request
+  synchronizer's ``data_out``, and the ring exchanges only when its request
+  equals the acknowledge synchronizer's ``data_out``. Sign-off's runs of the
+  bench may not look inside the design, and a netlist has no modules of those
+  names, so the checkers are left out there.
 * The scan protocol: ``test_mode``, ``scan_clock_select`` and ``scan_enable``
   change only while ``clk`` and the four scan clocks are stopped low, and a
   shift burst gives every phase the same whole number of edges. The bench
@@ -249,24 +292,25 @@ one entry an op issued for slot A at edge *a* blocks slot *a + 1*. If banks 0
 and 2 kept their queues full, every slot of bank 1 would follow an issue of
 bank 0, and bank 1 would starve. The fairness rule of the specification
 prevents this: a bank refused for collector space gets the slot just before its
-next slot left empty, so no op blocks that next slot. Four busy banks then
-settle at 2 ops in 5 cycles, and the checks that assume the full rate change.
+next slot left empty, so no op blocks that next slot. The requirement then
+asks for one op every two cycles, and the checks that assume the full rate
+change.
 
 =========================================  ===============================  ===============================
 check                                      2 or 3 entries                   1 entry
 =========================================  ===============================  ===============================
 workload issue rate                        ``issue_rate_pct`` at least      ``issue_rate_one_entry_pct``
-                                           99.5                             at least 40
+                                           99.5                             at least 50
 operand latency on an idle pipeline        at most 12                       at most 12
 ops of banks 1 and 3 in the fairness       leave from the first slot they   leave at most 8 cycles after
 phases of the latency run                  can take                         that slot
 ops of banks 1 and 3 in the threshold      leave at most 8 cycles after     leave at most 24 cycles after
 fairness phase of the latency run          their first slot                 their first slot
 slots lost per consumed return             ``issue_slots_lost_per_return``  ``issue_slots_lost_one_entry``
-                                           at most 4                        at most 5
+                                           at most 4                        at most 4
 empty slots in a row while a burst op      at most 2                        at most 6
 could issue
-burst below the threshold                  no empty slot                    at least 40% of its cycles
+burst below the threshold                  no empty slot                    at least 50% of its cycles
                                                                             carry operands
 buffer run, 64 returns held                ``texture_ready`` low from 64    the buffer need not fill, and
                                            held until the ops stop          ``texture_ready`` is low at
@@ -284,10 +328,10 @@ the 8 cycles of the fairness phases. Without the rule the ops of bank 1 would
 wait until its queue filled, the op port stalled and bank 0 ran dry, which takes
 at least four rotations. With one entry the first slot of every op of bank 1 or
 3 follows an issue of bank 0 or 2, so every one of them takes the fairness path,
-and the log line of the run counts them. A consumer of a held return can
-likewise be refused once when it could issue after its return, hence 5 slots.
-At least half of the write slots are free with one entry, so returns drain
-without taking issue slots and the buffer need not fill.
+and the log line of the run counts them. A consumer of a held return is held
+to 4 lost slots at every size. At least half of the write slots are free with
+one entry, so returns drain without taking issue slots and the buffer need not
+fill.
 
 Past the threshold a return can take the slot that fairness kept free, and a
 bank with a ready op can then leave six slots in a row empty (specification,
@@ -334,9 +378,12 @@ entries given on its command line. It reports the verdict, the time and the
 figures of each run. ``-l N`` builds with ``-DVRF_ALU_LATENCY=N`` and ``-D``
 passes another define, such as ``-D VRF_COLLECTOR_ENTRIES=1``. Each latency and
 set of defines gets a build of its own. Every run passes at latencies 7, 8, 9
-and 10 and at 1, 2 and 3 collector entries. After a change to the generator,
+and 10 and at 2 and 3 collector entries. With one entry the block issues under
+one op every two cycles, so the workload run and the bursts of the three reset
+runs miss their bar, and ops of the latency run's fairness phases leave later
+than the bench allows. After a change to the generator,
 ``python3 model/generate_cases.py`` writes the cases again. All twelve runs
-take about 3 s on one core.
+take about 4 s on one core.
 
 Limits
 ------

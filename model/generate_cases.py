@@ -7,14 +7,14 @@ from pathlib import Path
 
 from vrf_model import (
     BURST_GAPS, BURST_NO_GAPS, ENABLE_RESET, FULL_MASK, GROUPS, LANES, OP_AMBIGUOUS,
-    OP_BURST, OP_CONSUMER, OP_DROPPED, OP_FAIRNESS, OP_ISOLATED, OP_LATENCY, OP_NO_STALL,
-    OP_POSITION, OP_SPACING, OP_STRICT, OP_WINDOW, REGISTERS, RESET_OFFER, RESET_RANDOM_INPUTS,
-    RESET_RING_ACCESS, RING_BACKGROUND, RING_EXACT_STALLS, RING_HAZARD_EXACT, RING_HAZARD_NONZERO,
-    RING_NO_SHIFT, RING_PRECEDENCE, RING_READ, RING_RELEASE, RING_SETTLE, RING_SLOTS_NONZERO,
-    RING_SLOTS_ZERO, RING_UPDATE, STEP_ARM_BUFFER, STEP_BOTH_RESET, STEP_CAPTURE_RING_RESET,
-    STEP_CHECK_BUFFER, STEP_CHECK_BURST, STEP_CORE_RESET, STEP_DRAIN, STEP_RANDOM_INPUTS, STEP_RING,
-    STEP_RING_RESET, STEP_RING_WAIT, STEP_TRANSFER_RESET, STEP_WAIT, THRESHOLD_RESET, Model, Program,
-    config_word,
+    OP_BURST, OP_CONSUMER, OP_DROPPED, OP_FAIRNESS, OP_IDLE_CONSUMER, OP_ISOLATED, OP_LATENCY,
+    OP_NO_STALL, OP_POSITION, OP_SPACING, OP_STRICT, OP_WINDOW, REGISTERS, RESET_OFFER,
+    RESET_RANDOM_INPUTS, RESET_RING_ACCESS, RING_BACKGROUND, RING_EXACT_STALLS, RING_HAZARD_EXACT,
+    RING_HAZARD_NONZERO, RING_NO_SHIFT, RING_PRECEDENCE, RING_READ, RING_RELEASE, RING_SETTLE,
+    RING_SLOTS_NONZERO, RING_SLOTS_ZERO, RING_UPDATE, STEP_ARM_BUFFER, STEP_BOTH_RESET,
+    STEP_CAPTURE_RING_RESET, STEP_CHECK_BUFFER, STEP_CHECK_BURST, STEP_CORE_RESET, STEP_DRAIN,
+    STEP_POWER_UP_READ, STEP_RANDOM_INPUTS, STEP_RING, STEP_RING_RESET, STEP_RING_RESET_SWEEP,
+    STEP_RING_WAIT, STEP_TRANSFER_RESET, STEP_WAIT, THRESHOLD_RESET, Model, Program, config_word,
 )
 
 COMMAND = "python3 model/generate_cases.py"
@@ -487,6 +487,27 @@ def buffer():
     program.ret(group, 26, rng.choice([FULL_MASK, quadrant_mask(rng)]), random_row(rng))
     program.op(group, (26, 0, 1), 2)
     program.step(STEP_DRAIN, 100)
+
+    # Consumers whose returns arrive while held returns drain one per cycle.
+    # 60 returns are held behind a stream that takes every issue slot. Once it
+    # stops they drain into the free write slots, one per cycle from about 20
+    # cycles after its last op. A return R of group 4 comes 20 cycles after
+    # that op, and another of group 6 about 15 cycles later, each with a reader
+    # one cycle behind it that heads its bank's queue. Each R must drain first,
+    # so its reader loses at most 4 slots.
+    start = len(program.ops)
+    pairs = [(group, register) for group in range(GROUPS) for register in range(16, 32)
+             if (group, register) not in ((4, 31), (6, 30))]
+    rng.shuffle(pairs)
+    for group, register in pairs[:60]:
+        program.ret(group, register, FULL_MASK, random_row(rng), min_ops=start + 20)
+    stream(program, rng, 120, busy)
+    for group, register, wait in ((4, 31, 20), (6, 30, 14)):
+        program.step(STEP_WAIT, wait)
+        program.ret(group, register, FULL_MASK, random_row(rng))
+        program.op(group, (register,) + tuple(rng.sample(busy, 2)), rng.choice(busy),
+                   flags=OP_STRICT | OP_IDLE_CONSUMER)
+    program.step(STEP_DRAIN, 300)
     readback(program, range(GROUPS), range(REGISTERS))
     return program
 
@@ -510,6 +531,18 @@ def ring_run():
         group = (2, 7, 9, 12)[index % 4]
         program.op(group, rng.sample(busy, 3), rng.choice(busy),
                    flags=OP_NO_STALL | (OP_ISOLATED if index == 0 else 0))
+
+    # A dropped op takes no place in its bank's queue. Three ops of one group
+    # wait there behind the group's write, three cycles apart, and an op of a
+    # disabled group of the bank comes right after them. The op offered in the
+    # next cycle, of another bank, must be taken at once.
+    for waiting, disabled, other in ((8, 12, 1), (5, 9, 6), (6, 2, 3), (3, 7, 4)):
+        program.step(STEP_DRAIN, 20)
+        program.op(waiting, (), 1)
+        for register in range(1, 4):
+            program.op(waiting, (register,), register + 1, delay=2)
+        program.op(disabled, (0,), 5)
+        program.op(other, (0,), 5, flags=OP_NO_STALL)
 
     # a chain of dependent ops in one group holds its bank and fills the queue
     for index in range(10):
@@ -603,6 +636,10 @@ def reset_ring():
     busy = list(range(8))
     low = config_word(0, enable_without(3, 12))
     other = config_word(NEVER, enable_without(9))
+
+    # Power-up from a random state: a capture two ring cycles after the ring
+    # leaves reset must read zero counters.
+    program.step(STEP_POWER_UP_READ, 2)
     ring(program, RING_UPDATE | RING_SETTLE, low)
     initialize(program, range(GROUPS), busy)
     program.op(3, (0,), 1)
@@ -641,6 +678,13 @@ def reset_ring():
 
     # ring reset in capture mode, where it bypasses the synchronizer
     program.step(STEP_CAPTURE_RING_RESET)
+
+    # Ring resets asserted part-way through a ring cycle, each with ring_out
+    # high, while a chain of dependent ops of group 6 keeps op_stall rising.
+    # After 12 of them a capture follows 0 to 11 ring cycles after the first
+    # acting edge, and 12 more sit at other offsets without a read. The bench
+    # offers the ops itself, so the sweep ends the run.
+    program.step(STEP_RING_RESET_SWEEP, 12, 12, 6 << 8 | 31)
     return program
 
 

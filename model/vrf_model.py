@@ -34,6 +34,7 @@ OP_POSITION = 1 << 8
 OP_BURST = 1 << 9
 OP_SPACING = 1 << 10
 OP_FAIRNESS = 1 << 11
+OP_IDLE_CONSUMER = 1 << 12
 
 # step actions, shared with the testbench
 STEP_END = 0
@@ -50,6 +51,8 @@ STEP_CHECK_BUFFER = 10
 STEP_CHECK_BURST = 11
 STEP_RING_WAIT = 12
 STEP_CAPTURE_RING_RESET = 13
+STEP_POWER_UP_READ = 14
+STEP_RING_RESET_SWEEP = 15
 
 # STEP_RING flags (arg0)
 RING_READ = 1 << 0
@@ -274,7 +277,7 @@ class Model:
             self.core_enable = ENABLE_RESET
             if step.arg1 & RESET_RING_ACCESS:
                 self.pending_config = step.arg2
-        elif step.action == STEP_CAPTURE_RING_RESET:
+        elif step.action in (STEP_CAPTURE_RING_RESET, STEP_RING_RESET_SWEEP):
             self.ring_threshold = THRESHOLD_RESET
             self.ring_enable = ENABLE_RESET
             self.core_enable = ENABLE_RESET

@@ -46,7 +46,7 @@ if [ ${#runs[@]} -eq 0 ]; then
     "+test=buffer"
     "+test=ring"
     "+test=reset_core"
-    "+test=reset_ring"
+    "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+53"
     "+test=reset_both +verilator+rand+reset+2 +verilator+seed+11"
     "+test=shift"
   )
@@ -76,6 +76,16 @@ CELLS
   files="$files $folder/kit_cells.sv"
 fi
 
+# The bench's checkers of the ring crossing look inside the RTL, which the
+# bench itself must not do for sign-off, so they are bound here.
+cat > "$folder/ring_binds.sv" <<'BINDS'
+bind vrf_synchronizer vrf_tb_synchronizer_check u_check (.clk(clk), .data_in(data_in), .data_out(data_out));
+bind vrf_control_ring vrf_tb_ring_check u_check (.ring_clk(ring_clk), .exchange(exchange), .request(request),
+                                                 .threshold(threshold), .enable(enable));
+bind vrf_ring_core vrf_tb_core_check u_check (.clk(clk), .acknowledge(acknowledge), .threshold(threshold),
+                                              .enable(enable));
+BINDS
+
 defines="$extra_defines"
 # every set of defines gets a build of its own
 build=$folder/latency_${latency:-default}$(echo "$extra_defines" | sed 's/ -D/_/g; s/[^A-Za-z0-9_]/_/g')
@@ -88,7 +98,7 @@ export TMPDIR=/tmp
 # shellcheck disable=SC2086
 [ $rebuild = 0 ] || verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module vrf_tb -Mdir "$build/obj" -j 4 $defines \
-  $files tb/vrf_tb.sv > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+  $files tb/vrf_tb.sv "$folder/ring_binds.sv" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
 failed=0
 for run in "${runs[@]}"; do

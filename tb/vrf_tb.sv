@@ -5,6 +5,29 @@
 // the block, answers every operand transfer with the ALU model below, and checks
 // each operand against the model. Inputs are driven and outputs sampled at the
 // falling edges, so every transfer is decided from registered ready values.
+
+// State shared with the checkers of the ring crossing at the end of this file.
+// tb/run_bench.sh binds them into the RTL's ring modules. Sign-off's runs keep
+// to the ports, and a netlist has no such modules, so there they drop out.
+package vrf_tb_pkg;
+  bit failure_seen = 1'b0;
+  string failure_message = "";
+  bit test_mode = 1'b0;
+  realtime mode_time = 0;
+  bit ring_checked = 1'b0;
+  bit request_sync_bound = 1'b0;
+  bit acknowledge_sync_bound = 1'b0;
+  logic request_sync_out = 1'b0;
+  logic acknowledge_sync_out = 1'b0;
+  bit transfer_loaded = 1'b0;
+  bit config_held [logic [22:0]];
+
+  function automatic void note_failure(input string message);
+    if (!failure_seen) failure_message = message;
+    failure_seen = 1'b1;
+  endfunction
+endpackage
+
 module vrf_tb;
 
   localparam int ALU_LATENCY = vrf_pkg::ALU_LATENCY;
@@ -22,14 +45,15 @@ module vrf_tb;
   localparam int LATENCY_BOUND = 12;
 
   // Rates and slot bounds. With one collector entry an op blocks the next
-  // cycle's slot, so four busy banks settle at 2 ops in 5 cycles, and a
-  // waiting bank can lose one slot to the next bank's fairness right after
-  // its own issue and one to collector space, after which fairness lets it
-  // issue. The issue rules let the threshold take that slot all the same, so
-  // with returns past the threshold a run of empty slots can be one for
-  // fairness and three refusals before, between and after two return slots.
-  localparam real ISSUE_RATE_MIN = ONE_ENTRY ? 40.0 : 99.5;
-  localparam int LOST_SLOTS_BOUND = ONE_ENTRY ? 5 : 4;
+  // cycle's slot, and the requirement then asks for one op every two cycles.
+  // A consumed return costs its bank at most 4 slots at every size. A waiting
+  // bank can lose one slot to the next bank's fairness right after its own
+  // issue and one to collector space, after which fairness lets it issue. The
+  // issue rules let the threshold take that slot all the same, so with
+  // returns past the threshold a run of empty slots can be one for fairness
+  // and three refusals before, between and after two return slots.
+  localparam real ISSUE_RATE_MIN = ONE_ENTRY ? 50.0 : 99.5;
+  localparam int LOST_SLOTS_BOUND = 4;
   localparam int RETURN_RUN_BOUND = ONE_ENTRY ? 6 : 2;
   localparam int FAIRNESS_SLACK = ONE_ENTRY ? 8 : 0;
   localparam int THRESHOLD_FAIRNESS_SLACK = 4 * RETURN_RUN_BOUND;
@@ -38,6 +62,22 @@ module vrf_tb;
   localparam int LANDING_RING_CYCLES = 9;
   localparam int RESET_LANDING_RING_CYCLES = 24;
   localparam int SNAPSHOT_RING_CYCLES = 10;
+  // A capture returns a snapshot at most this old. After a ring reset it may
+  // read zeros for as long.
+  localparam int SNAPSHOT_AGE_RING_CYCLES = 8;
+  localparam int HISTORY_CYCLES = 256;
+  // Power-up for the read after it: rst_n rises after 70 cycles, ring_rst_n
+  // after 10 ring cycles.
+  localparam int POWER_UP_CORE_CYCLES = 70;
+  localparam int POWER_UP_RING_CYCLES = 10;
+  // Ring reset sweep: where ring_rst_n falls after a rising ring edge (the
+  // falling edge is at 5,025 ps), how long it stays low before a read, and
+  // the bits a read shifts out, up to op_stall.
+  localparam int SWEEP_OFFSETS_PS [24] = '{
+    0, 1, 10047, 5024, 5026, 419, 838, 1256, 1675, 2094, 2512, 2931,
+    3350, 3769, 4188, 4606, 5444, 5863, 6281, 6700, 7538, 8375, 9213, 9631};
+  localparam int SWEEP_HOLDS [12] = '{4, 50, 9, 27, 4, 13, 38, 6, 21, 4, 45, 16};
+  localparam int SWEEP_READ_BITS = 39;
   // A read takes 104 ring cycles, so repeated captures stand 123 apart. The
   // ring clock slips one core cycle in 20 ring cycles, so seven captures step
   // through that slip in threes and meet every phase of the handshake round.
@@ -48,7 +88,7 @@ module vrf_tb;
   // of the core clock and the crossings see every alignment.
   localparam real RING_PERIOD_NS = 10.05;
   localparam real SCAN_PERIOD_NS = 4.0;
-  localparam int SHIFT_CYCLES = 1000;
+  localparam int SHIFT_CYCLES = 4800;
   localparam logic [6:0] THRESHOLD_RESET = 7'd48;
   localparam logic [15:0] ENABLE_RESET = 16'hffff;
 
@@ -65,6 +105,7 @@ module vrf_tb;
   localparam int OP_BURST = 1 << 9;
   localparam int OP_SPACING = 1 << 10;
   localparam int OP_FAIRNESS = 1 << 11;
+  localparam int OP_IDLE_CONSUMER = 1 << 12;
 
   localparam int STEP_END = 0;
   localparam int STEP_DRAIN = 1;
@@ -80,6 +121,8 @@ module vrf_tb;
   localparam int STEP_CHECK_BURST = 11;
   localparam int STEP_RING_WAIT = 12;
   localparam int STEP_CAPTURE_RING_RESET = 13;
+  localparam int STEP_POWER_UP_READ = 14;
+  localparam int STEP_RING_RESET_SWEEP = 15;
 
   localparam int RING_READ = 1 << 0;
   localparam int RING_UPDATE = 1 << 1;
@@ -267,11 +310,33 @@ module vrf_tb;
   logic [CHAIN_BITS-1:0] ring_read_bits = '0;
   logic [31:0] ring_expected_config = 32'b0;
   bit ring_pending_check = 1'b0;
+  realtime ring_release_time = 0;
+  realtime ring_leave_time = 0;
+  int ring_edges_since_release = 0;
 
   // bench's own counts, cleared with the core
   int op_stall_count = 0;
   int texture_stall_count = 0;
   int dropped_count = 0;
+
+  // The three counts of every core cycle, to date a counter snapshot. They
+  // are unknown after random inputs until the next core reset, and the
+  // dropped count also while an op that may be dropped is unresolved.
+  int history_counts [3][HISTORY_CYCLES];
+  bit history_known [3][HISTORY_CYCLES];
+  bit counts_unknown = 1'b0;
+  int ambiguous_open = 0;
+  bit capture_noted = 1'b0;
+  bit capture_zeros_allowed = 1'b0;
+  longint capture_cycle = 0;
+  int capture_window_length = 0;
+  int capture_counts [3][HISTORY_CYCLES];
+  bit capture_known [3];
+
+  // ring reset sweep
+  bit sweep_running = 1'b0;
+  int sweep_group = 0;
+  int sweep_register = 0;
 
   // figures and monitors
   int rotation_phase = -1;
@@ -442,6 +507,90 @@ module vrf_tb;
   always @(posedge scan_clock[2]) scan_edges[2]++;
   always @(posedge scan_clock[3]) scan_edges[3]++;
 
+  always @(test_mode) begin
+    vrf_tb_pkg::test_mode = test_mode === 1'b1;
+    vrf_tb_pkg::mode_time = $realtime;
+  end
+
+  // In functional use ring_out falls with ring_rst_n, before any ring edge,
+  // and stays low from time zero while ring_rst_n is held low at power-up.
+  // ring_out can change only at a ring edge or with ring_rst_n, so we look
+  // 2 ps after each of those, where no other event of the bench falls.
+  task automatic check_ring_out_later();
+    fork
+      begin
+        #(0.002);
+        if (test_mode === 1'b0 && ring_rst_n === 1'b0 && ring_out !== 1'b0)
+          fail($sformatf("ring_out %b while ring_rst_n is low (ring_out must fall with ring_rst_n, asserted asynchronously)",
+                         ring_out));
+      end
+    join_none
+  endtask
+
+  initial check_ring_out_later();
+  always @(negedge ring_rst_n) check_ring_out_later();
+  always @(posedge ring_clk) if (ring_rst_n === 1'b0) check_ring_out_later();
+
+  // The ring leaves reset at the second edge after ring_rst_n rises, and the
+  // third is the first that acts on a capture. Each access dates its first
+  // capture against the counts of the core cycles before it.
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1) begin
+      ring_edges_since_release = 0;
+    end else if (ring_edges_since_release < 3) begin
+      ring_edges_since_release++;
+      if (ring_edges_since_release == 2) ring_leave_time = $realtime;
+    end
+    if (ring_active && !capture_noted && ring_in_capture === 1'b1 && test_mode === 1'b0
+        && ring_edges_since_release >= 3)
+      note_capture();
+  end
+
+  task automatic note_capture();
+    int slot;
+    capture_noted = 1'b1;
+    capture_cycle = cycle;
+    capture_zeros_allowed = $realtime - ring_leave_time <= SNAPSHOT_AGE_RING_CYCLES * RING_PERIOD_NS + 0.5;
+    // The counters follow the ports two cycles behind the bench's counts.
+    capture_window_length = int'(SNAPSHOT_AGE_RING_CYCLES * RING_PERIOD_NS / period_ns) + 4;
+    capture_known = '{cycle >= capture_window_length, cycle >= capture_window_length, cycle >= capture_window_length};
+    if (cycle < capture_window_length) return;
+    for (int back = 0; back < capture_window_length; back++) begin
+      slot = int'((cycle - back) % HISTORY_CYCLES);
+      for (int kind = 0; kind < 3; kind++) begin
+        capture_counts[kind][back] = history_counts[kind][slot];
+        if (!history_known[kind][slot]) capture_known[kind] = 1'b0;
+      end
+    end
+  endtask
+
+  function automatic bit in_capture_window(input int kind, input int value);
+    for (int back = 0; back < capture_window_length; back++)
+      if (value == (capture_counts[kind][back] > 65535 ? 65535 : capture_counts[kind][back])) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A capture returns a snapshot at most 8 ring cycles old, or zeros within
+  // 8 ring cycles after the ring leaves reset. The counters that the access
+  // shifted out are compared with the bench's counts.
+  task automatic check_snapshot_age();
+    int fields [3];
+    bit read [3];
+    bit zeros;
+    string names [3];
+    names = '{"op_stall", "texture_stall", "dropped_ops"};
+    fields = '{int'(ring_read_bits[38:23]), int'(ring_read_bits[54:39]), int'(ring_read_bits[102:87])};
+    read = '{ring_sample_count >= 39, ring_sample_count >= 55, ring_sample_count >= CHAIN_BITS};
+    zeros = !(ring_sample_count >= CHAIN_BITS && ring_read_bits[86:55] != 0);
+    for (int kind = 0; kind < 3; kind++) if (read[kind] && fields[kind] != 0) zeros = 1'b0;
+    if (zeros && capture_zeros_allowed) return;
+    for (int kind = 0; kind < 3; kind++)
+      if (read[kind] && capture_known[kind] && !in_capture_window(kind, fields[kind]))
+        fail($sformatf("ring capture in cycle %0d read %s %0d, but the counter went from %0d to %0d in the %0d ring cycles before it (a snapshot is at most %0d ring cycles old)",
+                       capture_cycle, names[kind], fields[kind], capture_counts[kind][capture_window_length - 1],
+                       capture_counts[kind][0], SNAPSHOT_AGE_RING_CYCLES, SNAPSHOT_AGE_RING_CYCLES));
+  endtask
+
   // core side, once per cycle at the falling edge
 
   task automatic check_operands();
@@ -566,12 +715,8 @@ module vrf_tb;
     // rotation after its bank's previous op. Nothing else holds these ops, so
     // they leave there, or within fairness_slack of it.
     if (flags & OP_FAIRNESS) begin
-      longint first;
       int late;
-      first = accept_cycle + 8;
-      if (last_operand_cycle[bank] >= 0 && last_operand_cycle[bank] + 4 > first) first = last_operand_cycle[bank] + 4;
-      while ((first - bank - rotation_phase) % 4 != 0) first++;
-      late = int'(cycle - first);
+      late = int'(cycle - first_slot(bank, accept_cycle));
       if (late > fairness_worst) fairness_worst = late;
       if (late > 0) fairness_late++;
       fairness_ops++;
@@ -582,10 +727,13 @@ module vrf_tb;
 
     // Slots lost by a consumer of a held return are the gap in its bank's
     // operand stream just before it, since the bank was otherwise kept busy.
-    if (flags & OP_CONSUMER) begin
+    // A consumer on an idle bank loses the slots after its first one.
+    if (flags & (OP_CONSUMER | OP_IDLE_CONSUMER)) begin
       int lost;
-      if (last_operand_cycle[bank] < 0) fail($sformatf("consumer op %0d has no earlier op in its bank", index));
-      lost = int'((cycle - last_operand_cycle[bank]) / 4) - 1;
+      if ((flags & OP_CONSUMER) && last_operand_cycle[bank] < 0)
+        fail($sformatf("consumer op %0d has no earlier op in its bank", index));
+      if (flags & OP_CONSUMER) lost = int'((cycle - last_operand_cycle[bank]) / 4) - 1;
+      else lost = int'((cycle - first_slot(bank, accept_cycle)) / 4);
       if (lost > lost_worst) lost_worst = lost;
       lost_sum += lost;
       consumers++;
@@ -606,11 +754,20 @@ module vrf_tb;
     alu_data[(cycle + ALU_LATENCY - 1) % 16] = result;
   endtask
 
+  function automatic longint first_slot(input int bank, input longint accept_cycle);
+    longint first;
+    first = accept_cycle + 8;
+    if (last_operand_cycle[bank] >= 0 && last_operand_cycle[bank] + 4 > first) first = last_operand_cycle[bank] + 4;
+    while ((first - bank - rotation_phase) % 4 != 0) first++;
+    return first;
+  endfunction
+
   // An op that may have been dropped (its enable changed around its
   // acceptance) resolves once; per group and window the outcome may change once.
   task automatic note_ambiguous(input int index, input bit completed);
     int group;
     group = op_group_of(index);
+    if (ambiguous_open > 0) ambiguous_open--;
     if (!completed) dropped_count++;
     if (ambiguous_last[group] >= 0 && ambiguous_last[group] != int'(completed))
       ambiguous_changes[group]++;
@@ -628,6 +785,7 @@ module vrf_tb;
     dropped_count = 0;
     for (int bank = 0; bank < 4; bank++) last_operand_cycle[bank] = -1;
     rotation_phase = -1;
+    ambiguous_open = 0;
     returns_since_reset = 0;
     texture_open = 1'b0;
     idle_waits = 0;
@@ -712,6 +870,16 @@ module vrf_tb;
 
     cycle++;
     core_asserted_now = 1'b0;
+    if (vrf_tb_pkg::failure_seen) fail(vrf_tb_pkg::failure_message);
+
+    // Where the RTL's ring modules are bound, both handshake crossings must be
+    // vrf_synchronizer instances.
+    if (cycle == 1 && vrf_tb_pkg::ring_checked) begin
+      if (!vrf_tb_pkg::request_sync_bound)
+        fail("the request reaches the core domain without the vrf_synchronizer u_ring_core.u_request_sync");
+      if (!vrf_tb_pkg::acknowledge_sync_bound)
+        fail("the acknowledge reaches the ring domain without the vrf_synchronizer u_control_ring.u_acknowledge_sync");
+    end
     sampled_op_ready = op_ready;
     sampled_texture_ready = texture_ready;
 
@@ -754,6 +922,7 @@ module vrf_tb;
         core_reset_phase = 0;
         core_counting = 1'b1;
         core_reset_done = 1'b1;
+        counts_unknown = random_inputs;
       end
       default: ;
     endcase
@@ -849,7 +1018,7 @@ module vrf_tb;
           end else begin
             if (core_counting) op_stall_count++;
             if ((flags & OP_NO_STALL) && core_counting)
-              fail($sformatf("op %0d of a disabled group waited on op_ready", index));
+              fail($sformatf("op %0d waited on op_ready, which an op of a disabled group must never hold", index));
           end
         end else begin
           op_valid = 1'b0;
@@ -878,6 +1047,7 @@ module vrf_tb;
           queue_cycle[bank][queue_tail[bank] % QUEUE_SLOTS] = cycle;
           queue_tail[bank]++;
           if (!(flags & OP_AMBIGUOUS)) firm_pending++;
+          else ambiguous_open++;
         end
       end
     end
@@ -914,6 +1084,14 @@ module vrf_tb;
         && cycle - progress_cycle > STALL_LIMIT)
       fail($sformatf("no progress for %0d cycles: op %0d of %0d accepted, %0d ops awaiting operands, op_ready %b",
                      STALL_LIMIT, ops_accepted, op_total, firm_pending, op_ready));
+
+    if (random_inputs) counts_unknown = 1'b1;
+    history_counts[0][cycle % HISTORY_CYCLES] = op_stall_count;
+    history_counts[1][cycle % HISTORY_CYCLES] = texture_stall_count;
+    history_counts[2][cycle % HISTORY_CYCLES] = dropped_count;
+    history_known[0][cycle % HISTORY_CYCLES] = !counts_unknown;
+    history_known[1][cycle % HISTORY_CYCLES] = !counts_unknown;
+    history_known[2][cycle % HISTORY_CYCLES] = !counts_unknown && ambiguous_open == 0;
   end
 
   // ring side, once per ring cycle at the falling edge
@@ -921,12 +1099,14 @@ module vrf_tb;
   always @(negedge ring_clk) begin
     logic [7:0] micro;
     micro = 8'b0;
+    if (vrf_tb_pkg::failure_seen) fail(vrf_tb_pkg::failure_message);
 
     case (ring_reset_phase)
       1: begin
         ring_reset_left--;
         if (ring_reset_left <= 0) begin
           ring_rst_n = 1'b1;
+          ring_release_time = $realtime;
           ring_reset_phase = 3;
         end
       end
@@ -951,6 +1131,7 @@ module vrf_tb;
 
     // Phase 4 is the first ring cycle out of reset, so an access starts there.
     if (ring_active) begin
+      if (ring_program_index == 0) capture_noted = 1'b0;
       micro = ring_program[ring_program_index];
       if (micro & MICRO_SAMPLE) begin
         ring_read_bits[ring_sample_count] = ring_out;
@@ -958,6 +1139,7 @@ module vrf_tb;
       end
       ring_program_index++;
       if (ring_program_index >= ring_program_length) begin
+        if (capture_noted) check_snapshot_age();
         ring_active = 1'b0;
         ring_done = 1'b1;
       end
@@ -1121,11 +1303,12 @@ module vrf_tb;
 
   task automatic wait_ports_open();
     realtime limit;
-    limit = core_release_time + READY_RING_CYCLES * RING_PERIOD_NS;
+    limit = (ring_release_time > core_release_time ? ring_release_time : core_release_time)
+          + READY_RING_CYCLES * RING_PERIOD_NS;
     while (!(op_ready === 1'b1 && texture_ready === 1'b1)) begin
       @(negedge clk);
       if ($realtime > limit)
-        fail($sformatf("op_ready %b texture_ready %b: ports still closed %0d ring cycles after rst_n rose",
+        fail($sformatf("op_ready %b texture_ready %b: ports still closed %0d ring cycles after the later of rst_n and ring_rst_n rose",
                        op_ready, texture_ready, READY_RING_CYCLES));
     end
   endtask
@@ -1194,14 +1377,31 @@ module vrf_tb;
     end
   endtask
 
-  task automatic power_on();
+  // Both resets from time zero, the ring released at its fifth falling edge.
+  // With a read, the core is released first and the ring later, and the read
+  // starts in the first ring cycle out of reset after read_delay idle cycles.
+  task automatic power_on(input int read_delay = -1);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    ring_reset_done = 1'b0;
+    ring_reset_left = read_delay < 0 ? 5 : POWER_UP_RING_CYCLES;
+    ring_reset_phase = 1;
+    if (read_delay >= 0) begin
+      ring_clear();
+      repeat (read_delay) ring_push(0);
+      ring_push(MICRO_CAPTURE);
+      for (int bit_index = 0; bit_index < CHAIN_BITS; bit_index++) ring_push(MICRO_SHIFT | MICRO_SAMPLE);
+      ring_done = 1'b0;
+      ring_start_after_reset = 1'b1;
+    end
     clk_running = 1'b1;
     ring_running = 1'b1;
-    repeat (5) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    repeat (2) @(negedge clk);
+    if (read_delay < 0) begin
+      wait (ring_reset_phase == 3);
+      repeat (2) @(negedge clk);
+    end else begin
+      repeat (POWER_UP_CORE_CYCLES) @(negedge clk);
+    end
     rst_n = 1'b1;
     core_release_time = $realtime;
     repeat (2) @(negedge clk);
@@ -1251,6 +1451,98 @@ module vrf_tb;
     #(period_ns);
     clk_running = 1'b1;
     ring_running = 1'b1;
+  endtask
+
+  // Ring resets part-way through a ring cycle. Each asserts ring_rst_n at an
+  // offset after a rising ring edge, with ring_out high from the enable bits
+  // of a capture, and holds it for at least 4 ring cycles. The access after
+  // it starts in the first ring cycle out of reset. Every other one opens
+  // with a capture after a delay of 0 to 11 ring cycles, shifting out
+  // threshold, enable and op_stall, while a chain of ops of one group keeps
+  // op_stall rising. The bench offers those ops itself, so the sweep ends its
+  // program.
+  task automatic add_chain_op(input int group, input int register);
+    logic [255:0] record;
+    record = '0;
+    record[183:176] = 8'(group);
+    record[143:136] = 8'(register);
+    record[127:96] = 32'hffff_ffff;
+    op_memory[op_total] = record;
+    op_total++;
+  endtask
+
+  // Each op writes the register that the one before it writes, so it waits
+  // for that write and the bank's queue stays full.
+  task automatic sweep_traffic();
+    while (sweep_running) begin
+      if (op_total - ops_accepted < 2 && op_total < MAX_OPS) begin
+        add_chain_op(sweep_group, sweep_register);
+        op_limit = op_total;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic build_sweep_access(input int read_delay);
+    ring_clear();
+    if (read_delay >= 0) begin
+      repeat (read_delay) ring_push(0);
+      ring_push(MICRO_CAPTURE);
+      for (int bit_index = 0; bit_index < SWEEP_READ_BITS; bit_index++) ring_push(MICRO_SHIFT | MICRO_SAMPLE);
+    end
+    ring_push(MICRO_CAPTURE);
+    repeat (7) ring_push(MICRO_SHIFT);
+  endtask
+
+  task automatic ring_reset_at(input int offset_ps, input int length);
+    @(posedge ring_clk);
+    if (offset_ps > 0) #(offset_ps * 0.001);
+    ring_reset_done = 1'b0;
+    ring_reset_random = 1'b0;
+    ring_active = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_reset_left = length + 1;
+    ring_reset_phase = 1;
+  endtask
+
+  task automatic ring_reset_sweep(input int reads, input int others, input int group, input int register);
+    longint start;
+    sweep_group = group;
+    sweep_register = register;
+    sweep_running = 1'b1;
+    fork
+      sweep_traffic();
+    join_none
+
+    build_sweep_access(-1);
+    ring_run(1'b1);
+    for (int index = 0; index < reads + others; index++) begin
+      int read_delay;
+      if (index < 2 * (reads < others ? reads : others)) read_delay = index % 2 == 0 ? index / 2 : -1;
+      else read_delay = reads > others ? index - others : -1;
+      build_sweep_access(read_delay);
+      ring_done = 1'b0;
+      ring_reset_at(SWEEP_OFFSETS_PS[index % 24], read_delay >= 0 ? SWEEP_HOLDS[read_delay % 12] : 4);
+      ring_start_after_reset = 1'b1;
+      wait (ring_done);
+      if (read_delay >= 0) begin
+        $display("ring reset sweep %0d: held %0d ring cycles from %0d ps after an edge, capture %0d cycles after the first acting edge, op_stall %0d",
+                 index, SWEEP_HOLDS[read_delay % 12], SWEEP_OFFSETS_PS[index % 24], read_delay,
+                 ring_read_bits[38:23]);
+        if (ring_read_bits[22:0] != {ENABLE_RESET, THRESHOLD_RESET})
+          fail($sformatf("ring reset sweep %0d: threshold %0d enable %04h after a ring reset, expected the reset values",
+                         index, ring_read_bits[6:0], ring_read_bits[22:7]));
+      end
+    end
+    ring_reset_settle();
+
+    sweep_running = 1'b0;
+    op_limit = op_total;
+    start = cycle;
+    while (ops_accepted < op_total) begin
+      @(negedge clk);
+      if (cycle - start > STALL_LIMIT) fail("ring reset sweep: the chain's last ops were not taken");
+    end
   endtask
 
   // steps
@@ -1353,6 +1645,18 @@ module vrf_tb;
 
       STEP_CAPTURE_RING_RESET: capture_ring_reset();
 
+      // The read of the power-up was queued before the ring left reset. It
+      // must find zero counters, since nothing has been counted.
+      STEP_POWER_UP_READ: begin
+        wait (ring_done);
+        ring_check_read({ENABLE_RESET, 9'b0, THRESHOLD_RESET}, 0, "capture after power-up");
+        if (ring_read_bits[102:23] != 0)
+          fail($sformatf("ring capture %0d ring cycles after the ring left reset at power-up read counters %h, expected zeros",
+                         arg0 + 1, ring_read_bits[102:23]));
+      end
+
+      STEP_RING_RESET_SWEEP: ring_reset_sweep(arg0, int'(arg1), int'(arg2[15:8]), int'(arg2[7:0]));
+
       STEP_RANDOM_INPUTS: begin
         random_inputs = 1'b1;
         clk_running = 1'b1;
@@ -1407,7 +1711,7 @@ module vrf_tb;
         $display("burst: %0d ops over %0d cycles, %0d empty issue slots", burst_ops, burst_last - burst_first + 1, gaps);
         if (burst_ops == 0) fail("burst: no ops seen");
         // At one entry the collector leaves slots empty anyway, so below the
-        // threshold the burst must keep the rate of 2 ops in 5 cycles.
+        // threshold the burst must keep the rate of one op every two cycles.
         if (arg0 == EXPECT_ZERO && !ONE_ENTRY && gaps != 0)
           fail($sformatf("burst: %0d issue slots taken below the threshold", gaps));
         if (arg0 == EXPECT_ZERO && ONE_ENTRY && 100.0 * burst_ops / real'(burst_ops + gaps) < ISSUE_RATE_MIN)
@@ -1537,7 +1841,7 @@ module vrf_tb;
     // rst_n falls, and the sequencer's invariants hold from its reset on; the flops without
     // a reset and the whole ring domain keep their random start.
     if (step_action(0) != STEP_RANDOM_INPUTS) begin
-      power_on();
+      power_on(step_action(0) == STEP_POWER_UP_READ ? step_arg0(0) : -1);
     end else begin
       rst_n = 1'b0;
       clk_running = 1'b1;
@@ -1603,10 +1907,27 @@ module vrf_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
-  // Shift: clocks parked, modes set, a whole number of scan cycles with
-  // random chain inputs, clocks parked again, modes cleared.
+  // Shift: clocks parked, modes set, a whole number of scan cycles, clocks
+  // parked again, modes cleared.
+  //
+  // Random scan_in alone gives 50% toggle only on average, and a flop deep in
+  // a chain spends the start of the burst on the power-up state. So each
+  // scan_in starts on a random bit and toggles in four of every five cycles,
+  // the held cycle of each five drawn at random, for the first two thirds of
+  // the burst, and then holds. A chain's flop at position p takes bit k of
+  // its stream on cycle k + p, so every flop of a chain up to SHIFT_CYCLES / 3
+  // long sees all 2,560 toggles, 53.3% of the 4,800 cycles, whatever state
+  // the chains start from.
   task automatic run_shift();
+    localparam int GROUP = 5;
+    localparam int STREAM_CYCLES = SHIFT_CYCLES - SHIFT_CYCLES / 3;
+    localparam int STREAM_TOGGLES = STREAM_CYCLES / GROUP * (GROUP - 1);
+    localparam int LONGEST_CHAIN = 1559;
     realtime start;
+    int held [16];
+    int toggles [16];
+    if (SHIFT_CYCLES - STREAM_CYCLES < LONGEST_CHAIN || STREAM_CYCLES % GROUP != 0)
+      fail("shift: the held end of the burst is shorter than the longest chain");
     power_on();
     repeat (20) @(negedge clk);
     clk_running = 1'b0;
@@ -1620,20 +1941,34 @@ module vrf_tb;
     scan_enable = 1'b1;
     #(1.0);
 
+    for (int chain = 0; chain < 16; chain++) begin
+      scan_in[chain] = 1'(next_random() >> 7);
+      held[chain] = 0;
+      toggles[chain] = 0;
+    end
     for (int phase = 0; phase < 4; phase++) scan_edges[phase] = 0;
     scan_running = 1'b1;
     start = $realtime;
     // Phase k rises at k ns and falls at k + 2 ns of every cycle. Chain j
     // shifts on the phase of partition j div 4, so its input changes at that
-    // clock's falling edge.
+    // clock's falling edge, to the bit of the next edge.
     for (int shift_cycle = 0; shift_cycle <= SHIFT_CYCLES; shift_cycle++) begin
       for (int phase = 0; phase < 4; phase++) begin
         int falling;
+        int next_bit;
         falling = (phase + 2) % 4;
         if (shift_cycle < SHIFT_CYCLES) scan_clock[phase] = 1'b1;
         if (scan_clock[falling]) begin
           scan_clock[falling] = 1'b0;
-          for (int chain = 4 * falling; chain < 4 * falling + 4; chain++) scan_in[chain] = 1'(next_random() >> 7);
+          next_bit = scan_edges[falling];
+          for (int chain = 4 * falling; chain < 4 * falling + 4; chain++)
+            if (next_bit <= STREAM_CYCLES) begin
+              if ((next_bit - 1) % GROUP == 0) held[chain] = int'(next_random() % GROUP);
+              if ((next_bit - 1) % GROUP != held[chain]) begin
+                scan_in[chain] = ~scan_in[chain];
+                toggles[chain]++;
+              end
+            end
         end
         #(1.0);
       end
@@ -1641,11 +1976,14 @@ module vrf_tb;
     scan_running = 1'b0;
     #(SCAN_PERIOD_NS);
 
-    // whole shift cycles on every phase
+    // whole shift cycles on every phase, and the planned toggles on every chain
     for (int phase = 1; phase < 4; phase++)
       if (scan_edges[phase] != scan_edges[0])
         fail($sformatf("scan protocol: phase %0d had %0d edges, phase 0 had %0d", phase, scan_edges[phase], scan_edges[0]));
     if (scan_edges[0] != SHIFT_CYCLES) fail("scan protocol: shift burst was not whole shift cycles");
+    for (int chain = 0; chain < 16; chain++)
+      if (toggles[chain] != STREAM_TOGGLES)
+        fail($sformatf("shift: scan_in[%0d] toggled %0d times, planned %0d", chain, toggles[chain], STREAM_TOGGLES));
 
     scan_enable = 1'b0;
     #(1.0);
@@ -1653,7 +1991,8 @@ module vrf_tb;
     #(1.0);
     test_mode = 1'b0;
     #(1.0);
-    $display("shift: %0d cycles of %.1f ns from %.1f ns", SHIFT_CYCLES, SCAN_PERIOD_NS, start);
+    $display("shift: %0d cycles of %.1f ns from %.1f ns, each scan_in toggling %0d times in the first %0d",
+             SHIFT_CYCLES, SCAN_PERIOD_NS, start, STREAM_TOGGLES, STREAM_CYCLES);
     $display("FIGURE cycles %0d", SHIFT_CYCLES);
   endtask
 
@@ -1692,8 +2031,126 @@ module vrf_tb;
     if (test_name == "shift") run_shift();
     else run_program();
 
+    if (vrf_tb_pkg::failure_seen) fail(vrf_tb_pkg::failure_message);
     if (!failed) $display("BENCH PASS");
     $finish;
+  end
+
+endmodule
+
+// Each vrf_synchronizer is two flops without reset, so data_out shows data_in
+// two edges later. The two handshake instances publish their output.
+module vrf_tb_synchronizer_check (
+  input logic clk,
+  input logic data_in,
+  input logic data_out
+);
+
+  int role = 0;
+  int edges = 0;
+  logic [1:0] history;
+
+  task automatic publish();
+    if (role == 1) vrf_tb_pkg::request_sync_out = data_out;
+    if (role == 2) vrf_tb_pkg::acknowledge_sync_out = data_out;
+  endtask
+
+  initial begin
+    if ($sformatf("%m") == "vrf_tb.dut.u_ring_core.u_request_sync.u_check") begin
+      role = 1;
+      vrf_tb_pkg::request_sync_bound = 1'b1;
+    end
+    if ($sformatf("%m") == "vrf_tb.dut.u_control_ring.u_acknowledge_sync.u_check") begin
+      role = 2;
+      vrf_tb_pkg::acknowledge_sync_bound = 1'b1;
+    end
+    publish();
+  end
+
+  always @(data_out) publish();
+
+  always @(posedge clk) begin
+    publish();
+    if (edges >= 2 && data_out !== history[1])
+      vrf_tb_pkg::note_failure($sformatf("%m: data_out %b at %0t, but data_in was %b two edges before (vrf_synchronizer must be two flops without reset)",
+                                         data_out, $realtime, history[1]));
+    history = {history[0], data_in};
+    if (edges < 2) edges++;
+  end
+
+endmodule
+
+// The transfer register loads while exchange is high, so exchange may change
+// only at a ring_clk edge, and the ring exchanges only when its request equals
+// the acknowledge synchronizer's output. Every value that the threshold and
+// enable registers hold is noted for the core's copy.
+module vrf_tb_ring_check (
+  input logic        ring_clk,
+  input logic        exchange,
+  input logic        request,
+  input logic [6:0]  threshold,
+  input logic [15:0] enable
+);
+
+  realtime edge_time = -1.0;
+  bit bound = 1'b0;
+
+  initial begin
+    bound = $sformatf("%m") == "vrf_tb.dut.u_control_ring.u_check";
+    if (bound) vrf_tb_pkg::ring_checked = 1'b1;
+    vrf_tb_pkg::config_held[{16'hffff, vrf_pkg::THRESHOLD_RESET}] = 1'b1;
+    #(0.001);
+    vrf_tb_pkg::config_held[{enable, threshold}] = 1'b1;
+  end
+
+  always @(threshold or enable) vrf_tb_pkg::config_held[{enable, threshold}] = 1'b1;
+
+  always @(posedge ring_clk) begin
+    edge_time = $realtime;
+    if (bound && exchange === 1'b1) begin
+      vrf_tb_pkg::transfer_loaded = 1'b1;
+      if (vrf_tb_pkg::acknowledge_sync_bound && request !== vrf_tb_pkg::acknowledge_sync_out)
+        vrf_tb_pkg::note_failure($sformatf("control ring exchanged at %0t with request %b and acknowledge %b from u_acknowledge_sync (the handshake must read the synchronizer's data_out)",
+                                           $realtime, request, vrf_tb_pkg::acknowledge_sync_out));
+    end
+  end
+
+  always @(exchange) begin
+    if (bound && $realtime > 0 && !vrf_tb_pkg::test_mode && $realtime != vrf_tb_pkg::mode_time && $realtime != edge_time)
+      vrf_tb_pkg::note_failure($sformatf("control ring exchange changed to %b at %0t, between ring_clk edges (the transfer register's load may change only at a ring_clk edge, also when ring_rst_n falls)",
+                                         exchange, $realtime));
+  end
+
+endmodule
+
+// The acknowledge follows the request synchronizer's output, and the core's
+// copy of threshold and enable only ever takes a configuration that the ring's
+// registers held as a whole.
+module vrf_tb_core_check (
+  input logic        clk,
+  input logic        acknowledge,
+  input logic [6:0]  threshold,
+  input logic [15:0] enable
+);
+
+  logic expected = 1'b0;
+  bit armed = 1'b0;
+  bit bound = 1'b0;
+
+  initial bound = $sformatf("%m") == "vrf_tb.dut.u_ring_core.u_check";
+
+  always @(posedge clk) begin
+    if (bound && armed && vrf_tb_pkg::request_sync_bound && acknowledge !== expected)
+      vrf_tb_pkg::note_failure($sformatf("core acknowledge %b at %0t, but u_request_sync's data_out was %b (the handshake must read the synchronizer's data_out)",
+                                         acknowledge, $realtime, expected));
+    expected = vrf_tb_pkg::request_sync_out;
+    armed = 1'b1;
+  end
+
+  always @(threshold or enable) begin
+    if (bound && $realtime > 0 && vrf_tb_pkg::transfer_loaded && !vrf_tb_pkg::config_held.exists({enable, threshold}))
+      vrf_tb_pkg::note_failure($sformatf("the core's copy took threshold %0d and enable %04h at %0t, which the ring's registers never held together",
+                                         threshold, enable, $realtime));
   end
 
 endmodule
