@@ -300,9 +300,9 @@ core reset alone        every accepted op and held return is dropped, operand an
                         core's copy then equals the ring's registers.
 ring reset alone        the chain clears to all zeros and the ring's registers return to the
                         reset values of the table above, which a capture then loads into the
-                        chain. The next transfer carries them to the core, within 8 ``ring_clk``
-                        cycles after the ring leaves reset. Core traffic goes on. The core keeps
-                        its earlier copy until that transfer lands.
+                        chain. A transfer carries them to the core within 8 ``ring_clk`` cycles
+                        after the ring leaves reset, or already during the reset. Core traffic
+                        goes on. The core keeps its earlier copy until that transfer lands.
 both                    as both rows above
 ======================  ==========================================================================
 

@@ -371,11 +371,13 @@ old (measured in the ring unit's own simulation).
 
 Because every edge carries the ring's current values, the core's copy equals the
 ring's registers within half a round of any update and of either reset, so no
-forced transfer needs special logic. The transfer register and the core snapshot
-register are loaded only inside the handshake, and the core's request
-synchronizer and acknowledge have no reset, so a reset of either domain can't
-change a value while the other side samples it. Only the ring's request is
-reset. Both synchronizers are ``vrf_synchronizer`` instances, two flops that the
+forced transfer needs special logic. The core snapshot register is loaded only
+inside the handshake, and the core's request synchronizer and acknowledge have no
+reset, so a reset of either domain can't change a value while the other side
+samples it. On the ring side the request and the transfer register are reset
+together, at a ring edge that comes at least a ring cycle after the last flip of
+the request, when the core's copy has landed. Resetting the request can flip it,
+and the core then copies the reset values. Both synchronizers are ``vrf_synchronizer`` instances, two flops that the
 flow keeps whole, side by side and with nothing else on the first stage's output.
 
 The resets assert asynchronously, but a register that takes its reset at a clock
