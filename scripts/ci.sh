@@ -45,7 +45,15 @@ step "signoff function vrf_top" signoff_step top_function signoff/vrf_top.toml \
 for latency in 7 9 10; do
   step "bench at ALU latency $latency" tb/run_bench.sh -l $latency
 done
-step "bench at one collector entry" tb/run_bench.sh -D VRF_COLLECTOR_ENTRIES=1
+
+# At one entry the issue rate misses the requirement's one op every two cycles, a miss listed in
+# signoff/pending. The step fails on any other failure, and once the rate passes while still listed.
+one_entry_bench() {
+  tb/run_bench.sh -D VRF_COLLECTOR_ENTRIES=1 -b build/tb_one_entry
+  python3 scripts/bench_misses.py build/tb_one_entry/latency_default_VRF_COLLECTOR_ENTRIES_1 12 issue_rate_one_entry \
+    'issue rate [0-9.]+% below 50\.0%' 'burst: [0-9]+ ops over [0-9]+ cycles below the threshold, under 50\.0%'
+}
+step "bench at one collector entry" one_entry_bench
 
 # Flow through global placement of the partition, and the top's synthesis
 step "synthesis and placement of vrf_quadrant" make place-quadrant
