@@ -125,7 +125,7 @@ plusargs                           what it checks                               
                                    three-source ops, with one or two ops of bank 1 after
                                    every eight of theirs, and in a second phase of bank 3.
                                    Each op of bank 1 or 3 must leave from the first slot it
-                                   can take, or with one entry at most 8 cycles after it.
+                                   can take, or with one entry at most 16 cycles after it.
                                    Then one return at a threshold of 1. Last, fairness past
                                    the threshold, in a phase that the bench builds itself
                                    (see One collector entry).
@@ -192,8 +192,10 @@ plusargs                           what it checks                               
                                    counters. Then a ring reset of 4 ring cycles during a ring
                                    access and core traffic, with a ring access that reads the
                                    reset values in the first ring cycle after it. Then a ring
-                                   reset at every ring cycle 0 to 9 after an update; the core must
-                                   take the reset values each time. Then, in capture mode
+                                   reset at every ring cycle 0 to 9 after an update. Each time the
+                                   core must hold the reset values 8 ring cycles after the ring
+                                   leaves reset, the interface's bound for that transfer. Then, in
+                                   capture mode
                                    (``test_mode`` high, ``clk`` driving the ring), ``ring_rst_n``
                                    must clear a chain of ones at the next edge, and ones shifted
                                    in after the release must reach ``ring_out`` exactly 103 edges
@@ -280,7 +282,11 @@ Checks in every run
   accepted or stop leaving for 3,000 cycles, and after 200 us in any case.
 
 The last printed line is ``BENCH PASS``, or a ``BENCH FAIL`` line names the
-check, the op, lane or counter, and the cycle.
+check, the op, lane or counter, and the cycle. A run stops at its first
+failure, except for a miss of the issue rate (the workload's rate or a burst's
+rate below the threshold). Such a miss prints its ``BENCH FAIL`` line where it
+occurs and the run goes on, so that every other check still runs. If nothing
+else fails, the run then ends with the first of those lines again.
 
 One collector entry
 -------------------
@@ -291,10 +297,11 @@ never waits for collector space, and every check is as described above. With
 one entry an op issued for slot A at edge *a* blocks slot *a + 1*. If banks 0
 and 2 kept their queues full, every slot of bank 1 would follow an issue of
 bank 0, and bank 1 would starve. The fairness rule of the specification
-prevents this: a bank refused for collector space gets the slot just before its
-next slot left empty, so no op blocks that next slot. The requirement then
-asks for one op every two cycles, and the checks that assume the full rate
-change.
+prevents this. Each bank counts the slots in which only collector space holds
+its candidate back, and from the third such refusal until the bank issues,
+every refusal leaves the slot just before the bank's next slot empty, so that
+no op blocks that next slot. The requirement then asks for one op every two
+cycles, and the checks that assume the full rate change.
 
 =========================================  ===============================  ===============================
 check                                      2 or 3 entries                   1 entry
@@ -302,16 +309,19 @@ check                                      2 or 3 entries                   1 en
 workload issue rate                        ``issue_rate_pct`` at least      ``issue_rate_one_entry_pct``
                                            99.5                             at least 50
 operand latency on an idle pipeline        at most 12                       at most 12
-ops of banks 1 and 3 in the fairness       leave from the first slot they   leave at most 8 cycles after
+ops of banks 1 and 3 in the fairness       leave from the first slot they   leave at most 16 cycles after
 phases of the latency run                  can take                         that slot
-ops of banks 1 and 3 in the threshold      leave at most 8 cycles after     leave at most 24 cycles after
-fairness phase of the latency run          their first slot                 their first slot
+ops in the threshold fairness phase of     leave at most 8 cycles after     leave at most 32 cycles after
+the latency run                            their first slot, the op under   their first slot, the op under
+                                           test exactly 8                   test exactly 32
 slots lost per consumed return             ``issue_slots_lost_per_return``  ``issue_slots_lost_one_entry``
                                            at most 4                        at most 4
-empty slots in a row while a burst op      at most 2                        at most 6
+empty slots in a row while a burst op      at most 2                        at most 8
 could issue
 burst below the threshold                  no empty slot                    at least 50% of its cycles
-                                                                            carry operands
+                                                                            carry operands, and at most 4
+                                                                            empty slots in a row while an
+                                                                            op could issue
 buffer run, 64 returns held                ``texture_ready`` low from 64    the buffer need not fill, and
                                            held until the ops stop          ``texture_ready`` is low at
                                                                             most twice as many cycles as
@@ -321,34 +331,44 @@ buffer run, 64 returns held                ``texture_ready`` low from 64    the 
 
 The first slot an op can take is the first of its bank's rotation that is at
 least 8 cycles after its acceptance and 4 cycles after its bank's previous
-operands. With one entry a bank can lose the slot right after its own issue,
-which is left empty for the next bank's fairness, and then be refused once for
-collector space, after which fairness gives it the following slot. That makes
-the 8 cycles of the fairness phases. Without the rule the ops of bank 1 would
-wait until its queue filled, the op port stalled and bank 0 ran dry, which takes
-at least four rotations. With one entry the first slot of every op of bank 1 or
-3 follows an issue of bank 0 or 2, so every one of them takes the fairness path,
-and the log line of the run counts them. A consumer of a held return is held
-to 4 lost slots at every size. At least half of the write slots are free with
-one entry, so returns drain without taking issue slots and the buffer need not
-fill.
+operands. Below the threshold a bank with a ready op leaves at most four of its
+slots in a row empty at one entry (specification, section Collector fairness).
+It can lose the slot right after its own issue to the next bank's fairness and
+then be refused three times for collector space, after which fairness keeps its
+next slot free. The op then leaves 20 cycles after the bank's previous operands,
+which is 16 cycles after its first slot. That makes the bound of the fairness
+phases, and the bursts below the threshold are held to the same four slots.
+Without the rule the ops of bank 1 would wait until its queue filled, the op
+port stalled and bank 0 ran dry, which takes at least four rotations. With one
+entry the first slot of every op of bank 1 or 3 follows an issue of bank 0 or 2,
+so most of them are refused there, and the log line of the run counts those
+that left after their first slot. A consumer of a held return is held to 4 lost
+slots at every size. At least half of the write slots are free with one entry,
+so returns drain without taking issue slots and the buffer need not fill.
 
-Past the threshold a return can take the slot that fairness kept free, and a
-bank with a ready op can then leave six slots in a row empty (specification,
-section Collector fairness). The burst of the buffer run leaves at most four in
-a row, so the latency run ends with a phase that builds the worst case. The
-bench makes these records itself, since only timing is checked: the ops read
-registers 0 to 2 and write nothing, and the returns write registers that
-nothing reads later. At a threshold of 1, 40 returns of bank 1 are held. Its
-first op gives two slots to returns and leaves in cycle S, and ops of the other
-banks are accepted at set cycles, so that bank 2 is refused at S + 1, bank 3
-issues at S + 2, and bank 0 is refused at S + 3 and then issues at S + 7,
-S + 15 and S + 23. The second op of bank 1 then runs through the worst case of
-the specification and leaves at S + 28, 24 cycles after its first slot. The
-phase is played again for bank 3. With two or three entries both ops give up
-two slots to returns and leave 8 cycles after their first slot. The phase fails
-when no op leaves later than the bound below the threshold, since then no slot
-went to returns.
+Past the threshold a return can take the slot that fairness kept free. The two
+slots that a bank gives up for returns count from its last issue, so a bank
+with a ready op can leave eight slots in a row empty and issue 36 cycles after
+its previous op, 32 cycles after its first slot. The bursts of the buffer and
+reset runs leave fewer in a row, so the latency run ends with a phase that
+builds this worst case. The bench makes these records itself, since only
+timing is checked: the ops read registers 0 to 2 and write nothing, and the
+returns write registers that nothing reads later.
+
+The phase runs at a threshold of 1 and follows the table of the specification
+with bank 1 as the bank under test. On an idle pipeline three ops of bank 1
+issue at S - 8, S - 4 and S, and an op of bank 2 accepted right after the first
+is refused behind each of them, so its fairness takes S + 4 from bank 1. Forty
+returns of bank 1 follow the third op and count it ahead of them, so none can
+drain or take a slot before S. The op under test is accepted with the sixth
+return, so those six can take its slots, and the later returns wait for it.
+Five ops of bank 0 leave at S + 7, S + 11, S + 15, S + 23 and S + 31. The op
+under test is refused in the slot after each of them, gives S + 20 and S + 28
+to returns and leaves at S + 36. The
+phase is played again with bank 3 under test. With two or three entries the op
+under test gives two slots to returns and leaves at S + 12, 8 cycles after its
+first slot. In both turns the op under test must leave exactly at the bound,
+since otherwise the phase has not built the case and tests nothing.
 
 Figures
 -------
@@ -379,9 +399,10 @@ figures of each run. ``-l N`` builds with ``-DVRF_ALU_LATENCY=N`` and ``-D``
 passes another define, such as ``-D VRF_COLLECTOR_ENTRIES=1``. Each latency and
 set of defines gets a build of its own. Every run passes at latencies 7, 8, 9
 and 10 and at 2 and 3 collector entries. With one entry the block issues under
-one op every two cycles, so the workload run and the bursts of the three reset
-runs miss their bar, and ops of the latency run's fairness phases leave later
-than the bench allows. After a change to the generator,
+one op every two cycles, so the workload run misses its rate, and so do the
+bursts below the threshold in the three reset runs. Those four runs still go on
+to their end and fail on nothing else, and the other eight pass. After a change
+to the generator,
 ``python3 model/generate_cases.py`` writes the cases again. All twelve runs
 take about 4 s on one core.
 
@@ -404,12 +425,9 @@ These are not checked by the bench:
   through the chains, which the chain shift simulation on the final netlist
   covers.
 
-Where the interface leaves timing open the bench assumes the following. The
-transfer that follows a ring reset has no stated bound, so the bench allows it
-24 ring cycles before it relies on the reset values. Transfer offsets are
-counted from the ring edge that performs the update, so the core's copy at
-the opening of the ports is compared with ring registers that already hold the
-update.
+Where the interface leaves timing open, the bench counts transfer offsets from
+the ring edge that performs the update, so the core's copy at the opening of
+the ports is compared with ring registers that already hold the update.
 
 Mutants
 -------

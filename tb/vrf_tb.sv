@@ -46,21 +46,28 @@ module vrf_tb;
 
   // Rates and slot bounds. With one collector entry an op blocks the next
   // cycle's slot, and the requirement then asks for one op every two cycles.
-  // A consumed return costs its bank at most 4 slots at every size. A waiting
-  // bank can lose one slot to the next bank's fairness right after its own
-  // issue and one to collector space, after which fairness lets it issue. The
-  // issue rules let the threshold take that slot all the same, so with
-  // returns past the threshold a run of empty slots can be one for fairness
-  // and three refusals before, between and after two return slots.
+  // A consumed return costs its bank at most 4 slots at every size.
   localparam real ISSUE_RATE_MIN = ONE_ENTRY ? 50.0 : 99.5;
   localparam int LOST_SLOTS_BOUND = 4;
-  localparam int RETURN_RUN_BOUND = ONE_ENTRY ? 6 : 2;
-  localparam int FAIRNESS_SLACK = ONE_ENTRY ? 8 : 0;
+
+  // Slots a bank with a ready op may leave empty in a row. Past the threshold
+  // it gives returns two at most, and at one entry the specification allows
+  // eight (issue 36 cycles after the bank's previous op). Below the threshold
+  // one entry allows four (20 cycles) and more entries none. The slacks count
+  // from the op's first slot, which is at least 4 cycles after the bank's
+  // previous op, so they come to 16 and 32 cycles at one entry.
+  localparam int RETURN_RUN_BOUND = ONE_ENTRY ? 8 : 2;
+  localparam int FAIRNESS_RUN_BOUND = ONE_ENTRY ? 4 : 0;
+  localparam int FAIRNESS_SLACK = 4 * FAIRNESS_RUN_BOUND;
   localparam int THRESHOLD_FAIRNESS_SLACK = 4 * RETURN_RUN_BOUND;
+  // Returns of the threshold fairness phase, and how many come before the op
+  // under test, so that they can take its slots. Four would do, as three of
+  // them drain in free write slots before its second slot for returns.
   localparam int THRESHOLD_FAIRNESS_RETURNS = 40;
+  localparam int EARLY_RETURNS = 6;
   localparam int READY_RING_CYCLES = 16;
   localparam int LANDING_RING_CYCLES = 9;
-  localparam int RESET_LANDING_RING_CYCLES = 24;
+  localparam int RESET_LANDING_RING_CYCLES = 8;
   localparam int SNAPSHOT_RING_CYCLES = 10;
   // A capture returns a snapshot at most this old. After a ring reset it may
   // read zeros for as long.
@@ -361,6 +368,7 @@ module vrf_tb;
   longint burst_first = -1;
   longint burst_last = -1;
   int burst_ops = 0;
+  int burst_run_worst = 0;
   bit buffer_armed = 1'b0;
   int buffer_arm_count = 0;
   int buffer_low_run = 0;
@@ -400,6 +408,17 @@ module vrf_tb;
     if (!failed) $display("BENCH FAIL %s (test %s, cycle %0d, time %0t)", message, test_name, cycle, $realtime);
     failed = 1'b1;
     $finish;
+  endtask
+
+  // An issue-rate miss is reported where it happens, but the run goes on so
+  // that its other checks still run at one entry, where the rate is a known
+  // miss. The run then ends on the first such line.
+  string rate_miss = "";
+  task automatic miss_rate(input string message);
+    string line;
+    line = $sformatf("BENCH FAIL %s (test %s, cycle %0d, time %0t)", message, test_name, cycle, $realtime);
+    $display("%s", line);
+    if (rate_miss == "") rate_miss = line;
   endtask
 
   function automatic logic [31:0] next_random();
@@ -705,10 +724,14 @@ module vrf_tb;
       if (burst_first < 0) burst_first = cycle;
       burst_last = cycle;
       burst_ops++;
-      if (last_operand_cycle[bank] >= 0 && accept_cycle + 8 <= last_operand_cycle[bank] + 4
-          && (cycle - last_operand_cycle[bank]) / 4 - 1 > RETURN_RUN_BOUND)
-        fail($sformatf("bank %0d left %0d issue slots in a row empty while op %0d could issue, bound %0d",
-                       bank, (cycle - last_operand_cycle[bank]) / 4 - 1, index, RETURN_RUN_BOUND));
+      if (last_operand_cycle[bank] >= 0 && accept_cycle + 8 <= last_operand_cycle[bank] + 4) begin
+        int run;
+        run = int'((cycle - last_operand_cycle[bank]) / 4) - 1;
+        if (run > burst_run_worst) burst_run_worst = run;
+        if (run > RETURN_RUN_BOUND)
+          fail($sformatf("bank %0d left %0d issue slots in a row empty while op %0d could issue, bound %0d",
+                         bank, run, index, RETURN_RUN_BOUND));
+      end
     end
 
     // The first slot an op can take is 8 cycles after its acceptance and a
@@ -1197,8 +1220,8 @@ module vrf_tb;
     repeat (4) @(negedge clk);
   endtask
 
-  // The interface gives no bound for the transfer that follows a ring reset,
-  // so we allow it several handshake rounds.
+  // The transfer that follows a ring reset lands within 8 ring cycles after
+  // the ring leaves reset, half a ring cycle before ring_reset_done is set.
   task automatic ring_reset_settle();
     repeat (RESET_LANDING_RING_CYCLES) @(negedge ring_clk);
     repeat (4) @(negedge clk);
@@ -1708,20 +1731,26 @@ module vrf_tb;
       STEP_CHECK_BURST: begin
         int gaps;
         gaps = int'(burst_last - burst_first + 1) - burst_ops;
-        $display("burst: %0d ops over %0d cycles, %0d empty issue slots", burst_ops, burst_last - burst_first + 1, gaps);
+        $display("burst: %0d ops over %0d cycles, %0d empty issue slots, at most %0d in a row in a bank with an op ready",
+                 burst_ops, burst_last - burst_first + 1, gaps, burst_run_worst);
         if (burst_ops == 0) fail("burst: no ops seen");
         // At one entry the collector leaves slots empty anyway, so below the
-        // threshold the burst must keep the rate of one op every two cycles.
+        // threshold the burst must keep the rate of one op every two cycles,
+        // and fairness must not leave more than four in a row.
         if (arg0 == EXPECT_ZERO && !ONE_ENTRY && gaps != 0)
           fail($sformatf("burst: %0d issue slots taken below the threshold", gaps));
         if (arg0 == EXPECT_ZERO && ONE_ENTRY && 100.0 * burst_ops / real'(burst_ops + gaps) < ISSUE_RATE_MIN)
-          fail($sformatf("burst: %0d ops over %0d cycles below the threshold, under %.1f%%",
-                         burst_ops, burst_ops + gaps, ISSUE_RATE_MIN));
+          miss_rate($sformatf("burst: %0d ops over %0d cycles below the threshold, under %.1f%%",
+                              burst_ops, burst_ops + gaps, ISSUE_RATE_MIN));
+        if (arg0 == EXPECT_ZERO && ONE_ENTRY && burst_run_worst > FAIRNESS_RUN_BOUND)
+          fail($sformatf("burst: a bank left %0d issue slots in a row empty below the threshold with an op ready, bound %0d",
+                         burst_run_worst, FAIRNESS_RUN_BOUND));
         if (arg0 == EXPECT_NONZERO && gaps == 0)
           fail("burst: no issue slot went to returns past the threshold");
         burst_first = -1;
         burst_last = -1;
         burst_ops = 0;
+        burst_run_worst = 0;
       end
 
       default: fail($sformatf("step %0d: unknown action %0d", step, action));
@@ -1748,15 +1777,17 @@ module vrf_tb;
   endtask
 
   // Fairness past the threshold, at the end of the latency run. The bench
-  // makes these records itself, since only timing is checked. Bank t holds
-  // returns at a threshold of 1, and its first op leaves in cycle S after two
-  // slots for returns. The other banks' ops are accepted at set cycles, so
-  // that bank t + 1 is refused at S + 1, bank t + 2 issues at S + 2, and bank
-  // t + 3 is refused at S + 3 and then issues in every other slot. At one
-  // entry the second op of bank t then loses S + 4 to fairness and alternates
-  // collector refusals with its two slots for returns until it leaves at
-  // S + 28, the worst case. The ops write nothing, and nothing later reads
-  // the registers that the returns write.
+  // makes these records itself, since only timing is checked: the ops read
+  // registers 0 to 2 and write nothing, and nothing later reads the
+  // registers that the returns write. Bank t issues at S - 8, S - 4 and S,
+  // and an op of bank t + 1 is refused after each, so its fairness takes
+  // S + 4 from bank t's next op. Returns of bank t follow the third op and
+  // count it ahead, so none can drain or take a slot before S. Ops of bank
+  // t + 3 then leave at S + 7, S + 11, S + 15, S + 23 and S + 31. At one
+  // entry bank t's op is refused at S + 8, S + 12, S + 16, S + 24 and S + 32,
+  // gives S + 20 and S + 28 to returns, and leaves at S + 36, the worst case
+  // of the specification. With more entries it gives two slots to returns
+  // and leaves at S + 12.
   task automatic add_fairness_op(input int group, input int flags, input int delay, input int returns_before);
     logic [255:0] record;
     record = '0;
@@ -1773,12 +1804,19 @@ module vrf_tb;
   endtask
 
   task automatic add_threshold_fairness(input int target);
-    int first_op;
+    int first_return;
+    int behind;
 
-    first_op = op_total;
+    // bank t at S - 8, S - 4 and S, bank t + 1 refused after each
+    add_fairness_op(target, OP_FAIRNESS | OP_ISOLATED | OP_POSITION, 8, 0);
+    add_fairness_op((target + 1) % 4, OP_FAIRNESS, 0, 0);
+    add_fairness_op(target + 4, OP_FAIRNESS, 0, 0);
+    add_fairness_op(target + 8, OP_FAIRNESS, 0, 0);
+
+    first_return = return_total;
     for (int index = 0; index < THRESHOLD_FAIRNESS_RETURNS; index++) begin
       return_memory[return_total] = '0;
-      return_memory[return_total][95:80] = 16'(first_op);
+      return_memory[return_total][95:80] = 16'(op_total);
       return_memory[return_total][79:72] = 8'(target + 4 * (index % 4));
       return_memory[return_total][71:64] = 8'(16 + index / 4);
       return_memory[return_total][63:32] = 32'hffff_ffff;
@@ -1786,23 +1824,28 @@ module vrf_tb;
       return_total++;
     end
 
-    // accepted at S - 16, S - 15, S - 10, S - 9 and S - 8 to S - 6
-    add_fairness_op(target, OP_FAIRNESS | OP_ISOLATED | OP_POSITION, 8, return_total);
-    add_fairness_op(target + 4, OP_FAIRNESS, 0, 0);
-    add_fairness_op((target + 1) % 4, 0, 4, 0);
-    add_fairness_op((target + 2) % 4, 0, 0, 0);
-    for (int index = 0; index < 3; index++) add_fairness_op((target + 3) % 4 + 4 * index, 0, 0, 0);
+    // The op under test is accepted with the sixth return, 9 cycles after
+    // the first op of bank t. The returns after it wait until it has issued.
+    add_fairness_op(target + 12, OP_FAIRNESS, 0, first_return + EARLY_RETURNS);
+
+    // Bank t + 3 must be accepted 12 to 15 cycles after the first op of bank
+    // t to leave first at S + 7. Its first op comes 4 cycles after the op
+    // under test.
+    behind = (target + 3) % 4;
+    add_fairness_op(behind, OP_FAIRNESS, 3, 0);
+    for (int index = 1; index < 5; index++) add_fairness_op(behind + 4 * (index % 4), OP_FAIRNESS, 0, 0);
   endtask
 
   task automatic run_threshold_fairness();
     longint start;
+    int worst;
 
     $display("fairness: %0d ops below the threshold, %0d left after their first slot, the latest %0d cycles after",
              fairness_ops, fairness_late, fairness_worst);
     fairness_ops = 0;
     fairness_late = 0;
-    fairness_worst = 0;
     fairness_slack = THRESHOLD_FAIRNESS_SLACK;
+    worst = 0;
 
     ring_build(1'b0, 1'b1, 1'b1, chain_of({ENABLE_RESET, 9'b0, 7'd1}));
     ring_run(1'b1);
@@ -1811,10 +1854,14 @@ module vrf_tb;
     // The returns left by one bank must drain before the next bank's turn,
     // one per rotation in its free write slots.
     for (int target = 1; target < 4; target += 2) begin
+      fairness_worst = 0;
       add_threshold_fairness(target);
+      // The first op waits for its rotation position, and the streams have
+      // been idle through the ring reads, so the stall watch starts here.
       op_limit = op_total;
       return_limit = return_total;
       start = cycle;
+      progress_cycle = cycle;
       while (ops_accepted < op_limit || returns_accepted < return_limit) begin
         @(negedge clk);
         if (cycle - start > STALL_LIMIT)
@@ -1822,14 +1869,16 @@ module vrf_tb;
                          ops_accepted, op_limit, returns_accepted, return_limit));
       end
       drain(4 * THRESHOLD_FAIRNESS_RETURNS + 40);
+      // The phase must build the case it aims at, else it tests nothing.
+      if (fairness_worst != THRESHOLD_FAIRNESS_SLACK)
+        fail($sformatf("threshold fairness: the op under test in bank %0d left %0d cycles after its first slot, the phase aims at %0d",
+                       target, fairness_worst, THRESHOLD_FAIRNESS_SLACK));
+      if (fairness_worst > worst) worst = fairness_worst;
     end
+    fairness_worst = worst;
 
     $display("fairness past the threshold: %0d ops, %0d left after their first slot, the latest %0d cycles after",
              fairness_ops, fairness_late, fairness_worst);
-    // Without a slot given to returns the phase would not test the bound.
-    if (fairness_worst <= FAIRNESS_SLACK)
-      fail($sformatf("threshold fairness: the latest op left %0d cycles after its first slot, so no slot went to returns",
-                     fairness_worst));
   endtask
 
   task automatic run_program();
@@ -1867,7 +1916,7 @@ module vrf_tb;
       $display("FIGURE workload_start_ns %.1f", window_start_time);
       $display("FIGURE workload_end_ns %.1f", window_end_time);
       if (window_ops < 1000) fail("workload window shorter than 1,000 ops");
-      if (rate < ISSUE_RATE_MIN) fail($sformatf("issue rate %.2f%% below %.1f%%", rate, ISSUE_RATE_MIN));
+      if (rate < ISSUE_RATE_MIN) miss_rate($sformatf("issue rate %.2f%% below %.1f%%", rate, ISSUE_RATE_MIN));
     end
     if (latency_ops > 0) begin
       for (int bank = 0; bank < 4; bank++) begin
@@ -2032,7 +2081,8 @@ module vrf_tb;
     else run_program();
 
     if (vrf_tb_pkg::failure_seen) fail(vrf_tb_pkg::failure_message);
-    if (!failed) $display("BENCH PASS");
+    if (!failed && rate_miss != "") $display("%s", rate_miss);
+    else if (!failed) $display("BENCH PASS");
     $finish;
   end
 
