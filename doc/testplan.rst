@@ -195,11 +195,12 @@ plusargs                           what it checks                               
                                    reset at every ring cycle 0 to 9 after an update. Each time the
                                    core must hold the reset values 8 ring cycles after the ring
                                    leaves reset, the interface's bound for that transfer. Then, in
-                                   capture mode
-                                   (``test_mode`` high, ``clk`` driving the ring), ``ring_rst_n``
-                                   must clear a chain of ones at the next edge, and ones shifted
-                                   in after the release must reach ``ring_out`` exactly 103 edges
-                                   later, as the synchronizer is bypassed. Last, 24 ring resets
+                                   capture mode (``test_mode`` high, ``clk`` driving the ring),
+                                   ``ring_rst_n`` falls between two ``clk`` edges with a chain of
+                                   ones. ``ring_out`` must fall at once and stay low after the
+                                   next edge, which clears the chain, and ones shifted in after
+                                   the release must reach ``ring_out`` exactly 103 edges later, as
+                                   the synchronizer is bypassed. Last, 24 ring resets
                                    asserted at offsets spread over the ring cycle (at an edge, 1
                                    ps after it, 3 ps before the next and around the falling edge
                                    among them), each with ``ring_out`` high and held 4 to 50 ring
@@ -249,8 +250,10 @@ Checks in every run
   is taken.
 * After ``rst_n`` rises, both ports open within 16 ring cycles, counted from
   ``ring_rst_n`` rising where that is later.
-* In functional mode ``ring_out`` is low 2 ps after ``ring_rst_n`` falls and
-  after every ring edge while it stays low, from time zero at power-up.
+* ``ring_out`` is low 2 ps after ``ring_rst_n`` falls and after every edge of
+  the ring's clock while it stays low, from time zero at power-up. That clock
+  is ``ring_clk`` in functional mode and ``clk`` in capture mode, where the
+  ring's registers take the reset only at the next ``clk`` edge.
 * Every capture whose access shifts ``op_stall`` out is dated against the
   bench's own counts of the core cycles before it. Each of ``op_stall``,
   ``texture_stall`` and ``dropped_ops`` that the access reads must equal a
@@ -434,36 +437,43 @@ Mutants
 
 Sign-off draws mutants from the RTL as Yosys reads it and runs all twelve runs
 on each. On the RTL of commit c142566 the top's draw first caught 26 of 30
-mutants over all modules and 14 of 20 in control logic. Six of the survivors
-now get a test. Before the tests for 94 and 101 the draw caught 27 of 30 and 17
-of 20.
+mutants over all modules and 14 of 20 in control logic, and the tests of the
+table below were added for the survivors that the ports can show. The draw and
+its numbering follow the RTL, and the numbers here are those of the current
+draw.
 
-The latest figures come from the tree that adds the threshold fairness phase to
-the bench, on commit a811646
-(``signoff run signoff/vrf_top.toml --only bench,coverage,mutants``). The top's draw catches 27 of 30 (90%)
-and 19 of 20 (95%), with one mutant proved equivalent and one set aside. The
-survivors are 10, 19 and 26 over all modules and 102 in control logic. Each
-changes only behaviour that the interface leaves undefined, and the table gives
-the reason no test at the ports can see it. Mutants 94 and 106 fail the buffer
-run, and 105 (``next_operand_load`` of partition 0 stuck at 1) fails the merge
-run, because the operands must hold in every cycle without ``operand_valid``.
-On the same working tree the partition's draw catches 30 of 30 and 15 of 20
+The latest figures come from the working tree that checks ``ring_out`` in
+capture mode
+(``signoff run signoff/vrf_top.toml --only lock,design,bench,coverage,mutants``).
+The top's draw catches 27 of 30 (90%) and 19 of 20 (95%), with one mutant
+proved equivalent and one set aside. Without the capture-mode check the same
+draw also left 13 alive (26 of 30). The survivors are 11, 21 and 28 over all
+modules and 101 in control logic. Each changes only behaviour that the
+interface leaves undefined, and the table gives the reason no test at the
+ports can see it. Mutants 94 and 105 fail the buffer run, and 104
+(``next_operand_load`` of partition 0 stuck at 1) fails the merge run, because
+the operands must hold in every cycle without ``operand_valid``. On the tree of
+commit a811646 the partition's draw caught 30 of 30 and 15 of 20
 (``signoff run signoff/vrf_quadrant.toml --only bench,coverage,mutants``).
 
 ==========================  ===========================================================
 top mutant                  answer
 ==========================  ===========================================================
-23, ``snapshot[71]``        after each ring read with exact stall counts, seven more
+25, ``snapshot[71]``        after each ring read with exact stall counts, seven more
 inverted                    captures 123 ring cycles apart must return the same counters
                             while the core is quiet (``ring_check_steady``)
-103, source 2 compare       three hazard cases accept an op and the return it reads in
+102, source 2 compare       three hazard cases accept an op and the return it reads in
 stuck at 0                  the same cycle, reading it through slot A, B and C
-107, sequencer ``ready``    a latency case in which an op gives up exactly two slots to
+106, sequencer ``ready``    a latency case in which an op gives up exactly two slots to
 stuck at 1                  returns after its bank sat idle, its operands 24 cycles
                             after the previous op of the bank
-106, reset of               the first returns that fill the buffer come every other
+105, reset of               the first returns that fill the buffer come every other
 ``kept_exists`` inverted    cycle, and this mutant loses one at 63 held
-10, read gate of bank 3     partition 0 loads the bank's read register at every edge.
+13, ring reset              in capture mode the reset run drops ``ring_rst_n`` between
+synchronizer output stuck   two ``clk`` edges with a chain of ones, and ``ring_out`` must
+released in test mode       be low 2 ps later. The mutant keeps it high until the chain
+                            takes its reset at the next edge
+11, read gate of bank 3     partition 0 loads the bank's read register at every edge.
 in partition 0 stuck open   Each user takes the register at the edge after it loaded a
                             read: the A collector at *a + 2*, the B collector at
                             *a + 3*, the output register for C at *a + 4* and a
@@ -471,17 +481,17 @@ in partition 0 stuck open   Each user takes the register at the edge after it lo
                             without a read reaches only a source the op does not
                             read, which is undefined, or a write with a full or empty
                             slice, which does not use the register
-19, ``stage_valid[13]``     partition 1 makes a merge read in slot B whenever the stale
+21, ``stage_valid[13]``     partition 1 makes a merge read in slot B whenever the stale
 stuck at 1 in a merge read  mask of that stage has a partial slice there. When slot B
                             holds a real read or merge read, the row is the same. Else
                             the op reads at most one source, so only its undefined B
                             and C operands see the row, and the write of that rotation
                             has a full or empty slice and does not use the register
-102, ``command_collect_b``  an op's B entry is loaded at *a + 3* and taken into the
+101, ``command_collect_b``  an op's B entry is loaded at *a + 3* and taken into the
 of partition 1 stuck at 1   output register at *a + 4*, with no edge between them, so
                             an extra load at any other edge reaches only an op that
                             does not read slot B
-26, reset value of          one stray write with a stale row and mask just after a
+28, reset value of          one stray write with a stale row and mask just after a
 ``stage_valid[12]``         core reset. Register contents are undefined after a core
 inverted                    reset, and the ports are still closed, so no op or return
                             has written a register yet
@@ -489,21 +499,21 @@ inverted                    reset, and the ports are still closed, so no op or r
 entry 40 stuck at 0         The mutant keeps counting the entry as held while it drains,
                             so the consumer waits one more rotation and loses 5 slots
                             against the bound of 4
-101, ``new_valid`` stuck    54 held returns drain with the port idle, and then a second
+100, ``new_valid`` stuck    54 held returns drain with the port idle, and then a second
 at 1 in ``fresh`` of        return to the last one's register takes entry 54. The mutant
 entry 54                    fills entry 54 from the idle input register with that
                             register, links the new return behind itself, and the
                             return never drains, so its reader hangs
 ==========================  ===========================================================
 
-The tests for 94 and 101 reach their entries only because the RTL gives a new
+The tests for 94 and 100 reach their entries only because the RTL gives a new
 return the lowest free entry, which is its reading of "the next free entry".
 Their checks hold whatever entry a return takes, so with another choice the
 tests still pass, but these two mutants could survive again.
 
 The partition's survivors are 90, 95, 99, 109 and 110, as in the draw at commit
-c2ac7fa. 95 and 99 reload a read register as 10 does, and 110 loads B entry 1
-at edges where no op waits on it, as 102 does. 90 and 109 load an A entry
+c2ac7fa. 95 and 99 reload a read register as 11 does, and 110 loads B entry 1
+at edges where no op waits on it, as 101 does. 90 and 109 load an A entry
 whenever it is the entry that the next op will take, never while its own op
 waits for the output register.
 

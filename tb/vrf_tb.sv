@@ -531,17 +531,19 @@ module vrf_tb;
     vrf_tb_pkg::mode_time = $realtime;
   end
 
-  // In functional use ring_out falls with ring_rst_n, before any ring edge,
-  // and stays low from time zero while ring_rst_n is held low at power-up.
-  // ring_out can change only at a ring edge or with ring_rst_n, so we look
-  // 2 ps after each of those, where no other event of the bench falls.
+  // ring_out falls with ring_rst_n, before any edge of the ring's clock, and
+  // stays low from time zero while ring_rst_n is held low at power-up. That
+  // holds in capture mode too, where the ring runs on clk and its registers
+  // take the reset only at the next clk edge. ring_out can change only at an
+  // edge of the ring's clock or with ring_rst_n, so we look 2 ps after each of
+  // those, where no other event of the bench falls.
   task automatic check_ring_out_later();
     fork
       begin
         #(0.002);
-        if (test_mode === 1'b0 && ring_rst_n === 1'b0 && ring_out !== 1'b0)
-          fail($sformatf("ring_out %b while ring_rst_n is low (ring_out must fall with ring_rst_n, asserted asynchronously)",
-                         ring_out));
+        if (ring_rst_n === 1'b0 && ring_out !== 1'b0)
+          fail($sformatf("ring_out %b while ring_rst_n is low with test_mode %b (ring_out must fall with ring_rst_n, asserted asynchronously)",
+                         ring_out, test_mode));
       end
     join_none
   endtask
@@ -549,6 +551,7 @@ module vrf_tb;
   initial check_ring_out_later();
   always @(negedge ring_rst_n) check_ring_out_later();
   always @(posedge ring_clk) if (ring_rst_n === 1'b0) check_ring_out_later();
+  always @(posedge clk) if (test_mode === 1'b1 && ring_rst_n === 1'b0) check_ring_out_later();
 
   // The ring leaves reset at the second edge after ring_rst_n rises, and the
   // third is the first that acts on a capture. Each access dates its first
