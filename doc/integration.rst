@@ -125,6 +125,15 @@ level             workload  drop at the workload power          limit           
 ``vrf_top``       shift     0.778% on VSS and 0.657% on VDD     1.6%                       R7
 ================  ========  ==================================  =========================  ==========
 
+The shift rows come from a 1,000-cycle shift run, in which no flop from chain
+position 1,000 on took scan data. On the final netlist of the partition of
+commit 099e701 its flops toggle at 74.5% on average from sign-off's all-zero
+start and 49.0% from a random one. The shift run now holds every flop at 53.0%
+or more whatever the start (64.3% on average from the all-zero start), and
+neither level has a shift IR figure from it yet. The top's own scan flops get
+no scan data in the top's shift run, since the partitions run there as RTL
+(routing record, section The shift workload's toggle rate).
+
 R7 is the last routed top, and it carries R4's partition. Sign-off puts the
 partition's power at 27.9 mW in the functional workload and 11.2 mW in shift
 (R18).

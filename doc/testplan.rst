@@ -220,9 +220,11 @@ plusargs                           what it checks                               
                                    the gate-level runs of sign-off, which set their own seeds,
                                    failed it, and 16 of 40 seeds failed it on the RTL.
 ``+test=shift``                    ``test_mode``, ``scan_clock_select`` and ``scan_enable`` high,   DR1, DR3,
-                                   ``clk`` stopped, 1,000 shift cycles of the four scan clocks      DR10
-                                   (4.0 ns, rising at 0, 1, 2 and 3 ns) with random ``scan_in``
-                                   changing at the falling edge of each chain's phase. Its
+                                   ``clk`` stopped, 4,800 shift cycles of the four scan clocks      DR10
+                                   (4.0 ns, rising at 0, 1, 2 and 3 ns), three chain lengths.
+                                   Each ``scan_in`` changes at the falling edge of its chain's
+                                   phase and toggles in four of every five cycles for the first
+                                   3,200, then holds, so every flop toggles at 53% or more. Its
                                    activity is the shift power workload.
 =================================  ===============================================================  ==========
 
@@ -544,7 +546,10 @@ check                              what it judges
                                    with both netlists and their parasitics linked flat, with
                                    the worst paths across the partition boundary
 ``clock_arrivals.py``              shift clock spread within each phase at most 100 ps and
-                                   phase offsets of 1.0 ns plus or minus 100 ps, at every corner
+                                   phase offsets of 1.0 ns plus or minus 100 ps, at every corner,
+                                   from phase 3 to the next phase 0 as well
+``shift_toggle_rate.py``           mean toggle rate of the flops in ``+test=shift`` on a final
+                                   netlist, at least 50%
 ``clock_tree.py``                  insertion delay and skew at each level, and the clock-tree
                                    slew against any clock-path limit in the constraints
 ``layout_metrics.py``              SLVT share at most 35%, hold buffers under 10% of cell area,

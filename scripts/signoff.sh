@@ -52,6 +52,7 @@ step "floorplan and scan targets" make check-floorplan
 step "SLVT share, hold buffers and utilization" python3 scripts/layout_metrics.py
 step "flat timing" python3 scripts/flat_timing.py
 step "shift clock arrivals" python3 scripts/clock_arrivals.py
+step "shift toggle rate of the partition" python3 scripts/shift_toggle_rate.py build/vrf_quadrant/final.v
 step "clock skew, insertion delay and tree slew" python3 scripts/clock_tree.py
 step "four-state reset simulation" python3 scripts/four_state.py
 step "scan chain description" python3 scripts/scan_chain_description.py build/handoff/scan_chains.csv

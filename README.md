@@ -75,7 +75,7 @@ R7 where the row names them. R27 has no final stage or sign-off yet: its first E
 | partition port register skew | at most 50 ps | 23.7, 20.4, 18.9 ps at SS, TT, FF (sign-off) | R25 |
 | partition clock tree | flops within 60 ps, mean insertion at most 600 ps, every corner | 53.3, 47.1, 43.7 ps spread and 441.4, 328.1, 265.3 ps insertion at SS, TT, FF (`clock_tree.py --levels vrf_quadrant`); R23: 103.5, 92.8, 86.2 ps (miss) | R25, R23 |
 | partition slew at SS | at most 320 ps | 0 pins over, worst 318.3 ps (sign-off) | R25 |
-| static IR drop | 0.8% partition, 1.6% top | partition 0.343% in func, 0.123% in shift (sign-off, R25); top 0.868% in func (1.085% at 1.25x), 0.778% in shift (R7) | R25, R7 |
+| static IR drop | 0.8% partition, 1.6% top | partition 0.343% in func, 0.123% in shift (sign-off, R25); top 0.868% in func (1.085% at 1.25x), 0.778% in shift (R7); both shift figures come from the 1,000-cycle shift run, whose partition flops toggle at 74.5% on average from sign-off's all-zero start and 49.0% from a random one, against 64.3% and 58.8%, at least 53.0% a flop, in the 4,800-cycle run (`shift_toggle_rate.py` on the final netlist of the partition of commit 099e701) | R25, R7 |
 | partition DRC, LVS and routing | clean | pass, 0 markers (R4: 4 M4 markers) | R25 |
 | four-state reset check | no unknown control output | `scan_out[12:15]` unknown (miss): chains 12 to 15 end on ring registers | R4, R7 |
 | scan shift simulation, final netlists | every bit | 103,870 bits, 0 mismatches | R4, R7 |
