@@ -1,6 +1,7 @@
 # Clock trees, then setup and hold repair against the propagated clocks
 
 source flow/scripts/common.tcl
+source flow/scripts/synchronizers.tcl
 read_db $build_dir/place.odb
 read_corner_views
 set block [ord::get_db_block]
@@ -11,6 +12,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_max_fanout 24 [current_design]
+
+# The synchronizers' flops are free while the trees connect their clock pins
+hold_synchronizer_flops 0
 
 # The top's trunks and leaf muxes come first, so the tree builder only sees the leaf nets
 set tree_nets {}
@@ -234,6 +238,8 @@ balance_sram_clocks
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
+join_synchronizer_clocks
+hold_synchronizer_flops 1
 write_db $build_dir/cts_tree.odb
 
 # Budgets against the propagated clocks
@@ -317,4 +323,5 @@ if {$level eq "vrf_top"} {
   unbuffer_climbing_nets
 }
 
+check_synchronizers cts
 write_db $build_dir/cts.odb

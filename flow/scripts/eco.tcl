@@ -2,6 +2,9 @@
 # It starts from the test-mode scan-input hold repair (eco_scan.tcl) of the same routed database.
 
 source flow/scripts/common.tcl
+source flow/scripts/synchronizers.tcl
+set ::test_hold_procs_only 1
+source flow/scripts/test_hold.tcl
 
 # Three rounds
 # The first starts from the scan-input repair and the route's extraction. Its route rebuilds the
@@ -57,12 +60,19 @@ proc take_out_touched {before} {
 
 # One measurement of a database in a helper session: the script prints a line that starts with
 # its key and gives worst setup and hold; returns {setup hold}, and fails the stage without it.
-proc measure_in_session {script db key what {spef ""}} {
+# A mode other than func goes to the script as ESTIMATE_MODE.
+proc measure_in_session {script db key what {spef ""} {mode func}} {
   global build_dir
   set ::env(ESTIMATE_DB) $db
   if {$spef ne ""} { set ::env(ESTIMATE_SPEF) $spef }
   set log $build_dir/[file rootname [file tail $db]]_[file rootname [file tail $script]].log
-  if {[catch {exec openroad -exit -no_init -threads 4 flow/scripts/$script > $log 2>@1} message]} {
+  if {$mode ne "func"} {
+    set ::env(ESTIMATE_MODE) $mode
+    set log [file rootname $log]_$mode.log
+  }
+  set failed [catch {exec openroad -exit -no_init -threads 4 flow/scripts/$script > $log 2>@1} message]
+  unset -nocomplain ::env(ESTIMATE_MODE)
+  if {$failed} {
     stage_error "$what failed: $message (see $log)"
   }
   set channel [open $log]
@@ -92,16 +102,33 @@ puts [format "Input, extracted parasitics: worst setup %.1f ps, worst hold %.1f 
 set input_slew [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports scan_enable]
 
+# The test modes at the top, each in an openroad run of its own on the same extraction. Capture and
+# shift time the core registers into the ring's, which func leaves without a hold check.
+set input_modes [dict create]
+if {$level eq "vrf_top"} {
+  foreach mode {capture shift} {
+    lassign [measure_in_session extracted_timing.tcl $build_dir/$eco_input.odb EXTRACTED_TIMING \
+      "the input's extraction in $mode" $build_dir/$eco_spef.spef $mode] setup hold
+    dict set input_modes $mode [list $setup $hold]
+    puts [format "Input, extracted parasitics, %s: worst setup %.1f ps, worst hold %.1f ps" $mode $setup $hold]
+  }
+}
+set modes_pass 1
+dict for {mode slacks} $input_modes {
+  if {[lindex $slacks 0] < 5.0 || [lindex $slacks 1] < 1.0} { set modes_pass 0 }
+}
+
 # A later round leaves an input that meets timing as it is: each route moves slack by a few
 # picoseconds on paths that the repair never touched (above), so a round on a passing input can only
 # lose. Passing here means setup of 5 ps or more, hold of 1 ps or more and no pin over its slew
 # limit on the extraction: on run R18 sign-off read setup 2.4 ps below the final stage's extraction
-# (+11.7 against +14.1 ps) and hold the same (+6.6 ps).
+# (+11.7 against +14.1 ps) and hold the same (+6.6 ps). At the top capture and shift must pass the
+# same setup and hold.
 # The round stands before its clock steps: run E17 let R23's later rounds run their clock steps
 # first (11 delay stages ahead of early clock nets), and the flops' spread stayed at 103.4 ps at
 # SS (R23: 103.5), set by one detoured clock net that those steps cannot reach, while setup fell
 # from +7.4 to +0.1 ps on the extraction.
-if {$eco_input ne "eco_scan" && $routed_setup >= 5.0 && $routed_hold >= 1.0 && !$input_slew} {
+if {$eco_input ne "eco_scan" && $routed_setup >= 5.0 && $routed_hold >= 1.0 && !$input_slew && $modes_pass} {
   puts "The input meets timing (setup and hold above 5 and 1 ps, no pin over its slew limit): it stands as the result"
   file copy -force $build_dir/$eco_input.odb $build_dir/$eco_output.odb
   file copy -force $build_dir/$eco_spef.spef $build_dir/$eco_output.spef
@@ -310,8 +337,53 @@ write_db $build_dir/eco_clocked.odb
 lassign [measure_in_session grt_estimate.tcl $build_dir/eco_clocked.odb GLOBAL_ROUTE_ESTIMATE \
   "the global-route estimate after the clock changes"] clocked_setup clocked_hold
 puts [format "After the clock changes, global-route estimate: worst setup %.1f ps, worst hold %.1f ps" $clocked_setup $clocked_hold]
+
+# Test-mode hold at the ring registers (test_hold.tcl)
+# The clock steps above change the clocks for the last time in this round, and a later round that
+# steps them again repeats this after its own steps. The ring registers' inputs are mended in capture
+# and shift on the database as the steps leave it, each mode in an openroad run of its own, and the
+# cells kept there go into this database in the same order.
+proc pick_test_hold_cells {db} {
+  global build_dir eco_output
+  set list $build_dir/${eco_output}_test_hold.txt
+  file delete $list
+  set ::env(TEST_HOLD_CELLS) $list
+  set input $db
+  foreach mode {capture shift} {
+    set ::env(TEST_HOLD_MODE) $mode
+    set ::env(TEST_HOLD_DB) $input
+    set ::env(TEST_HOLD_OUT) $build_dir/${eco_output}_test_hold_$mode.odb
+    set log $build_dir/${eco_output}_test_hold_$mode.log
+    if {[catch {exec openroad -exit -no_init -threads 4 flow/scripts/test_hold.tcl > $log 2>@1} message]} {
+      stage_error "test-mode hold in $mode failed: $message (see $log)"
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {TEST_HOLD \S+ cells \d+ missing \d+[^\n]*} $text line]} { stage_error "test-mode hold in $mode: no result line in $log" }
+    puts "Test-mode hold, $line"
+    if {$input ne $db} { file delete $input }
+    set input $::env(TEST_HOLD_OUT)
+  }
+  file delete $input
+  unset ::env(TEST_HOLD_CELLS) ::env(TEST_HOLD_MODE) ::env(TEST_HOLD_DB) ::env(TEST_HOLD_OUT)
+  if {![file exists $list]} { stage_error "test-mode hold wrote no list of cells ($list)" }
+  set channel [open $list]
+  set cells [lsearch -all -inline -not [split [read $channel] \n] ""]
+  close $channel
+  return $cells
+}
+set test_hold_cells [expr {$level eq "vrf_top" ? [pick_test_hold_cells $build_dir/eco_clocked.odb] : {}}]
 file delete $build_dir/eco_clocked.odb
 global_route -start_incremental
+foreach entry $test_hold_cells {
+  lassign $entry inst_name pin_name cell_name master
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} { stage_error "no pin $inst_name/$pin_name for $cell_name" }
+  if {[$block findInst $cell_name] ne "NULL"} { stage_error "a cell $cell_name is already in the database" }
+  test_hold_cell [$inst findITerm $pin_name] $master $cell_name
+}
+if {[llength $test_hold_cells]} { puts "Test-mode hold cells at the ring registers: [llength $test_hold_cells]" }
 
 # Worst setup and hold of the session, at the stage named
 proc report_worst_slacks {label} {
@@ -364,10 +436,16 @@ proc mend_slew_at_midpoint {} {
   set serial 0
   dict for {name net} $nets {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} { puts "Slew: $name left (port or clock net)"; continue }
+    if {[$net isDoNotTouch]} { puts "Slew: $name left (dont_touch)"; continue }
+    # A dont_touch load (a synchronizer stage) stays on the net
     set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {![[$iterm getInst] isDoNotTouch]} {
+        lappend loads $iterm
+      }
     }
     if {$driver eq "" || ![llength $loads]} { puts "Slew: $name left (no driver or loads)"; continue }
     set x 0
@@ -437,6 +515,7 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $locked_cells { $inst setPlacementStatus PLACED }
 check_placement -verbose
+check_synchronizers eco
 
 # The wires of every net whose pins the repair changed or moved go, and the global router routes
 # those nets again on the updated placement.
@@ -657,7 +736,7 @@ proc swap_vt_on_routed {label} {
 # swaps; returns the first way in which the result is worse (setup or hold negative and below the
 # input's), or {} where it is not
 proc judge_routed {label} {
-  global build_dir routed_setup routed_hold final_setup final_hold
+  global build_dir routed_setup routed_hold final_setup final_hold input_modes
   set channel [open $build_dir/eco_drc.rpt]
   set markers [regexp -all {violation type} [read $channel]]
   close $channel
@@ -672,9 +751,18 @@ proc judge_routed {label} {
     "the routed result's extraction after its threshold swaps" $build_dir/eco_routed.spef] final_setup final_hold
   puts [format "Routed result (%s route) after its threshold swaps: worst setup %.1f ps (input %.1f), worst hold %.1f ps (input %.1f)" \
     $label $final_setup $routed_setup $final_hold $routed_hold]
-  foreach {kind result input} [list setup $final_setup $routed_setup hold $final_hold $routed_hold] {
+  set results [list setup $final_setup $routed_setup "" hold $final_hold $routed_hold ""]
+  dict for {mode slacks} $input_modes {
+    lassign $slacks input_setup input_hold
+    lassign [measure_in_session extracted_timing.tcl $build_dir/eco_routed.odb EXTRACTED_TIMING \
+      "the routed result's extraction in $mode" $build_dir/eco_routed.spef $mode] setup hold
+    puts [format "Routed result (%s route) in %s: worst setup %.1f ps (input %.1f), worst hold %.1f ps (input %.1f)" \
+      $label $mode $setup $input_setup $hold $input_hold]
+    lappend results setup $setup $input_setup " in $mode" hold $hold $input_hold " in $mode"
+  }
+  foreach {kind result input where} $results {
     if {$result < 0 && $result < $input} {
-      return [format "the ECO leaves %s at %.1f ps after its %s route, worse than its input's %.1f ps" $kind $result $label $input]
+      return [format "the ECO leaves %s%s at %.1f ps after its %s route, worse than its input's %.1f ps" $kind $where $result $label $input]
     }
   }
   return {}
@@ -693,11 +781,11 @@ if {$stop ne {}} {
 }
 
 # The routed result against the routed input, both on extracted parasitics: the stage fails where
-# setup or hold is negative and worse than it was. A route of the changed nets that comes out
-# worse is followed by one route of every net from nothing: in run R21's second round the first
-# read setup -7.8 ps and hold -1.5 ps against the input's -0.3 and -0.5 ps, and the second (trial
-# E14) +3.1 and -1.3 ps, since a route from nothing is not bound to the kept wires around the
-# changes. The stage fails when that one is worse too.
+# setup or hold is negative and worse than it was, at the top in capture and shift as well. A route
+# of the changed nets that comes out worse is followed by one route of every net from nothing: in
+# run R21's second round the first read setup -7.8 ps and hold -1.5 ps against the input's -0.3 and
+# -0.5 ps, and the second (trial E14) +3.1 and -1.3 ps, since a route from nothing is not bound to
+# the kept wires around the changes. The stage fails when that one is worse too.
 set worse [judge_routed $route]
 if {$worse ne {} && $route eq "changed"} {
   puts "$worse; every net is routed again from nothing"

@@ -5,11 +5,10 @@
 # unrelated, so the repairs that run in func never see these paths: sign-off of run R6 found
 # hold -83.2 ps at SS in capture and shift on the ring registers' scan inputs. This session
 # times the shift constraints and repairs hold at scan-input endpoints only (registers' SI pins
-# and the partitions' scan_in pins). Every other endpoint that misses is taken out of the hold
-# repair here, so that no buffer lands on a func path under the test-mode clocks; the func
-# repair of the ECO that follows handles those.
+# and the partitions' scan_in pins).
 
 source flow/scripts/common.tcl
+source flow/scripts/synchronizers.tcl
 read_db $build_dir/route.odb
 read_corner_views
 set block [ord::get_db_block]
@@ -40,6 +39,12 @@ lassign [hold_endpoints $margin] scan other
 set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Shift mode, routed: worst hold %.1f ps; %d scan-input and %d other endpoints within %d ps" \
   $worst [llength $scan] [llength $other] $margin]
+# Every other endpoint that misses is taken out of this repair by a false path, here only (no
+# constraint file carries it). The paths are not false. Their repair waits for the ECO, whose clock
+# steps move the clocks that they depend on: its func repair mends the paths that func also times
+# for hold, and at the top the ring registers' inputs, which func times from clk to ring_clk
+# without a hold check, are mended in capture and shift after those steps (test_hold.tcl). At the
+# top the ECO's pass test reads capture and shift as well as func.
 if {[llength $other]} {
   set_false_path -hold -to $other
 }
@@ -60,4 +65,5 @@ puts [format "Shift mode, after the repair: %d scan-input endpoints miss hold" [
 foreach pin [lrange $scan_left 0 9] {
   puts "  [get_full_name $pin]"
 }
+check_synchronizers eco_scan
 write_db $build_dir/eco_scan.odb

@@ -1,8 +1,10 @@
 # Fill, then the level's final database, netlist, DEF and parasitics
 
 source flow/scripts/common.tcl
+source flow/scripts/synchronizers.tcl
 read_db $build_dir/eco3.odb
 set block [ord::get_db_block]
+check_synchronizers final
 
 # Fill cells only: decaps placed after routing can break spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,6 +1,7 @@
 # Global routing, then repair on its parasitics
 
 source flow/scripts/common.tcl
+source flow/scripts/synchronizers.tcl
 # The route of nets alone, in a session of its own (below)
 set ::nets_alone_procs_only 1
 source flow/scripts/nets_alone.tcl
@@ -183,4 +184,5 @@ if {$level eq "vrf_quadrant"} {
 } else {
   give_back_guides $::guides_alone $held_climbs
 }
+check_synchronizers grt
 write_db $build_dir/grt.odb

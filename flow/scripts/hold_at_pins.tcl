@@ -33,6 +33,8 @@ proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0}} {
   dict for {name pin} $ends {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { lappend left $name; continue }
+    # A dont_touch cell (a synchronizer stage) keeps its pins
+    if {[[$iterm getInst] isDoNotTouch]} { lappend left $name; continue }
     if {$keep_partial && [get_property $pin slack_max] < 30.0} { lappend left $name; continue }
     while {[[ord::get_db_block] findInst ${prefix}_$serial] ne "NULL"} { incr serial }
     set buffer [insert_pin_buffer $iterm BUFx2_ASAP7_75t_R ${prefix}_$serial SIGNAL 2.5]

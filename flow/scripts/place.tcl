@@ -1,6 +1,7 @@
 # Placement: timing driven at SS in func mode, then legalised
 
 source flow/scripts/common.tcl
+source flow/scripts/synchronizers.tcl
 read_db $build_dir/scan.odb
 read_views
 set block [ord::get_db_block]
@@ -116,6 +117,10 @@ if {$level eq "vrf_top"} {
   }
   puts "Registers moved out of the south margin: $moved"
 }
+
+# Synchronizer pairs side by side, fixed, and held from here on
+place_synchronizers
+hold_synchronizer_flops 1
 
 # Buffer groups of nearby loads, return the buffers' inputs as new loads
 proc buffer_groups {loads size master prefix} {
@@ -274,6 +279,7 @@ repair_design_unheld -slew_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_synchronizers place
 estimate_parasitics -placement
 
 # Timing at SS

@@ -1,6 +1,7 @@
 # Scan: DFFHQN to SDFH by odb, then chains stitched by location
 
 source flow/scripts/common.tcl
+source flow/scripts/synchronizers.tcl
 read_db $build_dir/pdn.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -28,9 +29,14 @@ proc inst_pin {inst name} {
 }
 
 # Swap every DFFHQN for its scan twin
+# The synchronizers' flops stay plain and off the chains. On a chain the first stage's output would
+# also drive the next flop's SI pin and the scan repairs behind it, and it must drive the second
+# stage alone.
+set synchronizer_flops [synchronizer_flop_names]
 set scan_enable [[port scan_enable] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
+  if {[dict exists $synchronizer_flops [$inst getName]]} continue
   set master_name [[$inst getMaster] getName]
   if {![regexp {^([A-Z]+x\d+)(_ASAP7_75t_\w+)$} $master_name -> base suffix] || ![dict exists $scan_twin $base]} {
     continue
@@ -51,6 +57,8 @@ foreach inst [$block getInsts] {
 }
 global_connect
 puts "Swapped $swapped flops for SDFH"
+hold_synchronizer_links
+check_synchronizers scan 0
 
 # Rough placement to order the chains
 if {[catch {global_placement -density 0.5 -overflow 0.2 -pad_left 1 -pad_right 1} message]} {

@@ -70,6 +70,7 @@ proc swap_vt {kind margin floor {passes 10}} {
       if {[endpoint_slack $endpoint $delay] >= $margin} continue
       foreach cell $cells {
         set inst [sta::sta_to_db_inst $cell]
+        if {[$inst isDoNotTouch]} continue
         set master [[$inst getMaster] getName]
         set flavour [vt_step $master $direction]
         if {$flavour eq ""} continue

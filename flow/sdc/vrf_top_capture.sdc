@@ -21,6 +21,10 @@ source flow/sdc/vrf_top_core_ports.sdc
 set_output_delay {*}$core -max 500 [get_ports ring_out]
 set_output_delay {*}$core -min 0 [get_ports ring_out]
 
+# ring_rst_n into the first stage of u_ring_state_sync, which runs on the core clock here, as rst_n
+# in the port budgets
+set_input_delay 0 -clock clk [get_ports ring_rst_n]
+
 # Reset outputs
 # With the synchronizers bypassed, rst_n reaches op_ready, texture_ready and operand_valid through
 # gates alone. Those outputs are forced low during a reset and nothing samples them until the

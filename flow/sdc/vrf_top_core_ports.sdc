@@ -46,3 +46,9 @@ set_multicycle_path 1 -hold -from [get_ports scan_in*]
 set resets [get_ports {rst_n ring_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+# rst_n is also the only input of the first stage of u_counter_reset_sync, and an endpoint that only
+# a port without a clock reaches counts as unconstrained. The port takes the core clock at 0 ps from
+# its source, so that the bound above still counts from the port's own edge. Counted from the
+# registers' mean arrival, as the other ports are, every reset path would start a whole clock tree
+# later and miss the bound. ring_rst_n takes the ring's clock in each mode's file.
+set_input_delay 0 -clock clk [get_ports rst_n]

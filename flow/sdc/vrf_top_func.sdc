@@ -21,6 +21,9 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 [get_ports ring_out]
 set_output_delay {*}$ring -min 0 [get_ports ring_out]
 
+# ring_rst_n into the first stage of u_ring_state_sync, as rst_n in the port budgets
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+
 # Ring crossings
 # ring_clk is asynchronous to clk. Request, acknowledge, transfer register and counter snapshot
 # cross through synchronizers or held registers, so each direction is bounded to one core cycle

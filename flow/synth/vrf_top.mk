@@ -9,10 +9,11 @@ DESIGN_JSON ?= $(PROJECT_ROOT)/designs/vrf_top.json
 export VERILOG_FILES = $(call design_files,$(DESIGN_JSON))
 export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/vrf_top_func.sdc
 
-# Clock muxes, reset synchronizers and command registers stay whole. Flat, the four command
-# register sets are equal and were merged into one, which would leave three quadrants without
-# the register that the floorplan places above them.
-export KEEP_MODULES = vrf_clock_mux vrf_reset_sync vrf_command_register
+# Clock muxes, synchronizers and command registers stay whole. Flat, the four command register
+# sets are equal and were merged into one, which would leave three quadrants without the register
+# that the floorplan places above them. Each synchronizer keeps its instance name, by which the
+# layout stages find its two stages, keep them off the scan chains and place them side by side.
+export KEEP_MODULES = vrf_clock_mux vrf_reset_sync vrf_synchronizer vrf_command_register
 
 # Partition
 # Synthesis takes the partition's ports from its RTL, also once the partition has an abstract:
