@@ -264,8 +264,8 @@ Collector fairness
 With one collector entry an op at *a* blocks slot *a + 1*. If two banks kept their
 queues full, a bank between them could be starved. Each bank therefore counts the
 refusals of its candidate for collector space, that is the slots in which rule 3
-alone of rules 1 to 4 holds the candidate back, and the count clears when the
-bank issues. From the third refusal on, every refusal leaves the slot just
+alone of rules 1 to 4 holds the candidate back (an op with an all-zero mask is no
+pending write for rule 1), and the count clears when the bank issues. From the third refusal on, every refusal leaves the slot just
 before the bank's next slot empty, so that no op blocks its next slot.
 
 Fairness could act on the first refusal, but four busy banks would then move
@@ -408,7 +408,11 @@ top's tree, which selects ``scan_clk`` q when ``test_mode`` and
 ``scan_clock_select`` are both 1 and ``clk`` otherwise. The top's registers use
 ``scan_clk0`` in shift. The ring registers take ``ring_clk`` when ``test_mode`` is
 0 and the top's clock otherwise, so capture runs every register on the core
-clock. Resets pass through ``vrf_reset_sync`` (asynchronous assertion, two-stage
+clock. In capture and shift the paths from core registers into the ring's
+registers (the snapshot copy, the acknowledge synchronizer and scan hops) are
+then same-clock paths with a hold check, which the func repairs never see. The
+ECO repairs their hold in both test modes after its last change to the clocks,
+and its pass test reads capture and shift as well as func. Resets pass through ``vrf_reset_sync`` (asynchronous assertion, two-stage
 synchronous release, bypassed in ``test_mode`` so the tester controls reset), and
 the edge-asserted resets of the ring's registers and the counters through a
 ``vrf_synchronizer``, also bypassed in ``test_mode``.
