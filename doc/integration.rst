@@ -15,8 +15,8 @@ Outline and orientation
 ==================  ===============  ===============  ==========================================
 block               die (um)         core (um)        source
 ==================  ===============  ===============  ==========================================
-``vrf_top``         799.20 x 230.09  797.04 x 227.93  outline fixed at RTL freeze, core from the
-                                                      floorplan of run R7
+``vrf_top``         797.90 x 230.09  795.74 x 227.93  channels of 11.664 um between the
+                                                      partitions, floorplan of run R29
 ``vrf_quadrant``    190.08 x 156.33  187.92 x 154.17  outline fixed at RTL freeze, first placed
                                                       in run P1
 ==================  ===============  ===============  ==========================================
@@ -118,25 +118,25 @@ Power).
 ================  ========  ==================================  =========================  ==========
 level             workload  drop at the workload power          limit                      run
 ================  ========  ==================================  =========================  ==========
-``vrf_quadrant``  func      0.388% (0.485% at 1.25 times)       0.8% (1.0% at 1.25 times)  R18
-``vrf_quadrant``  shift     0.167%                              0.8%                       R18
+``vrf_quadrant``  func      0.355% on VSS and 0.317% on VDD     0.8% (1.0% at 1.25 times)  R28
+                            (0.444% on VSS at 1.25 times)
+``vrf_quadrant``  shift     0.119% on VSS and 0.112% on VDD     0.8%                       R28
 ``vrf_top``       func      0.868% on VSS and 0.668% on VDD     1.6% (2.0% at 1.25 times)  R7
                             (1.085% on VSS at 1.25 times)
 ``vrf_top``       shift     0.778% on VSS and 0.657% on VDD     1.6%                       R7
 ================  ========  ==================================  =========================  ==========
 
-The shift rows come from a 1,000-cycle shift run, in which no flop from chain
-position 1,000 on took scan data. On the final netlist of the partition of
-commit 099e701 its flops toggle at 74.5% on average from sign-off's all-zero
-start and 49.0% from a random one. The shift run now holds every flop at 53.0%
-or more whatever the start (64.3% on average from the all-zero start), and
-neither level has a shift IR figure from it yet. The top's own scan flops get
-no scan data in the top's shift run, since the partitions run there as RTL
-(routing record, section The shift workload's toggle rate).
+The partition's shift row comes from the 4,800-cycle shift run, which holds
+every flop of the partition at 53.0% toggle or more whatever the start (64.3% on
+average from sign-off's all-zero start). The top's shift row comes from the
+earlier 1,000-cycle run, in which no flop from chain position 1,000 on took scan
+data, and in the top's shift run the top's own scan flops get no scan data at
+all, since the partitions run there as RTL (routing record, section The shift
+workload's toggle rate).
 
 R7 is the last routed top, and it carries R4's partition. Sign-off puts the
-partition's power at 27.9 mW in the functional workload and 11.2 mW in shift
-(R18).
+partition's power at 27.9 mW in the functional workload and 10.4 mW in shift
+(R28).
 
 Clocks and modes
 ----------------
