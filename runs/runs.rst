@@ -78,6 +78,8 @@ R25  vrf_quadrant  f0ce5c7  ECO, sign-off       +15.0 ps   0         +6.7   0   
 R26  vrf_top       3855ab6  global route        -18.5 ps   -0.41 ns  -26.1  0         --   --          R25's views; 119 climbs off M7 (guides)
 G9   vrf_top       wip      global route        --         --        --     0         --   --          climbing nets alone: two router stops
 R27  vrf_top       4d574ca  detailed route      -36.5 ps   --        -44.0  0         0    --          routed: 42 climbing nets off M7
+R28  vrf_quadrant  099e701  ECO, sign-off       +13.5 ps   0         +6.7   0         0    3,456       make from empty: PASS both workloads
+R29  vrf_top       00f9538  placement, tree     -93.6 ps   --        --     --        --   --          pairs whole; tree still repairing
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -288,3 +290,9 @@ commit 4d574ca (run from a working copy that differs from it only in a
 comment and in a branch for held nets whose pins change, which did not occur)
 and the detailed route and later stages of that commit, by hand with the
 Makefile's commands; its figures are its detailed route's own extraction (setup at SS, hold at either corner in func, scan_enable free), the ECO's input, and its first ECO round's where the routing record names them.
+R27's build folder was lost with the machine it ran on, so its ECO rounds
+have no figures. R28 is `make route-quadrant` at commit 099e701 from an empty
+build folder, with the Makefile's commands; its figures are sign-off's in both
+workloads with the bench of commit e1686b3. R29 is the top on R28 at commit
+00f9538 (its RTL that of commit e1686b3), run with the Makefile's commands and
+R28's files marked as up to date (make -o); its figures are each stage's own.
