@@ -79,7 +79,7 @@ R26  vrf_top       3855ab6  global route        -18.5 ps   -0.41 ns  -26.1  0   
 G9   vrf_top       wip      global route        --         --        --     0         --   --          climbing nets alone: two router stops
 R27  vrf_top       4d574ca  detailed route      -36.5 ps   --        -44.0  0         0    --          routed: 42 climbing nets off M7
 R28  vrf_quadrant  099e701  ECO, sign-off       +13.5 ps   0         +6.7   0         0    3,456       make from empty: PASS both workloads
-R29  vrf_top       00f9538  placement, tree     -93.6 ps   --        --     --        --   --          pairs whole; tree still repairing
+R29  vrf_top       00f9538  tree stage          -146.8 ps  -0.86 ns  -0.3   --        --   --          pairs whole; texture inputs short
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the

@@ -134,11 +134,12 @@ Open:
   11.664 um, each synchronizer's two flops kept whole, out of the chains and
   side by side (at most 0.20 um from the first stage's place after placement,
   R29), and the ECO's test-mode hold repair at the ring's registers with a
-  pass test that reads capture and shift as well as func. R29's floorplan, scan and placement
-  ran (placement at -93.6 ps at SS with ideal clocks), and its tree stage
-  was still repairing setup when these records were written (-224.7 ps
-  after the tree on `texture_mask` inputs into the texture buffer's input
-  registers; routing record, section R28 and R29). The
+  pass test that reads capture and shift as well as func. R29's floorplan, scan, placement and
+  tree stage ran (placement at -93.6 ps at SS with ideal clocks; the tree
+  stage ends at setup -146.8 ps on `texture_mask` inputs into the texture
+  buffer's input registers and hold -0.3 ps on its own estimate, with 5,888
+  hold buffers), and its global route was running when these records were
+  written (routing record, section R28 and R29). The
   top has no final stage or sign-off, so the top's rows above come from R27's
   route or R7. R27, the top on R25's partition, routed with no violation and
   42 climbing nets off M7 (setup -36.5 ps and hold -44.0 ps in func before its
