@@ -99,13 +99,17 @@ def read_instance(statement):
     return statement[0][1], plain(statement[1][1]), pins
 
 
-def read_netlist(path):
-    """{module: [(cell, instance, pins)]} of a gate netlist."""
+def read_text(path, what):
     try:
         with open(path) as file:
-            text = file.read()
+            return file.read()
     except OSError as error:
-        raise Unreadable(f"cannot read the netlist {path} ({error.strerror})")
+        raise Unreadable(f"cannot read the {what} {path} ({error.strerror})")
+
+
+def read_netlist(path):
+    """{module: [(cell, instance, pins)]} of a gate netlist."""
+    text = read_text(path, "netlist")
     try:
         tokens = netlist_tokens(text, path)
         modules, module, statement = {}, None, []
@@ -238,11 +242,7 @@ def saif_instance(entry, path):
 
 def read_saif(path):
     """(run length in ns, hierarchy divider, {top instance: node})."""
-    try:
-        with open(path) as file:
-            text = file.read()
-    except OSError as error:
-        raise Unreadable(f"cannot read the activity {path} ({error.strerror})")
+    text = read_text(path, "activity")
     root = saif_tree(text, path)
     scale, duration, divider, tops = None, None, "/", {}
     for entry in root[2:]:
