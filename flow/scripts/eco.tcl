@@ -136,6 +136,9 @@ if {$eco_input ne "eco_scan" && $routed_setup >= 5.0 && $routed_hold >= 1.0 && !
 }
 remove_fillers
 
+# The report's name lives in a variable that is never set again (grt.tcl)
+set congestion_report $build_dir/congestion_eco.rpt
+
 # SRAM clock pins again, since the routed trees came out later than the placement estimate
 global_route -start_incremental
 set before [net_pins]
@@ -330,7 +333,7 @@ balance_sram_clocks 20.0
 # with the rest on the routed result (below); the repair that follows is judged against the
 # database as the clock changes leave it, on the global route's estimate.
 take_out_touched $before
-global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $congestion_report
 check_clock_layers "the clock changes"
 global_connect
 write_db $build_dir/eco_clocked.odb
@@ -527,7 +530,7 @@ if {!$touched} {
   file copy -force $build_dir/$eco_spef.spef $build_dir/$eco_output.spef
   exit
 }
-global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $congestion_report
 check_clock_layers "the repair"
 
 # The repair timed on global-route estimates, where its own nets have wire too
@@ -582,7 +585,7 @@ if {[llength $bad_cells]} {
   }
   # Their nets lost their wires with the repair's (take_out_touched), and route again here
   take_out_touched $before
-  global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+  global_route -end_incremental -congestion_report_file $congestion_report
   check_clock_layers "taking the cells out"
   global_connect
   write_db $build_dir/eco_repaired.odb

@@ -51,12 +51,13 @@ if {[llength $other]} {
 
 if {[llength $scan]} {
   remove_fillers
+  set congestion_report $build_dir/congestion_eco_scan.rpt
   global_route -start_incremental
   repair_hold $margin
   set_placement_padding -global -left 1 -right 1
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $build_dir/congestion_eco_scan.rpt
+  global_route -end_incremental -congestion_report_file $congestion_report
   global_connect
 }
 

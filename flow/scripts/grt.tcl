@@ -55,7 +55,13 @@ set_max_fanout 24 [current_design]
 # had put at 125.5 ps, and its register missed setup by 126.5 ps, the worst of the level. G5 shut
 # the edge strips for the route of all nets, and 149 nets took the channels instead.
 pin_access
-global_route -congestion_report_file $build_dir/congestion.rpt -verbose
+# The global router keeps the congestion report's name as given and writes the report at a later
+# call, so the name lives in a variable that is never set again. A name made up for the call went
+# to a file of a garbled name in the working folder, and once a name with a slash stopped a run
+# (ODB-0269).
+set congestion_report $build_dir/congestion.rpt
+set repair_congestion_report $build_dir/congestion_repair.rpt
+global_route -congestion_report_file $congestion_report -verbose
 set held_climbs [expr {$level eq "vrf_top" ? [hold_climbs_off_course $::guides_alone 40.0] : {}}]
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -158,7 +164,7 @@ if {$level eq "vrf_top"} {
 }
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $repair_congestion_report
 check_placement -verbose
 
 estimate_parasitics -global_routing

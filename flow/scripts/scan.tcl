@@ -106,40 +106,6 @@ proc can_end {cell reset_only} {
   return 1
 }
 
-# Flops clocked through the ring's clock mux, which runs them on ring_clk in func: the mux's
-# outputs and every net behind a cell that they feed, up to the flops' clock pins
-proc ring_domain_flops {} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {![string match u_ring_clock_mux/* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-    }
-  }
-  if {![llength $nets]} {
-    stage_error "no cells of the ring clock mux (u_ring_clock_mux)"
-  }
-  set ring [dict create]
-  set seen [dict create]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [string match u_ring_clock_mux/* [$inst getName]]} continue
-      if {[string match SDFH* [[$inst getMaster] getName]]} {
-        if {[[$iterm getMTerm] getName] eq "CLK"} { dict set ring [$inst getName] 1 }
-        continue
-      }
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-      }
-    }
-  }
-  return $ring
-}
 set ring_flops [dict create]
 
 proc fit_tail {cells} {
@@ -235,7 +201,7 @@ if {$level eq "vrf_quadrant"} {
   }
 
   # Chain ends: the core-domain reset flops nearest the west edge, where the scan_out ports are
-  set ring_flops [ring_domain_flops]
+  set ring_flops [ring_registers]
   puts "Ring-domain flops, kept from the chain ends: [dict size $ring_flops]"
   set tails {}
   set pool {}

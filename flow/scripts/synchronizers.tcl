@@ -248,3 +248,37 @@ proc check_synchronizers {stage {placed 1}} {
     puts "$stage: synchronizer $wrapper whole$where, [[$first getMaster] getName] into [[$second getMaster] getName]"
   }
 }
+
+# The ring's registers: every flop whose clock pin the ring clock mux's output reaches through
+# clock buffers and gates, as a dict of instance name to instance. In func they run on ring_clk.
+proc ring_registers {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match u_ring_clock_mux/* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+  }
+  if {![llength $nets]} { stage_error "no cells of the ring clock mux (u_ring_clock_mux)" }
+  set ring [dict create]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match u_ring_clock_mux/* [$inst getName]]} continue
+      if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} { dict set ring [$inst getName] $inst }
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  if {![dict size $ring]} { stage_error "no register behind the ring clock mux" }
+  return $ring
+}

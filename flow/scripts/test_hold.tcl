@@ -18,40 +18,6 @@
 # rounds at most. Each cell kept is appended to TEST_HOLD_CELLS as {instance pin cell master}, in
 # the order made. Reads TEST_HOLD_MODE and TEST_HOLD_DB, and writes TEST_HOLD_OUT.
 
-# The ring's registers: every flop whose clock pin the ring clock mux's output reaches through
-# clock buffers and gates, as a dict of instance name to instance
-proc ring_registers {} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {![string match u_ring_clock_mux/* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-    }
-  }
-  if {![llength $nets]} { stage_error "no cells of the ring clock mux (u_ring_clock_mux)" }
-  set ring [dict create]
-  set seen [dict create]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [string match u_ring_clock_mux/* [$inst getName]]} continue
-      if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-        if {[[$iterm getMTerm] getName] eq "CLK"} { dict set ring [$inst getName] $inst }
-        continue
-      }
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-      }
-    }
-  }
-  if {![dict size $ring]} { stage_error "no register behind the ring clock mux" }
-  return $ring
-}
-
 # Ring register inputs under the margin: pin name -> {iterm slack}
 proc ring_hold_endpoints {ring margin} {
   set ends [dict create]
@@ -143,6 +109,7 @@ proc mend_test_hold {ring margin} {
 
 if {![info exists ::test_hold_procs_only]} {
   source flow/scripts/common.tcl
+  source flow/scripts/synchronizers.tcl
   set mode $::env(TEST_HOLD_MODE)
   read_db $::env(TEST_HOLD_DB)
   read_corner_views
@@ -150,10 +117,7 @@ if {![info exists ::test_hold_procs_only]} {
   read_mode_sdc $mode
   source $platform_dir/setRC.tcl
   source flow/scripts/grt_layers.tcl
-  # The incremental route keeps the name of its congestion report as given and writes the report
-  # later, so the name lives in a variable of its own. Without one, or given as a string made up for
-  # the call, the report went to a file of a garbled name in the working folder, once the name of a
-  # pin with a slash in it, which stopped the run (ODB-0269).
+  # The report's name lives in a variable that is never set again (grt.tcl)
   set congestion_report $build_dir/congestion_test_hold.rpt
   global_route -start_incremental
   global_route -end_incremental -congestion_report_file $congestion_report
