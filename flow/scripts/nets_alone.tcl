@@ -10,13 +10,36 @@ proc net_pin_names {net} {
   return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
 }
 
-proc guide_length {net} {
+# Guide boxes' lengths summed, on the layers given or on all
+proc guide_length {net {layers {}}} {
   set total 0
   foreach guide [$net getGuides] {
+    if {[llength $layers] && [[$guide getLayer] getName] ni $layers} continue
     set box [$guide getBox]
     incr total [expr {max([$box dx], [$box dy])}]
   }
   return $total
+}
+
+# The same for guides as guides_alone stores them
+proc stored_guide_length {guides {layers {}}} {
+  set total 0
+  foreach guide $guides {
+    lassign $guide layer via x0 y0 x1 y1
+    if {[llength $layers] && $layer ni $layers} continue
+    incr total [expr {max($x1 - $x0, $y1 - $y0)}]
+  }
+  return $total
+}
+
+proc set_net_guides {net guides} {
+  set tech [[ord::get_db] getTech]
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via x0 y0 x1 y1 congested
+    set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+    odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  }
 }
 
 # The guides of the nets given from a route of those nets alone, every other net held out:
@@ -54,7 +77,6 @@ proc guides_alone {nets what} {
 # longer, gets the guides of that route back (the partition, at the end of the global-route stage)
 proc restore_guides {alone margin_um} {
   set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
   set restored 0
   dict for {name entry} $alone {
     lassign $entry pins length guides
@@ -62,12 +84,7 @@ proc restore_guides {alone margin_um} {
     if {$net eq "NULL" || [net_pin_names $net] ne $pins} continue
     set now [guide_length $net]
     if {$now <= $length + [dbu $margin_um]} continue
-    $net clearGuides
-    foreach guide $guides {
-      lassign $guide layer via x0 y0 x1 y1 congested
-      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
-      odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-    }
+    set_net_guides $net $guides
     puts [format "Clock net %s: the guides of its own route (%.1f um) for those of the route of all nets (%.1f um)" $name [microns $length] [microns $now]]
     incr restored
   }
@@ -93,17 +110,8 @@ proc hold_climbs_off_course {alone margin_um} {
     lassign $entry pins length guides
     set net [$block findNet $name]
     if {$net eq "NULL" || [net_pin_names $net] ne $pins} { stage_error "$name is not the net that was routed alone" }
-    set own 0
-    foreach guide $guides {
-      lassign $guide layer via x0 y0 x1 y1
-      if {$layer in {M3 M5}} { incr own [expr {max($x1 - $x0, $y1 - $y0)}] }
-    }
-    set now 0
-    foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getName] ni {M3 M5}} continue
-      set box [$guide getBox]
-      incr now [expr {max([$box dx], [$box dy])}]
-    }
+    set own [stored_guide_length $guides {M3 M5}]
+    set now [guide_length $net {M3 M5}]
     if {$now <= $own + [dbu $margin_um]} continue
     $net setDoNotTouch 1
     lappend held $net
@@ -120,19 +128,13 @@ proc hold_climbs_off_course {alone margin_um} {
 # -96.7 ps at its register (-26.1 ps for the stage's own estimate on the held route). The
 # detailed route follows the guides as given; the cause in the router was not found.
 proc give_back_guides {alone held} {
-  set tech [[ord::get_db] getTech]
   set given 0
   foreach net $held {
     $net setDoNotTouch 0
     lassign [dict get $alone [$net getName]] pins length guides
     # The hold cells at failing pins go in through the database and pass over the hold
     if {[net_pin_names $net] ne $pins} { puts "[$net getName]: its pins changed, and it keeps its route"; continue }
-    $net clearGuides
-    foreach guide $guides {
-      lassign $guide layer via x0 y0 x1 y1 congested
-      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
-      odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-    }
+    set_net_guides $net $guides
     incr given
   }
   puts "Climbing nets given the guides of their route alone: $given"
