@@ -79,7 +79,7 @@ R26  vrf_top       3855ab6  global route        -18.5 ps   -0.41 ns  -26.1  0   
 G9   vrf_top       wip      global route        --         --        --     0         --   --          climbing nets alone: two router stops
 R27  vrf_top       4d574ca  detailed route      -36.5 ps   --        -44.0  0         0    --          routed: 42 climbing nets off M7
 R28  vrf_quadrant  099e701  ECO, sign-off       +13.5 ps   0         +6.7   0         0    3,456       make from empty: PASS both workloads
-R29  vrf_top       00f9538  tree stage          -146.8 ps  -0.86 ns  -0.3   --        --   --          pairs whole; texture inputs short
+R29  vrf_top       d1f210b  detailed route      -117.8 ps  -2.61 ns  -46.8  0         0    --          routed clean; far texture_mask bits short
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -294,5 +294,9 @@ R27's build folder was lost with the machine it ran on, so its ECO rounds
 have no figures. R28 is `make route-quadrant` at commit 099e701 from an empty
 build folder, with the Makefile's commands; its figures are sign-off's in both
 workloads with the bench of commit e1686b3. R29 is the top on R28 at commit
-00f9538 (its RTL that of commit e1686b3), run with the Makefile's commands and
-R28's files marked as up to date (make -o); its figures are each stage's own.
+00f9538 (its RTL that of commit e1686b3) up to its global route, and its
+detailed route with the scripts of commit d1f210b, whose changes since then
+leave the earlier stages' results as they were (routing record, section R28
+and R29); it ran with the Makefile's commands and R28's and its own earlier
+files marked as up to date (make -o). Its figures are each stage's own, and
+the detailed route's come from its own extraction.

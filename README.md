@@ -15,10 +15,10 @@ in a row along the south edge, the texture SRAMs above them, and the top's
 strip to the north. The pink M7 wires climb over each partition from the
 texture pins on the south edge to the texture SRAMs, as the floorplan intends.
 The routed partition is in `runs/vrf_quadrant_route.png` (run R28), R29's
-floorplan with its 11.664 um channels in `runs/vrf_top_r29_floorplan.png`, and R27's
-detailed route of the top on R25's partition, before its ECO, in
-`runs/vrf_top_r27_route.png`: the climbs over the partitions on M7, and the 42
-that still take a channel.
+floorplan with its 11.664 um channels in `runs/vrf_top_r29_floorplan.png`, and
+R29's detailed route of the top on R28's partition, before its ECO, in
+`runs/vrf_top_r29_route.png`: the climbs over the partitions on M7, and the
+top's strip routed above them.
 
 The design is described in `doc/`: the specification (floorplan, clocking,
 pipeline and the derivation of sizes and budgets), the interface (every port and
@@ -62,7 +62,8 @@ our own scripts on R27's detailed route (the top on R25's partition, before its
 ECO) where the row names R27, else on R19's route or the final netlists of R4
 and R7. R27's ECO did not finish: its build folder was lost with the machine it
 ran on. R29 lays the top out again with the repairs of the RTL, constraints and
-flow on R28's partition (section What is closed and what is open).
+flow on R28's partition; its detailed-route figures come from the stages of
+commit d1f210b (section What is closed and what is open).
 
 | target | goal | measured | run |
 |---|---|---|---|
@@ -76,7 +77,7 @@ flow on R28's partition (section What is closed and what is open).
 | channels between partitions | at most 12 um | 11.664 um (27 steps of the 0.432 um pin grid; 12.096 um before commit 099e701) | R29 |
 | partition setup at SS, routed | met | +13.5 ps in every mode (sign-off; R25: +15.0 ps) | R28 |
 | partition hold at SS and FF, routed | met | +6.7 ps at FF in every mode (sign-off) | R28 |
-| top setup and hold, routed | met | R27's route before its ECO, on its own extraction in func: setup -36.5 ps, hold -44.0 ps (R24 on R23's partition: -126.5 and -20.0 ps); its first ECO round was still routing; last sign-off (R7): setup -185.9 ps, hold -16.0 ps in func and -51.1 ps in capture and shift | R27, R7 |
+| top setup and hold, routed | met | R29's route before its ECO, on its own extraction in func: setup -117.8 ps (the far `texture_mask` bits), hold -46.8 ps (R27 on R25's partition: -36.5 and -44.0 ps); last sign-off (R7): setup -185.9 ps, hold -16.0 ps in func and -51.1 ps in capture and shift | R29, R7 |
 | flat setup at SS | met | -182.62 ps in func and capture on R27's route before its ECO (`u_command0/row_n[8]` into a partition 0 SRAM address: the top's BUFx3 drives 244 um of M2 into the partition's pin at 954.7 ps of slew, which the partition's view did not limit until commit 9649b68); R19: -166.05 ps; R4 with R7: -256.4 ps | R27 |
 | flat hold at SS and FF | met | on R27's route before its ECO and its scan-input repair: -35.10 ps at FF in func (`u_command2/write_n[1]` into a partition 2 SRAM), -95.34 ps at SS in capture and shift (the scan hop from `u_ring_core.snapshot[3]` into the ring's `snapshot_copy[5]`, which that repair mends in shift), -59.84 ps at FF there; R19: -43.50 ps and -67.49 ps | R27 |
 | scan chains | 16, lengths within 2% | 16, 1,558 to 1,559 flops (0.06%), chains 12 to 15 ending on `u_ring_core` counters of the core domain (scan stage of R26, which R27 keeps) | R27 |
@@ -130,7 +131,8 @@ Open:
   the top's ECO (below).
 - The top on R28's partition (run R29): laid out again from synthesis with
   the repairs of the top's RTL, constraints and flow. Its RTL is that of
-  commit e1686b3 and its stages those of commit 00f9538: channels of
+  commit e1686b3 and its stages those of commit 00f9538 up to the global
+  route and of commit d1f210b from the detailed route on: channels of
   11.664 um, each synchronizer's two flops kept whole, out of the chains and
   side by side (at most 0.20 um from the first stage's place after placement,
   R29), and the ECO's test-mode hold repair at the ring's registers with a
@@ -138,10 +140,16 @@ Open:
   tree stage ran (placement at -93.6 ps at SS with ideal clocks; the tree
   stage ends at setup -146.8 ps on `texture_mask` inputs into the texture
   buffer's input registers and hold -0.3 ps on its own estimate, with 5,888
-  hold buffers), and its global route was running when these records were
-  written (routing record, section R28 and R29). The
-  top has no final stage or sign-off, so the top's rows above come from R27's
-  route or R7. R27, the top on R25's partition, routed with no violation and
+  hold buffers). Its global route ends with no overflow at -133.7 ps on 19
+  `texture_mask` endpoints, and its detailed route with no violation, at
+  setup -117.8 ps (`new_mask[31]`, TNS -2.61 ns) and hold -46.8 ps in func on
+  its own extraction, and -126.3 ps of hold in shift before the scan-input
+  repair. Of the 450 ps that the far `texture_mask` bits have after their
+  550 ps input delay, the derates between the reference register's late
+  arrival and the input register's early one take about 127 ps. R29's ECO
+  rounds were running when these records were written (routing record,
+  section R28 and R29). The top has no final stage or sign-off, so the top's
+  other rows above come from R27's route or R7. R27, the top on R25's partition, routed with no violation and
   42 climbing nets off M7 (setup -36.5 ps and hold -44.0 ps in func before its
   ECO); its ECO did not finish, since its build folder was lost with the
   machine. The last signed-off figures of a top are R7's, on R4's partition:
@@ -250,10 +258,13 @@ Open:
   of the strip, would give those cells back.
 
 The top is not signed off. Every miss stands in `signoff/pending` with its
-figure. R29's figures come from commit 00f9538's stages on R28's
-partition (`make` with the partition's files marked as up to date, since only
+figure. R29's figures come from commit 00f9538's stages up to the global
+route and commit d1f210b's detailed route on R28's partition (`make` with the
+partition's files and the top's earlier stages marked as up to date, since only
 the top's stage scripts changed after commit 099e701 and each change is guarded
-to the top). R28's come from `make route-quadrant` at commit 099e701 from an
+to the top; the changes of the stage scripts between commits 00f9538 and
+d1f210b leave the earlier stages' results as they were, routing record,
+section R28 and R29). R28's come from `make route-quadrant` at commit 099e701 from an
 empty build folder. R27's figures come from R26's build folder up to the tree
 stage (commit 3855ab6's stages, on R25's partition) with the global-route stage
 and detailed route of commit 4d574ca; R25's from commit bcda942's stages up to
