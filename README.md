@@ -227,8 +227,9 @@ Open:
   partitions' registers, since the top has no register on `scan_clk1` to
   `scan_clk3` (specification, section Partition budgets). Sign-off's port-budget
   check counts those clocks from their source (signoff/pending row
-  `vrf_top:sdc`; tried again with signoff 1.6d on R19's route: 35 of 37 items
-  pass, and the two shift-budget items fail for this reason); flat timing,
+  `vrf_top:sdc`; tried again with signoff 1.6d on R19's route and as an early
+  run on R29's route: 35 of 37 items pass each time, and the two shift-budget
+  items fail for this reason); flat timing,
   which finds the partitions' registers, is the check of these budgets.
 - Flat timing on R27's route before its ECO (with R25's final netlist):
   setup -182.62 ps at SS in func and capture (above), hold -35.10 ps at FF in
