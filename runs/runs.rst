@@ -80,6 +80,7 @@ G9   vrf_top       wip      global route        --         --        --     0   
 R27  vrf_top       4d574ca  detailed route      -36.5 ps   --        -44.0  0         0    --          routed: 42 climbing nets off M7
 R28  vrf_quadrant  099e701  ECO, sign-off       +13.5 ps   0         +6.7   0         0    3,456       make from empty: PASS both workloads
 R29  vrf_top       d1f210b  detailed route      -117.8 ps  -2.61 ns  -46.8  0         0    --          routed clean; far texture_mask bits short
+E18  vrf_top       wip      test-mode hold      --         --        -36.8  2,055     --   --          helper on R29 grt.odb: GRT-0116 on read-back
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -299,4 +300,8 @@ detailed route with the scripts of commit d1f210b, whose changes since then
 leave the earlier stages' results as they were (routing record, section R28
 and R29); it ran with the Makefile's commands and R28's and its own earlier
 files marked as up to date (make -o). Its figures are each stage's own, and
-the detailed route's come from its own extraction.
+the detailed route's come from its own extraction. E18 ran the ECO's test-mode
+hold helper in capture on R29's global-route database with the scripts of commit
+90760a8 and then of the working tree that became commit d1f210b; its hold is the
+ring registers' worst before the helper's cells, and its overflow the router's
+count on read-back (routing record, section R28 and R29).
