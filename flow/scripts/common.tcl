@@ -307,6 +307,15 @@ proc insert_pin_buffer {pin master name sig_type offset_um} {
   return $buffer
 }
 
+# Legalization of the cells that a repair added, resized or moved, with the cells given held in
+# place (LOCKED) and set free again after; the ECO and its test-mode hold helper each choose theirs
+proc legalize_holding {held} {
+  foreach inst $held { $inst setPlacementStatus LOCKED }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
 # Clock buffers at a pin, and the SRAM clock pins brought to the registers' mean at SS
 proc insert_clock_buffer {pin master name} {
   insert_pin_buffer $pin $master $name CLOCK 2.0

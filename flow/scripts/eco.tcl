@@ -498,8 +498,11 @@ source flow/scripts/hold_at_pins.tcl
 # 6 ps of margin: the extraction after this route moves hold by a few ps (run R8's trials read
 # +0.4 ps on the repaired database with the route's parasitics), and in trial E16 each route moved
 # hold at scan hops by up to 4 ps, past the 3 ps that the rounds then mended to (stored[158]/SI at
-# -1.1 ps after the third round).
-mend_hold_at_pins 6.0 hold_pin
+# -1.1 ps after the third round). Up to three cells at a pin, and cells further up the hold path
+# where the pin has too little setup, since at SS an input port's hold takes the derates of the
+# whole tree between the reference register and the capturing one (about 90 ps, where one HB4
+# gives about 68 ps).
+mend_hold_at_pins 6.0 hold_pin 0 0 3
 report_worst_slacks Repaired
 # Only the cells that the ECO adds, resizes or moves are legalized; the rest stay LOCKED. In run R24's first
 # round the legalization moved cells by up to 2.8 um (248.9 um in all), and every net of a moved
@@ -510,13 +513,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
   if {[dict get $masters_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  $inst setPlacementStatus LOCKED
   lappend locked_cells $inst
 }
 puts "Cells held in place for the legalization: [llength $locked_cells]"
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $locked_cells { $inst setPlacementStatus PLACED }
+legalize_holding $locked_cells
 check_placement -verbose
 check_synchronizers eco
 

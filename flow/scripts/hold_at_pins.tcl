@@ -17,8 +17,17 @@
 # so does the resizer's own remove_buffers in its place. No resizer repair follows this at the
 # top's global route or in the ECO; in the top's tree stage one does, on placement estimates, and
 # has not stopped there. Returns the number of cells kept.
-proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0}} {
-  global hold_buffers
+#
+# The ECO asks for more (max_cells above 1). At SS an input port's hold takes the derates of the
+# whole tree between the reference register and the capturing one, and the repair's sizing can
+# speed a path further. In R29's first round it left 13 endpoints short: input_data[481] at
+# -83.7 ps, where an HB4 at the pin gives -15.5 ps and keeps 61.2 ps of setup, and input_data[102]
+# at -19.3 ps, where the register's enable path leaves 42.6 ps of setup at its D pin but the data
+# input of its enable mux has 126.1 ps. So an endpoint that the largest cell leaves short gets
+# another in front of the pin, up to max_cells, and one still short gets cells at the input pin of
+# its worst hold path with the most setup to spare, the setup of every path through that pin
+# keeping 5 ps. Cells that mend part of the miss stay, and the endpoint is listed as left.
+proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0} {max_cells 1}} {
   set ends [dict create]
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
     set pin [get_property $path_end endpoint]
@@ -29,47 +38,89 @@ proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0}} {
   set left {}
   # The serial goes past the names of an earlier round: the ECO's second round stopped on a name
   # that its first round had given (run E10)
-  set serial 0
+  set ::hold_cell_serial 0
   dict for {name pin} $ends {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { lappend left $name; continue }
     # A dont_touch cell (a synchronizer stage) keeps its pins
     if {[[$iterm getInst] isDoNotTouch]} { lappend left $name; continue }
     if {$keep_partial && [get_property $pin slack_max] < 30.0} { lappend left $name; continue }
-    while {[[ord::get_db_block] findInst ${prefix}_$serial] ne "NULL"} { incr serial }
-    set buffer [insert_pin_buffer $iterm BUFx2_ASAP7_75t_R ${prefix}_$serial SIGNAL 2.5]
-    incr serial
+    set cells [hold_cells_at $iterm $name $name $margin $prefix $keep_partial $max_cells]
+    if {$max_cells > 1 && [get_property [get_pins $name] slack_min] < $margin} {
+      set upstream [roomiest_hold_pin $name]
+      if {$upstream ne ""} {
+        incr cells [hold_cells_at [sta::sta_to_db_pin [get_pins $upstream]] $upstream $name $margin $prefix 1 $max_cells]
+      }
+    }
+    incr mended $cells
+    if {!$cells || (!$keep_partial && [get_property [get_pins $name] slack_min] < $margin)} { lappend left $name }
+  }
+  puts "Hold mended at [dict size $ends] endpoints under $margin ps: $mended cells, [llength $left] left"
+  foreach name [lrange $left 0 19] { puts "  left: $name" }
+  return $mended
+}
+
+# Cells in front of one pin (named at), judged by hold at the endpoint and by setup through the
+# pin; returns how many stay
+proc hold_cells_at {iterm at endpoint margin prefix keep_partial max_cells} {
+  global hold_buffers
+  set stacked 0
+  while {$stacked < $max_cells} {
+    while {[[ord::get_db_block] findInst ${prefix}_$::hold_cell_serial] ne "NULL"} { incr ::hold_cell_serial }
+    set buffer [insert_pin_buffer $iterm BUFx2_ASAP7_75t_R ${prefix}_$::hold_cell_serial SIGNAL [expr {2.5 * ($stacked + 1)}]]
+    incr ::hold_cell_serial
     set kept 0
     set usable ""
     foreach master [concat BUFx2_ASAP7_75t_R $hold_buffers] {
       $buffer swapMaster [[ord::get_db] findMaster $master]
-      set hold [get_property [get_pins $name] slack_min]
-      set setup [get_property [get_pins $name] slack_max]
+      set hold [get_property [get_pins $endpoint] slack_min]
+      set setup [get_property [get_pins $at] slack_max]
       if {$setup < 5.0} break
       set usable $master
       if {$hold >= $margin} { set kept 1; break }
     }
-    if {!$kept && $keep_partial && $usable ne ""} {
+    set short [expr {!$kept && $usable eq [lindex $hold_buffers end] && $stacked + 1 < $max_cells}]
+    if {!$kept && ($keep_partial || $short || $stacked) && $usable ne ""} {
       $buffer swapMaster [[ord::get_db] findMaster $usable]
       set kept 1
     }
-    if {$kept} {
-      puts [format "Hold at %s: %s, hold %.1f ps, setup %.1f ps" $name [[$buffer getMaster] getName] \
-        [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
-      incr mended
-    } else {
+    if {!$kept} {
       set out [[$buffer findITerm Y] getNet]
       set net [[$buffer findITerm A] getNet]
       $iterm disconnect
       $iterm connect $net
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $out
-      lappend left $name
+      break
+    }
+    incr stacked
+    puts [format "Hold at %s%s: %s, hold %.1f ps, setup %.1f ps" $endpoint [expr {$at eq $endpoint ? "" : " (at $at)"}] \
+      [[$buffer getMaster] getName] [get_property [get_pins $endpoint] slack_min] [get_property [get_pins $at] slack_max]]
+    if {!$short} break
+  }
+  return $stacked
+}
+
+# The cell input pin on an endpoint's worst hold path, short of the endpoint and off the port nets,
+# with the most setup slack; {} when none has 20 ps
+proc roomiest_hold_pin {endpoint} {
+  set best ""
+  set best_setup 20.0
+  foreach point [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint]] 0] points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    if {$name eq $endpoint || [get_property $pin direction] ne "input" || [get_property $pin is_port]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[$iterm getInst] isDoNotTouch] || [[[$iterm getInst] getMaster] isBlock]} continue
+    # The port buffer stays the first cell behind its port
+    if {[$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getBTerms]]} continue
+    set setup [get_property $pin slack_max]
+    if {$setup > $best_setup} {
+      set best $name
+      set best_setup $setup
     }
   }
-  puts "Hold mended at [dict size $ends] endpoints under $margin ps: $mended cells, [llength $left] left"
-  foreach name [lrange $left 0 19] { puts "  left: $name" }
-  return $mended
+  return $best
 }
 
 # Hold cells on paths that miss setup, made smaller down to the hold margin

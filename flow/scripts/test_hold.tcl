@@ -103,12 +103,9 @@ proc mend_test_hold {ring margin} {
     set held_cells {}
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] ne "PLACED" || [string match test_hold_* [$inst getName]]} continue
-      $inst setPlacementStatus LOCKED
       lappend held_cells $inst
     }
-    set_placement_padding -global -left 1 -right 1
-    detailed_placement
-    foreach inst $held_cells { $inst setPlacementStatus PLACED }
+    legalize_holding $held_cells
     global_connect
     # Congestion is allowed here, since this route only gives the new cells' wires an estimate and
     # the ECO routes them in its own session. Read back from R29's global-route database in a
