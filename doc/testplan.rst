@@ -126,9 +126,9 @@ plusargs                           what it checks                               
                                    every eight of theirs, and in a second phase of bank 3.
                                    Each op of bank 1 or 3 must leave from the first slot it
                                    can take, or with one entry at most 16 cycles after it.
-                                   Then one return at a threshold of 1. Last, fairness past
-                                   the threshold, in a phase that the bench builds itself
-                                   (see One collector entry).
+                                   Then one return at a threshold of 1. Last, the worst cases
+                                   of fairness below and past the threshold, in phases that the
+                                   bench builds itself (see One collector entry).
 ``+test=merge``                    ALU writes and returns with masks whose quadrant slices are
                                    empty, full or partial, ops with 0 to 3 sources and with an
                                    empty mask, at random rates. Read-back of every register used.
@@ -168,7 +168,10 @@ plusargs                           what it checks                               
                                    returns arrive, 20 and about 35 cycles after its last op,
                                    each with a reader that heads its bank's queue one cycle
                                    later. Each reader is a consumer whose lost slots count from
-                                   its first slot. Read-back of every register.
+                                   its first slot. Read-back of every register. Last, a sweep
+                                   of a consumed return's arrival against drains that read back
+                                   to back, built by the bench (see Consumed returns behind
+                                   drains).
 ``+test=ring``                     enables: ops of disabled groups are dropped and never stall
                                    the port, ops queued when their group is disabled complete,
                                    and around an update the outcome of each group's ops changes
@@ -186,11 +189,14 @@ plusargs                           what it checks                               
                                    cycle 0 to 9 after an update, each followed by a check of the
                                    core's copy by behaviour (ops of disabled groups dropped,
                                    issue slots taken or not) and traffic against the model.
-``+test=reset_ring``               power-up from a random start, with ``rst_n`` released after 70   DR7
-``+verilator+rand+reset+2``        cycles and ``ring_rst_n`` after 10 ring cycles. A capture two
-``+verilator+seed+53``             ring cycles after the first acting edge must read zero
-                                   counters. Then a ring reset of 4 ring cycles during a ring
-                                   access and core traffic, with a ring access that reads the
+``+test=reset_ring``               power-up from a random start with both resets low and the core   DR7
+``+verilator+rand+reset+2``        clock stopped. The ring is reset for 10 ring cycles and read
+``+verilator+seed+53``             four times, the core clock giving one edge before each of the
+                                   last three releases, and every capture two ring cycles after
+                                   the first acting edge must read zero counters (see Power-up
+                                   reads). The core clock then runs, and ``rst_n`` is released
+                                   after 70 cycles. Then a ring reset of 4 ring cycles during a
+                                   ring access and core traffic, with a ring access that reads the
                                    reset values in the first ring cycle after it. Then a ring
                                    reset at every ring cycle 0 to 9 after an update. Each time the
                                    core must hold the reset values 8 ring cycles after the ring
@@ -200,14 +206,14 @@ plusargs                           what it checks                               
                                    ones. ``ring_out`` must fall at once and stay low after the
                                    next edge, which clears the chain, and ones shifted in after
                                    the release must reach ``ring_out`` exactly 103 edges later, as
-                                   the synchronizer is bypassed. Last, 24 ring resets
-                                   asserted at offsets spread over the ring cycle (at an edge, 1
-                                   ps after it, 3 ps before the next and around the falling edge
-                                   among them), each with ``ring_out`` high and held 4 to 50 ring
-                                   cycles, while a chain of ops of one group keeps ``op_stall``
-                                   rising. Every other reset is followed by a capture 0 to 11 ring
-                                   cycles after the first acting edge, which must read the reset
-                                   values and a snapshot as in Checks in every run.
+                                   the synchronizer is bypassed. Last, 24 ring resets asserted at
+                                   offsets spread over the ring cycle (at an edge, 1 ps after it,
+                                   3 ps before the next and around the falling edge among them),
+                                   each with ``ring_out`` high and held 4 to 50 ring cycles, while
+                                   a chain of ops of one group keeps ``op_stall`` rising. Every
+                                   other reset is followed by a capture 0 to 11 ring cycles after
+                                   the first acting edge, which must read the reset values and a
+                                   snapshot as in Checks in every run.
 ``+test=reset_both``               a random start (random state, one short core reset as at         DR7
 ``+verilator+rand+reset+2``        power-on, then random inputs on every functional port and the
 ``+verilator+seed+11``             ring), both resets at their minimum length with the inputs
@@ -316,6 +322,8 @@ workload issue rate                        ``issue_rate_pct`` at least      ``is
 operand latency on an idle pipeline        at most 12                       at most 12
 ops of banks 1 and 3 in the fairness       leave from the first slot they   leave at most 16 cycles after
 phases of the latency run                  can take                         that slot
+op under test of the fairness phase        leaves from its first slot       leaves exactly 16 cycles after
+below the threshold of the latency run                                      its first slot
 ops in the threshold fairness phase of     leave at most 8 cycles after     leave at most 32 cycles after
 the latency run                            their first slot, the op under   their first slot, the op under
                                            test exactly 8                   test exactly 32
@@ -343,6 +351,8 @@ then be refused three times for collector space, after which fairness keeps its
 next slot free. The op then leaves 20 cycles after the bank's previous operands,
 which is 16 cycles after its first slot. That makes the bound of the fairness
 phases, and the bursts below the threshold are held to the same four slots.
+The program's phases reach 12 of those 16 cycles, so the latency run also
+builds this worst case (see below).
 Without the rule the ops of bank 1 would wait until its queue filled, the op
 port stalled and bank 0 ran dry, which takes at least four rotations. With one
 entry the first slot of every op of bank 1 or 3 follows an issue of bank 0 or 2,
@@ -374,6 +384,73 @@ phase is played again with bank 3 under test. With two or three entries the op
 under test gives two slots to returns and leaves at S + 12, 8 cycles after its
 first slot. In both turns the op under test must leave exactly at the bound,
 since otherwise the phase has not built the case and tests nothing.
+
+The worst case below the threshold comes first, at the program's threshold
+with no return held. It uses the same ops without the returns, and the op
+under test is again accepted 9 cycles after the first op of its bank. With
+bank 1 under test, bank 2's fairness takes S + 4, the op under test is refused
+at S + 8, S + 12 and S + 16 behind bank 0, its own fairness keeps S + 19 free,
+and it leaves at S + 20, exactly 16 cycles after its first slot. With two or
+three entries it leaves from its first slot. Fairness that acted from the first
+refusal, as in the RTL of commit 2f2afb1, lets it leave 4 cycles after its
+first slot, and the phase fails there because it has not built its case.
+
+Power-up reads
+--------------
+
+The core's request synchronizer, acknowledge and snapshot register have no
+reset, so after power-up the ring's first exchange meets whatever they hold.
+The specification copies no snapshot from that exchange, and the interface has
+captures read zero counters until a snapshot taken after the ring reset has
+crossed. The core takes no snapshot while its clock is stopped, so the reset
+run keeps the core clock stopped through four ring resets and reads, and every
+read must find zero counters. Before each of the last three releases the core
+clock gives one edge with ``rst_n`` low. The acknowledge and its synchronizer
+then step through their power-up values, and after three edges they follow the
+ring's reset request. At a release where the acknowledge already matches the
+request, the ring's first exchange comes at once.
+
+A ring that copies the snapshot of that exchange reads the core's power-up
+snapshot, or counters copied before their reset took hold, and the run fails.
+That holds for most random starts but not for all. When the acknowledge and
+the second flop of its synchronizer both start high, the ring must wait for
+the core's first exchange, and in some starts the counters' reset has cleared
+them by then. The snapshot copied is then zero, which the interface allows, so
+no check at the ports can see the fault at power-up. With the first exchange's
+snapshot copied again (the fault mended in commit f76a16e), 32 of seeds 1 to 40
+fail at power-up, and 82 of seeds 1 to 100. Seeds 3, 5, 8, 14, 16, 20, 25 and
+36 fail only later in the run, in its ring reset sweep. The power-up of one
+read, with the core released first, caught 7 of seeds 1 to 40. The RTL passes
+with every seed from 1 to 100.
+
+Consumed returns behind drains
+------------------------------
+
+A return that arrives while held returns drain one per cycle waits in the
+texture input register, because each drain read takes the texture SRAMs. When
+its bank's candidate waits for it, the specification has the bank give up one
+drain, so that the return is written and drains in the bank's next rotation.
+Without that the return waits until the drains end, and its reader loses up to
+16 slots.
+
+The buffer run ends with a sweep of the arrival that the bench builds itself,
+since only timing is checked. Each of 56 turns queues a chain of five writes to
+one register in every bank, which issue 16 cycles apart, and offers 44 returns
+to registers 16 to 18 of all groups once the last op of the chains is taken.
+Each return then has ops of its bank ahead of it until its bank's chain ends,
+so all 44 are held at any collector size, and they drain one per cycle from
+about 7 cycles after the chains' last operands. A return R to register 31 of
+group 6 comes *d* cycles after those operands, *d* = 0 to 55, with a reader
+one cycle behind it that heads an idle bank. The reader must lose at most 4
+slots after its first one, and the log lists the slots lost at every offset.
+
+On the RTL the readers lose 1 to 3 slots at every latency and collector size.
+On the RTL of commit 2f2afb1, which had no such rule, they lose 5 to 10 slots
+at offsets 7 to 25 at the default build and 5 to 9 at offsets 7 to 21 with one
+entry, so the run fails at offset 7. Before offset 7 the return reaches the
+SRAMs ahead of the drains, and after offset 25 so few drains are left that a
+starved reader stays within 4 slots. The program's own two readers, at fixed
+offsets, see that RTL at the default build only.
 
 Figures
 -------
@@ -409,7 +486,7 @@ bursts below the threshold in the three reset runs. Those four runs still go on
 to their end and fail on nothing else, and the other eight pass. After a change
 to the generator,
 ``python3 model/generate_cases.py`` writes the cases again. All twelve runs
-take about 4 s on one core.
+take about 5 s on one core.
 
 Limits
 ------
@@ -430,6 +507,16 @@ These are not checked by the bench:
   through the chains, which the chain shift simulation on the final netlist
   covers.
 
+Some checks still see less than the interface gives:
+
+* the power-up reads miss a copied power-up snapshot in the random starts
+  described in Power-up reads (18 of seeds 1 to 100),
+* the drain sweep sees a starved return only while more than about 16 cycles
+  of drains are left when it arrives, since its reader may lose 4 slots anyway,
+* the transfer after a ring reset is checked only by the traffic that follows
+  8 ring cycles after the ring leaves reset, so the bench cannot tell a
+  transfer at that bound from one much earlier.
+
 Where the interface leaves timing open, the bench counts transfer offsets from
 the ring edge that performs the update, so the core's copy at the opening of
 the ports is compared with ring registers that already hold the update.
@@ -448,7 +535,9 @@ The latest figures come from the working tree that checks ``ring_out`` in
 capture mode
 (``signoff run signoff/vrf_top.toml --only lock,design,bench,coverage,mutants``).
 The top's draw catches 27 of 30 (90%) and 19 of 20 (95%), with one mutant
-proved equivalent and one set aside. Without the capture-mode check the same
+proved equivalent and one set aside. The same command on the tree with the
+power-up reads, the drain sweep and the fairness case below the threshold gives
+the same figures and the same survivors. Without the capture-mode check the same
 draw also left 13 alive (26 of 30). The survivors are 11, 21 and 28 over all
 modules and 101 in control logic. Each changes only behaviour that the
 interface leaves undefined, and the table gives the reason no test at the

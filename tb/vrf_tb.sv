@@ -65,6 +65,14 @@ module vrf_tb;
   // them drain in free write slots before its second slot for returns.
   localparam int THRESHOLD_FAIRNESS_RETURNS = 40;
   localparam int EARLY_RETURNS = 6;
+  // Drain sweep of the buffer run: five writes per bank fill the queues, and
+  // the queues' last ops end the chains about 48 cycles after the returns
+  // start, which leaves room for 44 to arrive. The drains start about 7
+  // cycles after the chains' last operands and last one cycle per return.
+  localparam int DRAIN_SWEEP_LINKS = 5;
+  localparam int DRAIN_SWEEP_HELD = 44;
+  localparam int DRAIN_SWEEP_OFFSETS = DRAIN_SWEEP_HELD + 12;
+  localparam int DRAIN_SWEEP_GROUP = 6;
   localparam int READY_RING_CYCLES = 16;
   localparam int LANDING_RING_CYCLES = 9;
   localparam int RESET_LANDING_RING_CYCLES = 8;
@@ -73,8 +81,10 @@ module vrf_tb;
   // read zeros for as long.
   localparam int SNAPSHOT_AGE_RING_CYCLES = 8;
   localparam int HISTORY_CYCLES = 256;
-  // Power-up for the read after it: rst_n rises after 70 cycles, ring_rst_n
-  // after 10 ring cycles.
+  // Power-up with reads: four ring resets of 10 ring cycles, the core clock
+  // stopped but for one edge in each of the last three, then rst_n released
+  // after 70 cycles of the running core clock.
+  localparam int POWER_UP_ROUNDS = 4;
   localparam int POWER_UP_CORE_CYCLES = 70;
   localparam int POWER_UP_RING_CYCLES = 10;
   // Ring reset sweep: where ring_rst_n falls after a rising ring edge (the
@@ -1404,28 +1414,58 @@ module vrf_tb;
   endtask
 
   // Both resets from time zero, the ring released at its fifth falling edge.
-  // With a read, the core is released first and the ring later, and the read
-  // starts in the first ring cycle out of reset after read_delay idle cycles.
+  // With a read, the core clock stays stopped through four ring resets and
+  // reads, but for one edge with rst_n low ahead of each of the last three
+  // releases. The core takes no snapshot while its clock is stopped, so every
+  // read must find zero counters. The edges walk the core's acknowledge and
+  // its synchronizer, which have no reset, through their power-up values, so
+  // that at some release the ring's first exchange meets an acknowledge it can
+  // take at once, with the core's power-up snapshot or an early copy of the
+  // unreset counters standing. Each read starts in the first ring cycle out
+  // of reset after read_delay idle cycles, and the core is released after 70
+  // cycles of its running clock.
+  task automatic power_up_read(input int read_delay, input int round);
+    ring_clear();
+    repeat (read_delay) ring_push(0);
+    ring_push(MICRO_CAPTURE);
+    for (int bit_index = 0; bit_index < CHAIN_BITS; bit_index++) ring_push(MICRO_SHIFT | MICRO_SAMPLE);
+    ring_done = 1'b0;
+    ring_start_after_reset = 1'b1;
+
+    // The ring's registers take the reset two ring edges after the assertion.
+    repeat (3) @(negedge ring_clk);
+    if (round > 0) begin
+      clk_running = 1'b1;
+      @(posedge clk);
+      clk_running = 1'b0;
+      wait (clk === 1'b0);
+    end
+
+    wait (ring_done);
+    ring_check_read({ENABLE_RESET, 9'b0, THRESHOLD_RESET}, 0,
+                    $sformatf("capture at power-up after %0d core clock edges", round));
+    if (ring_read_bits[102:23] != 0)
+      fail($sformatf("ring capture %0d ring cycles after the ring left reset at power-up, after %0d core clock edges and none since the release, read counters %h, expected zeros",
+                     read_delay + 1, round, ring_read_bits[102:23]));
+  endtask
+
   task automatic power_on(input int read_delay = -1);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     ring_reset_done = 1'b0;
     ring_reset_left = read_delay < 0 ? 5 : POWER_UP_RING_CYCLES;
     ring_reset_phase = 1;
-    if (read_delay >= 0) begin
-      ring_clear();
-      repeat (read_delay) ring_push(0);
-      ring_push(MICRO_CAPTURE);
-      for (int bit_index = 0; bit_index < CHAIN_BITS; bit_index++) ring_push(MICRO_SHIFT | MICRO_SAMPLE);
-      ring_done = 1'b0;
-      ring_start_after_reset = 1'b1;
-    end
-    clk_running = 1'b1;
     ring_running = 1'b1;
     if (read_delay < 0) begin
+      clk_running = 1'b1;
       wait (ring_reset_phase == 3);
       repeat (2) @(negedge clk);
     end else begin
+      for (int round = 0; round < POWER_UP_ROUNDS; round++) begin
+        if (round > 0) ring_reset(POWER_UP_RING_CYCLES, 1'b0);
+        power_up_read(read_delay, round);
+      end
+      clk_running = 1'b1;
       repeat (POWER_UP_CORE_CYCLES) @(negedge clk);
     end
     rst_n = 1'b1;
@@ -1671,15 +1711,8 @@ module vrf_tb;
 
       STEP_CAPTURE_RING_RESET: capture_ring_reset();
 
-      // The read of the power-up was queued before the ring left reset. It
-      // must find zero counters, since nothing has been counted.
-      STEP_POWER_UP_READ: begin
-        wait (ring_done);
-        ring_check_read({ENABLE_RESET, 9'b0, THRESHOLD_RESET}, 0, "capture after power-up");
-        if (ring_read_bits[102:23] != 0)
-          fail($sformatf("ring capture %0d ring cycles after the ring left reset at power-up read counters %h, expected zeros",
-                         arg0 + 1, ring_read_bits[102:23]));
-      end
+      // power_on ran and checked the reads of the power-up
+      STEP_POWER_UP_READ: wait (ring_done);
 
       STEP_RING_RESET_SWEEP: ring_reset_sweep(arg0, int'(arg1), int'(arg2[15:8]), int'(arg2[7:0]));
 
@@ -1779,18 +1812,25 @@ module vrf_tb;
              op_total, return_total, step_total, ALU_LATENCY, COLLECTOR_ENTRIES);
   endtask
 
-  // Fairness past the threshold, at the end of the latency run. The bench
-  // makes these records itself, since only timing is checked: the ops read
-  // registers 0 to 2 and write nothing, and nothing later reads the
+  // Worst cases of collector fairness, at the end of the latency run. The
+  // bench makes these records itself, since only timing is checked: the ops
+  // read registers 0 to 2 and write nothing, and nothing later reads the
   // registers that the returns write. Bank t issues at S - 8, S - 4 and S,
   // and an op of bank t + 1 is refused after each, so its fairness takes
-  // S + 4 from bank t's next op. Returns of bank t follow the third op and
-  // count it ahead, so none can drain or take a slot before S. Ops of bank
-  // t + 3 then leave at S + 7, S + 11, S + 15, S + 23 and S + 31. At one
-  // entry bank t's op is refused at S + 8, S + 12, S + 16, S + 24 and S + 32,
-  // gives S + 20 and S + 28 to returns, and leaves at S + 36, the worst case
-  // of the specification. With more entries it gives two slots to returns
-  // and leaves at S + 12.
+  // S + 4 from bank t's next op, the op under test. Ops of bank t + 3 then
+  // leave at S + 7, S + 11, S + 15 and on.
+  //
+  // Below the threshold no return is held. At one entry the op under test is
+  // refused at S + 8, S + 12 and S + 16, its fairness keeps S + 19 free, and
+  // it leaves at S + 20. That is four empty slots in a row and 16 cycles
+  // after its first slot, the bound of the specification.
+  //
+  // Past the threshold, returns of bank t follow its third op and count it
+  // ahead, so none can drain or take a slot before S. Bank t + 3 also leaves
+  // at S + 23 and S + 31. At one entry the op under test is refused at S + 8,
+  // S + 12, S + 16, S + 24 and S + 32, gives S + 20 and S + 28 to returns,
+  // and leaves at S + 36, the worst case of the specification. With more
+  // entries it gives two slots to returns and leaves at S + 12.
   task automatic add_fairness_op(input int group, input int flags, input int delay, input int returns_before);
     logic [255:0] record;
     record = '0;
@@ -1806,7 +1846,7 @@ module vrf_tb;
     op_total++;
   endtask
 
-  task automatic add_threshold_fairness(input int target);
+  task automatic add_fairness_case(input int target, input bit past_threshold);
     int first_return;
     int behind;
 
@@ -1816,20 +1856,24 @@ module vrf_tb;
     add_fairness_op(target + 4, OP_FAIRNESS, 0, 0);
     add_fairness_op(target + 8, OP_FAIRNESS, 0, 0);
 
-    first_return = return_total;
-    for (int index = 0; index < THRESHOLD_FAIRNESS_RETURNS; index++) begin
-      return_memory[return_total] = '0;
-      return_memory[return_total][95:80] = 16'(op_total);
-      return_memory[return_total][79:72] = 8'(target + 4 * (index % 4));
-      return_memory[return_total][71:64] = 8'(16 + index / 4);
-      return_memory[return_total][63:32] = 32'hffff_ffff;
-      texture_memory[return_total] = random_row();
-      return_total++;
+    // The op under test is accepted 9 cycles after the first op of bank t,
+    // past the threshold with the sixth return. The returns after it wait
+    // until it has issued.
+    if (past_threshold) begin
+      first_return = return_total;
+      for (int index = 0; index < THRESHOLD_FAIRNESS_RETURNS; index++) begin
+        return_memory[return_total] = '0;
+        return_memory[return_total][95:80] = 16'(op_total);
+        return_memory[return_total][79:72] = 8'(target + 4 * (index % 4));
+        return_memory[return_total][71:64] = 8'(16 + index / 4);
+        return_memory[return_total][63:32] = 32'hffff_ffff;
+        texture_memory[return_total] = random_row();
+        return_total++;
+      end
+      add_fairness_op(target + 12, OP_FAIRNESS, 0, first_return + EARLY_RETURNS);
+    end else begin
+      add_fairness_op(target + 12, OP_FAIRNESS, 5, 0);
     end
-
-    // The op under test is accepted with the sixth return, 9 cycles after
-    // the first op of bank t. The returns after it wait until it has issued.
-    add_fairness_op(target + 12, OP_FAIRNESS, 0, first_return + EARLY_RETURNS);
 
     // Bank t + 3 must be accepted 12 to 15 cycles after the first op of bank
     // t to leave first at S + 7. Its first op comes 4 cycles after the op
@@ -1839,28 +1883,26 @@ module vrf_tb;
     for (int index = 1; index < 5; index++) add_fairness_op(behind + 4 * (index % 4), OP_FAIRNESS, 0, 0);
   endtask
 
-  task automatic run_threshold_fairness();
+  // Banks 1 and 3 in turn are under test. The returns left by one bank must
+  // drain before the next bank's turn, one per rotation in its free write
+  // slots.
+  task automatic run_fairness_cases(input bit past_threshold);
     longint start;
     int worst;
+    int aim;
+    string name;
 
-    $display("fairness: %0d ops below the threshold, %0d left after their first slot, the latest %0d cycles after",
-             fairness_ops, fairness_late, fairness_worst);
+    name = past_threshold ? "threshold fairness" : "fairness below the threshold";
+    aim = past_threshold ? THRESHOLD_FAIRNESS_SLACK : FAIRNESS_SLACK;
     fairness_ops = 0;
     fairness_late = 0;
-    fairness_slack = THRESHOLD_FAIRNESS_SLACK;
+    fairness_slack = aim;
     worst = 0;
-
-    ring_build(1'b0, 1'b1, 1'b1, chain_of({ENABLE_RESET, 9'b0, 7'd1}));
-    ring_run(1'b1);
-    ring_settle();
-
-    // The returns left by one bank must drain before the next bank's turn,
-    // one per rotation in its free write slots.
     for (int target = 1; target < 4; target += 2) begin
       fairness_worst = 0;
-      add_threshold_fairness(target);
-      // The first op waits for its rotation position, and the streams have
-      // been idle through the ring reads, so the stall watch starts here.
+      add_fairness_case(target, past_threshold);
+      // The first op waits for its rotation position, and the streams may
+      // have been idle through ring accesses, so the stall watch starts here.
       op_limit = op_total;
       return_limit = return_total;
       start = cycle;
@@ -1868,20 +1910,105 @@ module vrf_tb;
       while (ops_accepted < op_limit || returns_accepted < return_limit) begin
         @(negedge clk);
         if (cycle - start > STALL_LIMIT)
-          fail($sformatf("threshold fairness: streams stuck at op %0d of %0d and return %0d of %0d",
-                         ops_accepted, op_limit, returns_accepted, return_limit));
+          fail($sformatf("%s: streams stuck at op %0d of %0d and return %0d of %0d",
+                         name, ops_accepted, op_limit, returns_accepted, return_limit));
       end
-      drain(4 * THRESHOLD_FAIRNESS_RETURNS + 40);
+      drain(past_threshold ? 4 * THRESHOLD_FAIRNESS_RETURNS + 40 : 40);
       // The phase must build the case it aims at, else it tests nothing.
-      if (fairness_worst != THRESHOLD_FAIRNESS_SLACK)
-        fail($sformatf("threshold fairness: the op under test in bank %0d left %0d cycles after its first slot, the phase aims at %0d",
-                       target, fairness_worst, THRESHOLD_FAIRNESS_SLACK));
+      if (fairness_worst != aim)
+        fail($sformatf("%s: the op under test in bank %0d left %0d cycles after its first slot, the phase aims at %0d",
+                       name, target, fairness_worst, aim));
       if (fairness_worst > worst) worst = fairness_worst;
     end
     fairness_worst = worst;
+    $display("%s, built: %0d ops, %0d left after their first slot, the latest %0d cycles after",
+             name, fairness_ops, fairness_late, fairness_worst);
+  endtask
 
-    $display("fairness past the threshold: %0d ops, %0d left after their first slot, the latest %0d cycles after",
+  task automatic run_fairness_worst_cases();
+    $display("fairness: %0d ops below the threshold, %0d left after their first slot, the latest %0d cycles after",
              fairness_ops, fairness_late, fairness_worst);
+    run_fairness_cases(1'b0);
+
+    ring_build(1'b0, 1'b1, 1'b1, chain_of({ENABLE_RESET, 9'b0, 7'd1}));
+    ring_run(1'b1);
+    ring_settle();
+    run_fairness_cases(1'b1);
+  endtask
+
+  // Readers of a return that arrives while held returns drain back to back,
+  // at the end of the buffer run. The bench makes these records itself, since
+  // only timing is checked. A chain of writes to one register in every bank
+  // holds the bank for 16 cycles per op, and the returns come once the last
+  // op of the chains is taken, so each has ops ahead of it until its bank's
+  // chain ends. All of them are then held, at any collector size, and drain
+  // one per cycle once the chains end. A return R and its reader follow at
+  // every offset from the chains' last operands to past the last drain, so R
+  // meets the drains at every point and in every rotation position.
+  task automatic add_timing_return(input int group, input int register, input int ops_before);
+    return_memory[return_total] = '0;
+    return_memory[return_total][95:80] = 16'(ops_before);
+    return_memory[return_total][79:72] = 8'(group);
+    return_memory[return_total][71:64] = 8'(register);
+    return_memory[return_total][63:32] = 32'hffff_ffff;
+    texture_memory[return_total] = random_row();
+    return_total++;
+  endtask
+
+  task automatic add_reader_op(input int group, input int register, input int returns_before);
+    logic [255:0] record;
+    record = '0;
+    record[255:240] = 16'(OP_STRICT | OP_IDLE_CONSUMER);
+    record[223:208] = 16'(returns_before);
+    record[183:176] = 8'(group);
+    record[175:168] = 8'd3;
+    record[167:160] = 8'(register);
+    record[159:152] = 8'd1;
+    record[151:144] = 8'd2;
+    op_memory[op_total] = record;
+    op_total++;
+  endtask
+
+  task automatic run_drain_sweep();
+    longint start;
+    int chains_end;
+    int lost_earlier;
+    string profile;
+
+    profile = "";
+    for (int offset = 0; offset < DRAIN_SWEEP_OFFSETS; offset++) begin
+      for (int link = 0; link < DRAIN_SWEEP_LINKS; link++)
+        for (int bank = 0; bank < 4; bank++) add_chain_op(bank, 3);
+      chains_end = op_total;
+      for (int index = 0; index < DRAIN_SWEEP_HELD; index++)
+        add_timing_return(index % 16, 16 + index / 16, chains_end);
+      op_limit = op_total;
+      return_limit = return_total;
+      start = cycle;
+      progress_cycle = cycle;
+      while (ops_accepted < op_limit || returns_accepted < return_limit || firm_pending > 0) begin
+        @(negedge clk);
+        if (cycle - start > STALL_LIMIT)
+          fail($sformatf("drain sweep at offset %0d: streams stuck at op %0d of %0d and return %0d of %0d",
+                         offset, ops_accepted, op_limit, returns_accepted, return_limit));
+      end
+
+      repeat (offset) @(negedge clk);
+      lost_earlier = lost_worst;
+      lost_worst = -1;
+      add_timing_return(DRAIN_SWEEP_GROUP, 31, 0);
+      add_reader_op(DRAIN_SWEEP_GROUP, 31, return_total);
+      op_limit = op_total;
+      return_limit = return_total;
+      drain(DRAIN_SWEEP_HELD + 40);
+
+      profile = $sformatf("%s %0d", profile, lost_worst);
+      if (lost_worst > LOST_SLOTS_BOUND)
+        fail($sformatf("drain sweep: a return that came %0d cycles after the last operands cost its reader %0d issue slots, bound %0d",
+                       offset, lost_worst, LOST_SLOTS_BOUND));
+      if (lost_earlier > lost_worst) lost_worst = lost_earlier;
+    end
+    $display("drain sweep: slots lost by the reader at offsets 0 to %0d:%s", DRAIN_SWEEP_OFFSETS - 1, profile);
   endtask
 
   task automatic run_program();
@@ -1908,6 +2035,7 @@ module vrf_tb;
 
     wait_gates(step_total);
     drain(40);
+    if (test_name == "buffer") run_drain_sweep();
 
     if (window_ops > 0) begin
       real rate;
@@ -1945,7 +2073,7 @@ module vrf_tb;
       if (lost_worst > LOST_SLOTS_BOUND)
         fail($sformatf("a consumed return cost its bank %0d issue slots, bound %0d", lost_worst, LOST_SLOTS_BOUND));
     end
-    if (test_name == "latency") run_threshold_fairness();
+    if (test_name == "latency") run_fairness_worst_cases();
     else if (fairness_ops > 0)
       $display("fairness: %0d ops with %0d collector entries, %0d left after their first slot, the latest %0d cycles after",
                fairness_ops, COLLECTOR_ENTRIES, fairness_late, fairness_worst);
