@@ -81,6 +81,7 @@ R27  vrf_top       4d574ca  detailed route      -36.5 ps   --        -44.0  0   
 R28  vrf_quadrant  099e701  ECO, sign-off       +13.5 ps   0         +6.7   0         0    3,456       make from empty: PASS both workloads
 R29  vrf_top       d1f210b  detailed route      -117.8 ps  -2.61 ns  -46.8  0         0    --          routed clean; far texture_mask bits short
 E18  vrf_top       wip      test-mode hold      --         --        -36.8  2,055     --   --          helper on R29 grt.odb: GRT-0116 on read-back
+R29  vrf_top       ec1a292  ECO, first round    -128.7 ps  --        -5.8   0         0    --          hold cells over-mend: setup worse, stopped
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -304,4 +305,9 @@ the detailed route's come from its own extraction. E18 ran the ECO's test-mode
 hold helper in capture on R29's global-route database with the scripts of commit
 90760a8 and then of the working tree that became commit d1f210b; its hold is the
 ring registers' worst before the helper's cells, and its overflow the router's
-count on read-back (routing record, section R28 and R29).
+count on read-back (routing record, section R28 and R29). R29's ECO row is its
+first round with the scripts of commit ec1a292 (an earlier run with those of
+commit d1f210b was stopped by the end of a session while routing), by hand
+with the Makefile's commands; its figures are the routed result's own
+extraction after the round's threshold swaps, and the route of every net that
+followed was stopped (routing record, section R29's ECO).

@@ -27,6 +27,9 @@
 # another in front of the pin, up to max_cells, and one still short gets cells at the input pin of
 # its worst hold path with the most setup to spare, the setup of every path through that pin
 # keeping 5 ps. Cells that mend part of the miss stay, and the endpoint is listed as left.
+# The reading that this rests on is short: a cell at a pin takes its input at the driver, without
+# the wire that led to the pin (eco.tcl). Routed, R29's first round found its stacked cells with up
+# to 145 ps more hold than they were put in for, and setup 10.9 ps worse than its input's.
 proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0} {max_cells 1}} {
   set ends [dict create]
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {

@@ -51,8 +51,9 @@ Each figure names its run; the runs table (`runs/runs.rst`) gives the commit of
 every run, and the clock-tree and routing record (`runs/routing.rst`) the
 details. The figures on this page come from commit e1686b3 and its parents
 unless a row says otherwise. The bench and mutant figures come from
-`signoff run --only` on the RTL and bench of commit e1686b3, and the one-entry
-figures from `tb/run_bench.sh -D VRF_COLLECTOR_ENTRIES=1` at the same commit.
+`signoff run --only` on the RTL of commit e1686b3 with the bench of commit
+a6dda9b, and the one-entry figures from `tb/run_bench.sh -D
+VRF_COLLECTOR_ENTRIES=1` at commit a6dda9b.
 The partition's figures come from its whole `signoff run` in both workloads on
 run R28 (the partition as `make` builds it at commit 099e701, from an empty
 build folder, signed off with the bench of commit e1686b3; recorded in
@@ -146,9 +147,21 @@ Open:
   its own extraction, and -126.3 ps of hold in shift before the scan-input
   repair. Of the 450 ps that the far `texture_mask` bits have after their
   550 ps input delay, the derates between the reference register's late
-  arrival and the input register's early one take about 127 ps. R29's ECO
-  rounds were running when these records were written (routing record,
-  section R28 and R29). The top has no final stage or sign-off, so the top's
+  arrival and the input register's early one take about 127 ps. R29's first
+  ECO round, with the scripts of commit ec1a292, repairs setup to -21.8 ps
+  and hold to +6.0 ps on the route's extraction before routing its changes.
+  Its first run, with commit d1f210b's hold repair, had left 13 input
+  endpoints short (hold -84.6 ps), since at SS an input's hold takes some
+  90 ps of derates and one HB4 gives about 68 ps; commit ec1a292 stacks hold
+  cells and places them up the hold path where the endpoint's pin lacks
+  setup (routing record, section R29's ECO). Routed, the round reads setup
+  -128.7 ps and hold -5.8 ps in func after its threshold swaps (capture
+  -131.9 and -39.4 ps, shift hold -126.2 ps). Setup is worse than its input's,
+  and the swaps' log shows the new hold cells over-mending by up to 145 ps:
+  in the repair's session a cell at a pin loses the wire that led to the pin,
+  so stacking cells on that reading adds the wire's delay again. That reading
+  is not mended yet, the route of every net that the stage then began was
+  stopped, and the top still has no final stage. The top has no final stage or sign-off, so the top's
   other rows above come from R27's route or R7. R27, the top on R25's partition, routed with no violation and
   42 climbing nets off M7 (setup -36.5 ps and hold -44.0 ps in func before its
   ECO); its ECO did not finish, since its build folder was lost with the
@@ -167,17 +180,23 @@ Open:
   constants, and the top's shift IR rests on less than 50% toggle for them
   (a `tool:` row in `signoff/pending`); our shift toggle check, which runs the
   partitions' final netlists, stands in once a final top exists.
-- Weak tests, listed: the bench's checks that the ring's transfer load changes
-  only at ring edges and that both handshake crossings pass through
-  `vrf_synchronizer` are bound in by `tb/run_bench.sh` only (sign-off's bench
-  may not reach inside the design), so sign-off, its netlist runs and its
-  mutants do not run them; the one-entry fairness phases reach 12 of the 16
-  cycles allowed below the threshold; the bench cannot tell the 8 ring cycles
-  after a ring reset from much less; at one entry a consumed return can cost
-  up to 7 slots by reasoning (4 measured), against 4 in the interface; the
-  power-up checks of `reset_ring` catch the old fault only with some seeds
-  (53 is used), and the consumed-return test only when the return arrives 17
-  to 40 cycles after the op stream stops.
+- Weak tests, listed (test plan, section Limits): the bench's checks
+  that the ring's transfer load changes only at ring edges and that both
+  handshake crossings pass through `vrf_synchronizer` are bound in by
+  `tb/run_bench.sh` only (sign-off's bench may not reach inside the design),
+  so sign-off, its netlist runs and its mutants do not run them; the bench
+  cannot tell the 8 ring cycles after a ring reset from much less; at one
+  entry a consumed return can cost up to 7 slots by reasoning (1 to 3
+  measured in the buffer run's sweep), against 4 in the interface. The
+  power-up reads of `reset_ring` catch a ring that copies the first
+  exchange's snapshot with 82 of seeds 1 to 100 (32 of 1 to 40; seed 53 is
+  the run's), and in the other starts the copied snapshot is already zero, so
+  no check at the ports sees it there. The buffer run's sweep of a consumed
+  return behind drains catches the old fault at arrival offsets 7 to 25 (7 to
+  21 at one entry) and nothing outside them, where it changes no slot count
+  past the interface's 4. These power-up, sweep and below-threshold fairness
+  checks are new in commit a6dda9b and have run at RTL only, not on a
+  netlist.
 - The partition's timing views had no slew limit on their pins, so neither
   the top's repairs nor its sign-off saw the wires into a partition: on R27's
   route `u_command0`'s registers stand near x = 400 um and a BUFx3 drives
