@@ -1861,15 +1861,8 @@ module vrf_tb;
     // until it has issued.
     if (past_threshold) begin
       first_return = return_total;
-      for (int index = 0; index < THRESHOLD_FAIRNESS_RETURNS; index++) begin
-        return_memory[return_total] = '0;
-        return_memory[return_total][95:80] = 16'(op_total);
-        return_memory[return_total][79:72] = 8'(target + 4 * (index % 4));
-        return_memory[return_total][71:64] = 8'(16 + index / 4);
-        return_memory[return_total][63:32] = 32'hffff_ffff;
-        texture_memory[return_total] = random_row();
-        return_total++;
-      end
+      for (int index = 0; index < THRESHOLD_FAIRNESS_RETURNS; index++)
+        add_timing_return(target + 4 * (index % 4), 16 + index / 4, op_total);
       add_fairness_op(target + 12, OP_FAIRNESS, 0, first_return + EARLY_RETURNS);
     end else begin
       add_fairness_op(target + 12, OP_FAIRNESS, 5, 0);
