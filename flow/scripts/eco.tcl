@@ -501,8 +501,8 @@ source flow/scripts/hold_at_pins.tcl
 # -1.1 ps after the third round). Up to three cells at a pin, and cells further up the hold path
 # where the pin has too little setup, since at SS an input port's hold takes the derates of the
 # whole tree between the reference register and the capturing one (about 90 ps, where one HB4
-# gives about 68 ps).
-mend_hold_at_pins 6.0 hold_pin 0 0 3
+# gives about 68 ps). Each cell is judged with the wire into its pin that the reading drops.
+mend_hold_at_pins 6.0 hold_pin 0 0 3 1
 report_worst_slacks Repaired
 # Only the cells that the ECO adds, resizes or moves are legalized; the rest stay LOCKED. In run R24's first
 # round the legalization moved cells by up to 2.8 um (248.9 um in all), and every net of a moved

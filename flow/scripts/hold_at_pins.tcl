@@ -27,10 +27,21 @@
 # another in front of the pin, up to max_cells, and one still short gets cells at the input pin of
 # its worst hold path with the most setup to spare, the setup of every path through that pin
 # keeping 5 ps. Cells that mend part of the miss stay, and the endpoint is listed as left.
-# The reading that this rests on is short: a cell at a pin takes its input at the driver, without
-# the wire that led to the pin (eco.tcl). Routed, R29's first round found its stacked cells with up
-# to 145 ps more hold than they were put in for, and setup 10.9 ps worse than its input's.
-proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0} {max_cells 1}} {
+#
+# With count_wire set (the ECO, on extracted parasitics) each cell is judged with the wire that it
+# takes over. The timer drops the pin that a new cell takes from the extracted net, and the cell's
+# input, which the extraction does not hold, gets no wire delay: it reads as if at the driver, and
+# the driver, which has lost the pin's part of the net, reads faster. Routed, R29's first round
+# (commit ec1a292, without this) found its stacked cells with up to 145 ps more hold than they were
+# put in for, and setup 10.9 ps worse than its input's; a BUFx2 at partition 1's result_valid read
+# hold -30.0 ps, where the pin had -9.9 ps without it. So the arrival at the pin on its worst hold
+# path is read before the first cell goes in, and again at that cell's input (or at the pin, once
+# a cell is taken out again); the difference is what the reading lost, which the route gives back.
+# Hold at the endpoint is judged that much better, and setup at the pin that much worse. On the
+# partition's final database a BUFx2 at an SRAM's wd_in[158] read its input 8.6 ps earlier than
+# the pin had been (5.8 ps of wire and 2.8 ps of driver). The tree and global-route stages, on
+# estimated parasitics, keep the plain reading.
+proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0} {max_cells 1} {count_wire 0}} {
   set ends [dict create]
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
     set pin [get_property $path_end endpoint]
@@ -42,42 +53,79 @@ proc mend_hold_at_pins {margin prefix {from_ports 0} {keep_partial 0} {max_cells
   # The serial goes past the names of an earlier round: the ECO's second round stopped on a name
   # that its first round had given (run E10)
   set ::hold_cell_serial 0
+  set ::hold_count_wire $count_wire
+  set ::hold_unread_wires 0
   dict for {name pin} $ends {
+    set ::hold_wire_credit 0.0
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { lappend left $name; continue }
     # A dont_touch cell (a synchronizer stage) keeps its pins
     if {[[$iterm getInst] isDoNotTouch]} { lappend left $name; continue }
     if {$keep_partial && [get_property $pin slack_max] < 30.0} { lappend left $name; continue }
     set cells [hold_cells_at $iterm $name $name $margin $prefix $keep_partial $max_cells]
-    if {$max_cells > 1 && [get_property [get_pins $name] slack_min] < $margin} {
+    if {$max_cells > 1 && [get_property [get_pins $name] slack_min] + $::hold_wire_credit < $margin} {
       set upstream [roomiest_hold_pin $name]
       if {$upstream ne ""} {
         incr cells [hold_cells_at [sta::sta_to_db_pin [get_pins $upstream]] $upstream $name $margin $prefix 1 $max_cells]
       }
     }
     incr mended $cells
-    if {!$cells || (!$keep_partial && [get_property [get_pins $name] slack_min] < $margin)} { lappend left $name }
+    if {!$cells || (!$keep_partial && [get_property [get_pins $name] slack_min] + $::hold_wire_credit < $margin)} { lappend left $name }
   }
   puts "Hold mended at [dict size $ends] endpoints under $margin ps: $mended cells, [llength $left] left"
+  if {$count_wire} { puts "Hold reading: no hold path found at $::hold_unread_wires pins, where nothing lost was counted" }
   foreach name [lrange $left 0 19] { puts "  left: $name" }
   return $mended
 }
 
+# Arrival at a pin on the worst hold path to the endpoint through it, in ps
+proc hold_arrival_at {pin_name endpoint} {
+  if {$pin_name eq $endpoint} {
+    set path [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint]] 0]
+  } else {
+    set path [lindex [find_timing_paths -path_delay min -through [get_pins $pin_name] -to [get_pins $endpoint]] 0]
+  }
+  if {$path ne ""} {
+    foreach point [get_property $path points] {
+      if {[get_full_name [get_property $point pin]] eq $pin_name} { return [get_property $point arrival] }
+    }
+  }
+  incr ::hold_unread_wires
+  return ""
+}
+
+# The delay that the reading lost between a pin before a cell went in and the pin after it (the
+# new cell's input, or the pin again once the cell is taken out): none where either is not found
+proc hold_reading_lost {before pin_name endpoint} {
+  set after [hold_arrival_at $pin_name $endpoint]
+  if {$before eq "" || $after eq ""} { return 0.0 }
+  return [expr {max(0.0, $before - $after)}]
+}
+
 # Cells in front of one pin (named at), judged by hold at the endpoint and by setup through the
-# pin; returns how many stay
+# pin; returns how many stay. With wire counting on, ::hold_wire_credit gains the wire delay that
+# the reading lost at this pin (mend_hold_at_pins).
 proc hold_cells_at {iterm at endpoint margin prefix keep_partial max_cells} {
   global hold_buffers
   set stacked 0
+  set credit_before $::hold_wire_credit
+  set lost 0.0
+  if {$::hold_count_wire} { set arrival_before [hold_arrival_at $at $endpoint] }
+  set first ""
   while {$stacked < $max_cells} {
     while {[[ord::get_db_block] findInst ${prefix}_$::hold_cell_serial] ne "NULL"} { incr ::hold_cell_serial }
     set buffer [insert_pin_buffer $iterm BUFx2_ASAP7_75t_R ${prefix}_$::hold_cell_serial SIGNAL [expr {2.5 * ($stacked + 1)}]]
     incr ::hold_cell_serial
+    if {$first eq ""} {
+      set first [$buffer getName]
+      if {$::hold_count_wire} { set lost [hold_reading_lost $arrival_before $first/A $endpoint] }
+    }
     set kept 0
     set usable ""
     foreach master [concat BUFx2_ASAP7_75t_R $hold_buffers] {
       $buffer swapMaster [[ord::get_db] findMaster $master]
-      set hold [get_property [get_pins $endpoint] slack_min]
-      set setup [get_property [get_pins $at] slack_max]
+      set hold [expr {[get_property [get_pins $endpoint] slack_min] + $credit_before + $lost}]
+      set setup [expr {[get_property [get_pins $at] slack_max] - $credit_before - $lost}]
       if {$setup < 5.0} break
       set usable $master
       if {$hold >= $margin} { set kept 1; break }
@@ -94,13 +142,18 @@ proc hold_cells_at {iterm at endpoint margin prefix keep_partial max_cells} {
       $iterm connect $net
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $out
+      # The pin may not get its place in the extracted net back
+      if {$::hold_count_wire && !$stacked} { set lost [hold_reading_lost $arrival_before $at $endpoint] }
       break
     }
     incr stacked
-    puts [format "Hold at %s%s: %s, hold %.1f ps, setup %.1f ps" $endpoint [expr {$at eq $endpoint ? "" : " (at $at)"}] \
-      [[$buffer getMaster] getName] [get_property [get_pins $endpoint] slack_min] [get_property [get_pins $at] slack_max]]
+    puts [format "Hold at %s%s: %s, hold %.1f ps, setup %.1f ps%s" $endpoint [expr {$at eq $endpoint ? "" : " (at $at)"}] \
+      [[$buffer getMaster] getName] [expr {[get_property [get_pins $endpoint] slack_min] + $credit_before + $lost}] \
+      [expr {[get_property [get_pins $at] slack_max] - $credit_before - $lost}] \
+      [expr {$::hold_count_wire ? [format ", counting %.1f ps that the reading lost" $lost] : ""}]]
     if {!$short} break
   }
+  set ::hold_wire_credit [expr {$credit_before + $lost}]
   return $stacked
 }
 
