@@ -33,32 +33,43 @@ set phase0 [at_mean_arrival scan_clk0]
 # latency behind the pin that the partition's own run writes for each corner. Flat timing finds
 # the partition's registers itself.
 set quadrant_latency_file [expr {[info exists ::env(QUADRANT_DIR)] ? "$::env(QUADRANT_DIR)/clock_latency.tcl" : "build/vrf_quadrant/clock_latency.tcl"}]
-set latency_corner [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
+# Sign-off reads one corner a session (SIGNOFF_ROLE) and takes that corner's latency for both
+# bounds. The flow's sessions load the slow and fast corners together, and one figure can't serve
+# both: with the slow latency for -min as well, R29's route read shift hold -126.3 ps at operand_0[433],
+# an output of partition 1, where the slow and fast latencies differ by 155 ps, and the
+# scan inputs' hold at the fast corner read that much too well. So the flow takes the slow latency
+# for -max and the fast one for -min; hold at the slow corner on these ports then reads by the same
+# difference too well in the flow, and only sign-off's reading counts there.
+set latency_corners [expr {[info exists ::env(SIGNOFF_ROLE)] ? [list $::env(SIGNOFF_ROLE) $::env(SIGNOFF_ROLE)] : {slow fast}}]
 # The file sets quadrant_latency, one figure a corner; it is read once here.
 set quadrant_latency [dict create]
 if {[file exists $quadrant_latency_file]} { source $quadrant_latency_file }
 
-# {phase arguments, offset in ps} for the registers of partition q
+# {phase arguments, offset in ps for -max, offset in ps for -min} for the registers of partition q
 proc partition_phase {quadrant} {
-  global quadrant_latency_file latency_corner quadrant_latency
+  global quadrant_latency_file latency_corners quadrant_latency
   set phase [at_mean_arrival scan_clk$quadrant]
   # Before the tree (no driver of the partition's clock pin yet) every clock is ideal
   if {"-reference_pin" in $phase || ![llength [get_cells -quiet partition_clock_$quadrant]]} {
-    return [list $phase 0.0]
+    return [list $phase 0.0 0.0]
   }
-  if {![dict exists $quadrant_latency $latency_corner]} {
-    error "no partition clock latency at $latency_corner ($quadrant_latency_file)"
+  set offsets {}
+  foreach corner $latency_corners {
+    if {![dict exists $quadrant_latency $corner]} {
+      error "no partition clock latency at $corner ($quadrant_latency_file)"
+    }
+    lappend offsets [dict get $quadrant_latency $corner]
   }
-  return [list [list -clock scan_clk$quadrant -reference_pin [get_pins u_quadrant$quadrant/clk]] [dict get $quadrant_latency $latency_corner]]
+  return [list [list -clock scan_clk$quadrant -reference_pin [get_pins u_quadrant$quadrant/clk]] {*}$offsets]
 }
 
 # Scan inputs
 # scan_in[j] is timed against the phase of its first register, in partition j div 4.
 for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
-  lassign [partition_phase $quadrant] phase behind_pin
+  lassign [partition_phase $quadrant] phase behind_max behind_min
   set chains [get_ports [lmap chain {0 1 2 3} { format "scan_in\[%d\]" [expr {4 * $quadrant + $chain}] }]]
-  set_input_delay {*}$phase -max [expr {1600 + $behind_pin}] $chains
-  set_input_delay {*}$phase -min $behind_pin $chains
+  set_input_delay {*}$phase -max [expr {1600 + $behind_max}] $chains
+  set_input_delay {*}$phase -min $behind_min $chains
 }
 
 # Scan outputs, which every chain reaches from top registers on phase 0
@@ -96,13 +107,13 @@ proc quadrant_bits {bus quadrant} {
 }
 
 for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
-  lassign [partition_phase $quadrant] phase behind_pin
+  lassign [partition_phase $quadrant] phase behind_max behind_min
   set slice_inputs [quadrant_bits result_data $quadrant]
-  set_input_delay {*}$phase -max [expr {2000 + $behind_pin}] $slice_inputs
-  set_input_delay {*}$phase -min $behind_pin $slice_inputs
+  set_input_delay {*}$phase -max [expr {2000 + $behind_max}] $slice_inputs
+  set_input_delay {*}$phase -min $behind_min $slice_inputs
   set slice_outputs [concat [quadrant_bits operand_0 $quadrant] [quadrant_bits operand_1 $quadrant] [quadrant_bits operand_2 $quadrant]]
-  set_output_delay {*}$phase -max [expr {2000 - $behind_pin}] $slice_outputs
-  set_output_delay {*}$phase -min [expr {-$behind_pin}] $slice_outputs
+  set_output_delay {*}$phase -max [expr {2000 - $behind_max}] $slice_outputs
+  set_output_delay {*}$phase -min [expr {-$behind_min}] $slice_outputs
 }
 
 # result_valid goes to all four partitions, so no one budget suits every phase. Shift ignores it
