@@ -2,7 +2,8 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/synchronizers.tcl
-read_db $build_dir/eco3.odb
+# The last ECO round that make was told to run (FINAL_INPUT, from ECO_ROUNDS in the Makefile)
+read_db $build_dir/$::env(FINAL_INPUT).odb
 set block [ord::get_db_block]
 check_synchronizers final
 
