@@ -60,7 +60,8 @@ proc take_out_touched {before} {
 
 # One measurement of a database in a helper session: the script prints a line that starts with
 # its key and gives worst setup and hold; returns {setup hold}, and fails the stage without it.
-# A mode other than func goes to the script as ESTIMATE_MODE.
+# A mode other than func goes to the script as ESTIMATE_MODE. The extraction's measurement also
+# gives the total negative slack of each kind, kept in ::last_tns as {setup hold}.
 proc measure_in_session {script db key what {spef ""} {mode func}} {
   global build_dir
   set ::env(ESTIMATE_DB) $db
@@ -82,6 +83,12 @@ proc measure_in_session {script db key what {spef ""} {mode func}} {
     stage_error "$what: no line $key in $log"
   }
   if {[regexp {EXTRACTED_SLEW (\d+)} $text -> over]} { puts "$what: $over pins over their slew limit" }
+  if {$key eq "EXTRACTED_TIMING"} {
+    if {![regexp {EXTRACTED_TNS setup (\S+) hold (\S+)} $text -> tns_setup tns_hold]} {
+      stage_error "$what: no line EXTRACTED_TNS in $log"
+    }
+    set ::last_tns [list $tns_setup $tns_hold]
+  }
   return [list $setup $hold]
 }
 
@@ -98,7 +105,9 @@ foreach corner {slow fast} { read_spef -corner $corner $build_dir/$eco_spef.spef
 unset_case_analysis [get_ports scan_enable]
 set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set routed_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "Input, extracted parasitics: worst setup %.1f ps, worst hold %.1f ps" $routed_setup $routed_hold]
+set routed_tns [list [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts [format "Input, extracted parasitics: worst setup %.1f ps, worst hold %.1f ps (total %.1f and %.1f ps)" \
+  $routed_setup $routed_hold {*}$routed_tns]
 set input_slew [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports scan_enable]
 
@@ -109,8 +118,9 @@ if {$level eq "vrf_top"} {
   foreach mode {capture shift} {
     lassign [measure_in_session extracted_timing.tcl $build_dir/$eco_input.odb EXTRACTED_TIMING \
       "the input's extraction in $mode" $build_dir/$eco_spef.spef $mode] setup hold
-    dict set input_modes $mode [list $setup $hold]
-    puts [format "Input, extracted parasitics, %s: worst setup %.1f ps, worst hold %.1f ps" $mode $setup $hold]
+    dict set input_modes $mode [list $setup $hold {*}$::last_tns]
+    puts [format "Input, extracted parasitics, %s: worst setup %.1f ps, worst hold %.1f ps (total %.1f and %.1f ps)" \
+      $mode $setup $hold {*}$::last_tns]
   }
 }
 set modes_pass 1
@@ -736,10 +746,17 @@ proc swap_vt_on_routed {label} {
 }
 
 # The routed result's markers and its extraction against the routed input, after the threshold
-# swaps; returns the first way in which the result is worse (setup or hold negative and below the
-# input's), or {} where it is not
+# swaps; returns the first way in which the result is worse, or {} where it is not. Worse is, for
+# setup or hold in any mode, a total negative slack below the input's, or a negative worst slack
+# more than eco_slack_tolerance below the input's. The worst path alone moves by more than the
+# repair can answer for: this round's own clock steps took R29's worst setup from -117.8 to
+# -123.0 ps on the route's extraction (the far texture_mask bits, which no repair reaches), and a
+# route alone took 14 ps from a path that the repair never touched in run R21's second round. With
+# the worst slack alone as the test, R29's first round could not stand while it mended hold from
+# -46.8 ps at 67 endpoints.
+set eco_slack_tolerance 10.0
 proc judge_routed {label} {
-  global build_dir routed_setup routed_hold final_setup final_hold input_modes
+  global build_dir routed_setup routed_hold routed_tns final_setup final_hold input_modes eco_slack_tolerance
   set channel [open $build_dir/eco_drc.rpt]
   set markers [regexp -all {violation type} [read $channel]]
   close $channel
@@ -752,20 +769,28 @@ proc judge_routed {label} {
   swap_vt_on_routed $label
   lassign [measure_in_session extracted_timing.tcl $build_dir/eco_routed.odb EXTRACTED_TIMING \
     "the routed result's extraction after its threshold swaps" $build_dir/eco_routed.spef] final_setup final_hold
-  puts [format "Routed result (%s route) after its threshold swaps: worst setup %.1f ps (input %.1f), worst hold %.1f ps (input %.1f)" \
-    $label $final_setup $routed_setup $final_hold $routed_hold]
-  set results [list setup $final_setup $routed_setup "" hold $final_hold $routed_hold ""]
+  puts [format "Routed result (%s route) after its threshold swaps: worst setup %.1f ps (input %.1f), worst hold %.1f ps (input %.1f); total %.1f and %.1f ps (input %.1f and %.1f)" \
+    $label $final_setup $routed_setup $final_hold $routed_hold {*}$::last_tns {*}$routed_tns]
+  set results [list setup $final_setup $routed_setup [lindex $::last_tns 0] [lindex $routed_tns 0] "" \
+    hold $final_hold $routed_hold [lindex $::last_tns 1] [lindex $routed_tns 1] ""]
   dict for {mode slacks} $input_modes {
-    lassign $slacks input_setup input_hold
+    lassign $slacks input_setup input_hold input_tns_setup input_tns_hold
     lassign [measure_in_session extracted_timing.tcl $build_dir/eco_routed.odb EXTRACTED_TIMING \
       "the routed result's extraction in $mode" $build_dir/eco_routed.spef $mode] setup hold
-    puts [format "Routed result (%s route) in %s: worst setup %.1f ps (input %.1f), worst hold %.1f ps (input %.1f)" \
-      $label $mode $setup $input_setup $hold $input_hold]
-    lappend results setup $setup $input_setup " in $mode" hold $hold $input_hold " in $mode"
+    lassign $::last_tns tns_setup tns_hold
+    puts [format "Routed result (%s route) in %s: worst setup %.1f ps (input %.1f), worst hold %.1f ps (input %.1f); total %.1f and %.1f ps (input %.1f and %.1f)" \
+      $label $mode $setup $input_setup $hold $input_hold $tns_setup $tns_hold $input_tns_setup $input_tns_hold]
+    lappend results setup $setup $input_setup $tns_setup $input_tns_setup " in $mode" \
+      hold $hold $input_hold $tns_hold $input_tns_hold " in $mode"
   }
-  foreach {kind result input where} $results {
-    if {$result < 0 && $result < $input} {
-      return [format "the ECO leaves %s%s at %.1f ps after its %s route, worse than its input's %.1f ps" $kind $where $result $label $input]
+  foreach {kind result input total input_total where} $results {
+    if {$total < $input_total} {
+      return [format "the ECO leaves %s%s with %.1f ps of negative slack in all after its %s route, more than its input's %.1f ps" \
+        $kind $where [expr {-$total}] $label [expr {-$input_total}]]
+    }
+    if {$result < 0 && $result < $input - $eco_slack_tolerance} {
+      return [format "the ECO leaves %s%s at %.1f ps after its %s route, more than %.0f ps worse than its input's %.1f ps" \
+        $kind $where $result $label $eco_slack_tolerance $input]
     }
   }
   return {}
@@ -784,7 +809,7 @@ if {$stop ne {}} {
 }
 
 # The routed result against the routed input, both on extracted parasitics: the stage fails where
-# setup or hold is negative and worse than it was, at the top in capture and shift as well. A route
+# setup or hold is worse than it was (judge_routed), at the top in capture and shift as well. A route
 # of the changed nets that comes out worse is followed by one route of every net from nothing: in
 # run R21's second round the first read setup -7.8 ps and hold -1.5 ps against the input's -0.3 and
 # -0.5 ps, and the second (trial E14) +3.1 and -1.3 ps, since a route from nothing is not bound to

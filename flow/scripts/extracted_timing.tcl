@@ -21,4 +21,6 @@ if {$mode eq "func"} {
 puts [format "EXTRACTED_TIMING setup %.2f hold %.2f" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 # Pins over their slew limit in this mode, for the ECO's log (sign-off judges them in every mode)
+puts [format "EXTRACTED_TNS setup %.2f hold %.2f" \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 puts "EXTRACTED_SLEW [sta::max_slew_violation_count] pins over their slew limit"
