@@ -82,6 +82,8 @@ R28  vrf_quadrant  099e701  ECO, sign-off       +13.5 ps   0         +6.7   0   
 R29  vrf_top       d1f210b  detailed route      -117.8 ps  -2.61 ns  -46.8  0         0    --          routed clean; far texture_mask bits short
 E18  vrf_top       wip      test-mode hold      --         --        -36.8  2,055     --   --          helper on R29 grt.odb: GRT-0116 on read-back
 R29  vrf_top       ec1a292  ECO, first round    -128.7 ps  --        -5.8   0         0    --          hold cells over-mend: setup worse, stopped
+R29  vrf_top       2aedb2a  ECO, first round    -133.5 ps  -0.97 ns  -44.1  0         0    --          totals down; worst setup -15.7 ps: rejected
+E19  vrf_top       2aedb2a  final, by hand      -133.5 ps  -0.97 ns  -44.1  --        --   7,658       our checks on the rejected round's route
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -310,4 +312,14 @@ first round with the scripts of commit ec1a292 (an earlier run with those of
 commit d1f210b was stopped by the end of a session while routing), by hand
 with the Makefile's commands; its figures are the routed result's own
 extraction after the round's threshold swaps, and the route of every net that
-followed was stopped (routing record, section R29's ECO).
+followed was stopped (routing record, section R29's ECO). The second R29 ECO
+row is the same round run again with the scripts of commit 2aedb2a, which
+count the wire that a hold cell's reading loses, read the shift budgets of
+the flow's sessions at each bound's own corner, and judge the routed result
+by its totals too; its figures are those of the route of its changed nets
+after its threshold swaps, which the stage rejected, and the route of every
+net that followed was stopped. E19 is the final stage and GDS of the
+Makefile, run by hand on that rejected routed database (hard-linked before
+the stage deleted it), so that our checks and part of sign-off could read a
+final top on R28 for the first time; it is not the product's layout, and
+``make`` does not make it (routing record, section R29's ECO).

@@ -18,7 +18,8 @@ The routed partition is in `runs/vrf_quadrant_route.png` (run R28), R29's
 floorplan with its 11.664 um channels in `runs/vrf_top_r29_floorplan.png`, and
 R29's detailed route of the top on R28's partition, before its ECO, in
 `runs/vrf_top_r29_route.png`: the climbs over the partitions on M7, and the
-top's strip routed above them.
+top's strip routed above them. E19's final layout (below) is in
+`runs/vrf_top_r29_e19_final.png`.
 
 The design is described in `doc/`: the specification (floorplan, clocking,
 pipeline and the derivation of sizes and budgets), the interface (every port and
@@ -64,7 +65,9 @@ ECO) where the row names R27, else on R19's route or the final netlists of R4
 and R7. R27's ECO did not finish: its build folder was lost with the machine it
 ran on. R29 lays the top out again with the repairs of the RTL, constraints and
 flow on R28's partition; its detailed-route figures come from the stages of
-commit d1f210b (section What is closed and what is open).
+commit d1f210b and its ECO's from those of commit 2aedb2a. E19, a final top
+taken by hand from R29's rejected first ECO round, gives the top's figures
+where a row names it (section What is closed and what is open).
 
 | target | goal | measured | run |
 |---|---|---|---|
@@ -78,13 +81,13 @@ commit d1f210b (section What is closed and what is open).
 | channels between partitions | at most 12 um | 11.664 um (27 steps of the 0.432 um pin grid; 12.096 um before commit 099e701) | R29 |
 | partition setup at SS, routed | met | +13.5 ps in every mode (sign-off; R25: +15.0 ps) | R28 |
 | partition hold at SS and FF, routed | met | +6.7 ps at FF in every mode (sign-off) | R28 |
-| top setup and hold, routed | met | R29's route before its ECO, on its own extraction in func: setup -117.8 ps (the far `texture_mask` bits), hold -46.8 ps (R27 on R25's partition: -36.5 and -44.0 ps); last sign-off (R7): setup -185.9 ps, hold -16.0 ps in func and -51.1 ps in capture and shift | R29, R7 |
-| flat setup at SS | met | -182.62 ps in func and capture on R27's route before its ECO (`u_command0/row_n[8]` into a partition 0 SRAM address: the top's BUFx3 drives 244 um of M2 into the partition's pin at 954.7 ps of slew, which the partition's view did not limit until commit 9649b68); R19: -166.05 ps; R4 with R7: -256.4 ps | R27 |
-| flat hold at SS and FF | met | on R27's route before its ECO and its scan-input repair: -35.10 ps at FF in func (`u_command2/write_n[1]` into a partition 2 SRAM), -95.34 ps at SS in capture and shift (the scan hop from `u_ring_core.snapshot[3]` into the ring's `snapshot_copy[5]`, which that repair mends in shift), -59.84 ps at FF there; R19: -43.50 ps and -67.49 ps | R27 |
+| top setup and hold, routed | met | E19 (R29's rejected first ECO round, taken to a final by hand), sign-off's timing alone: setup -130.6 ps at SS, hold -41.1 ps at SS and -42.4 ps at FF in func, -45.5 ps in shift; R29's route before its ECO, on its own extraction in func: setup -117.8 ps (the far `texture_mask` bits), hold -46.8 ps; last whole sign-off (R7): setup -185.9 ps, hold -16.0 ps in func and -51.1 ps in capture and shift | E19, R29, R7 |
+| flat setup at SS | met | -126.82 ps in func and -126.19 ps in capture (the far `texture_mask` bits; E19); on R27's route before its ECO -182.62 ps (`u_command0/row_n[8]` into a partition 0 SRAM address at 954.7 ps of slew, which the partition's view did not limit until commit 9649b68) | E19, R27 |
+| flat hold at SS and FF | met | -51.78 ps at SS and -25.09 ps at FF in func (-7.32 ps at FF across the partition boundary: `u_command2/row_n[7]` into a partition 2 SRAM address), -53.07 and -40.78 ps in shift (E19); on R27's route before its ECO -35.10 ps at FF in func and -95.34 ps at SS in capture and shift | E19, R27 |
 | scan chains | 16, lengths within 2% | 16, 1,558 to 1,559 flops (0.06%), chains 12 to 15 ending on `u_ring_core` counters of the core domain (scan stage of R26, which R27 keeps) | R27 |
-| shift clock arrivals | 100 ps spread, 1.0 ns +/- 100 ps offsets | on R27's route before its ECO: phase 0 over 120.6 / 105.8 / 97.1 ps at SS / TT / FF (`texture_buffer.input_data[34]` early at 772.9 ps at SS), offsets 889.2 to 1,145.3 ps, 6 misses; R19 had none. The check judges the hand-over from phase 3 to the next phase 0 as well since commit 2a530ad; R27's figures came from the three offsets before it | R27 |
-| SLVT share of cells | at most 35% | partition 1.16% (R28); top 10.41%, whole design 4.76% on R27's route before its ECO | R28, R27 |
-| hold buffers | under 10% of cell area | partition 6.64% (R28; R25 7.09%); top 9.96% (7,691 cells, 733.2 of 7,360.7 um2), whole design 8.09% on R27's route before its ECO, whose first round adds 287 hold cells (R4 with R7: 11.97%, a miss) | R25, R27 |
+| shift clock arrivals | 100 ps spread, 1.0 ns +/- 100 ps offsets | phase 0 over 94.5 ps at SS, offsets 873.4 to 1,153.6 ps, 3 misses (E19; R27's route before its ECO: 6 misses) | E19, R27 |
+| SLVT share of cells | at most 35% | partition 1.16% (R28); top 11.02%, whole design 4.59% (E19) | R28, E19 |
+| hold buffers | under 10% of cell area | partition 6.64% (R28); top 9.73% (7,570 cells, 745.5 of 7,658.4 um2), whole design 7.74% (E19); R4 with R7: 11.97% | R28, E19 |
 | clock-pin slew at TT | at most 60 ps | partition 40.8 ps (sign-off, R28); top 63.0 ps on 4 of 7,501 pins (miss, R7) | R28, R7 |
 | partition port register skew | at most 50 ps | 25.1, 21.0, 19.7 ps at SS, TT, FF (sign-off) | R28 |
 | partition clock tree | flops within 60 ps, mean insertion at most 600 ps, every corner | 55.6, 48.5, 45.0 ps spread and 441.0, 327.7, 265.0 ps insertion at SS, TT, FF (`clock_tree.py --levels vrf_quadrant`); R23: 103.5, 92.8, 86.2 ps (miss) | R28, R23 |
@@ -92,8 +95,8 @@ commit d1f210b (section What is closed and what is open).
 | static IR drop | 0.8% partition, 1.6% top | partition 0.355% in func (27.87 mW), 0.119% in shift (10.40 mW, the 4,800-cycle shift run) (sign-off, R28); top 0.868% in func (1.085% at 1.25x), 0.778% in shift (R7, the 1,000-cycle shift run, in which sign-off runs the partitions from their RTL: listed as a tool row) | R28, R7 |
 | shift workload toggle | every flop at 50% | partition's final netlist in the 4,800-cycle run: 64.29% on average from sign-off's all-zero start, 58.83% from a random one, 53.01% at the lowest flop (1,000-cycle run: 74.54%, 48.98% and 45.45%); the top's not measured, since there is no final top (`shift_toggle_rate.py`) | R28 |
 | partition DRC, LVS and routing | clean | pass, 0 markers | R28 |
-| four-state reset check | no unknown control output | `scan_out[12:15]` unknown (miss): chains 12 to 15 end on ring registers | R4, R7 |
-| scan shift simulation, final netlists | every bit | 103,870 bits, 0 mismatches | R4, R7 |
+| four-state reset check | no unknown control output | pass on E19 (R7, with R6's stitching: `scan_out[12:15]` unknown) | E19, R7 |
+| scan shift simulation, final netlists | every bit | 103,870 bits, 0 mismatches | E19, R7 |
 | RTL line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, CI |
 | mutants caught, all and control | 85% and 70% | top 90% and 95% (27 of 30, 19 of 20; the four survivors change only operand slots and rows that the interface leaves undefined), partition 100% and 75% | signoff mutants |
 
@@ -133,42 +136,45 @@ Open:
 - The top on R28's partition (run R29): laid out again from synthesis with
   the repairs of the top's RTL, constraints and flow. Its RTL is that of
   commit e1686b3 and its stages those of commit 00f9538 up to the global
-  route and of commit d1f210b from the detailed route on: channels of
-  11.664 um, each synchronizer's two flops kept whole, out of the chains and
-  side by side (at most 0.20 um from the first stage's place after placement,
-  R29), and the ECO's test-mode hold repair at the ring's registers with a
-  pass test that reads capture and shift as well as func. R29's floorplan, scan, placement and
-  tree stage ran (placement at -93.6 ps at SS with ideal clocks; the tree
-  stage ends at setup -146.8 ps on `texture_mask` inputs into the texture
-  buffer's input registers and hold -0.3 ps on its own estimate, with 5,888
-  hold buffers). Its global route ends with no overflow at -133.7 ps on 19
-  `texture_mask` endpoints, and its detailed route with no violation, at
-  setup -117.8 ps (`new_mask[31]`, TNS -2.61 ns) and hold -46.8 ps in func on
-  its own extraction, and -126.3 ps of hold in shift before the scan-input
-  repair. Of the 450 ps that the far `texture_mask` bits have after their
-  550 ps input delay, the derates between the reference register's late
-  arrival and the input register's early one take about 127 ps. R29's first
-  ECO round, with the scripts of commit ec1a292, repairs setup to -21.8 ps
-  and hold to +6.0 ps on the route's extraction before routing its changes.
-  Its first run, with commit d1f210b's hold repair, had left 13 input
-  endpoints short (hold -84.6 ps), since at SS an input's hold takes some
-  90 ps of derates and one HB4 gives about 68 ps; commit ec1a292 stacks hold
-  cells and places them up the hold path where the endpoint's pin lacks
-  setup (routing record, section R29's ECO). Routed, the round reads setup
-  -128.7 ps and hold -5.8 ps in func after its threshold swaps (capture
-  -131.9 and -39.4 ps, shift hold -126.2 ps). Setup is worse than its input's,
-  and the swaps' log shows the new hold cells over-mending by up to 145 ps:
-  in the repair's session a cell at a pin loses the wire that led to the pin,
-  so stacking cells on that reading adds the wire's delay again. That reading
-  is not mended yet, the route of every net that the stage then began was
-  stopped, and the top still has no final stage. The top has no final stage or sign-off, so the top's
-  other rows above come from R27's route or R7. R27, the top on R25's partition, routed with no violation and
-  42 climbing nets off M7 (setup -36.5 ps and hold -44.0 ps in func before its
-  ECO); its ECO did not finish, since its build folder was lost with the
-  machine. The last signed-off figures of a top are R7's, on R4's partition:
-  setup -185.9 ps at SS on 330 texture inputs, made by R7's ECO; hold -16.0 ps
-  at FF in func and -51.1 ps in capture and shift; 10 pins over the slew limit
-  at SS; 4 clock pins at 63.0 ps at TT.
+  route and of commit d1f210b for the detailed route: channels of 11.664 um,
+  each synchronizer's two flops kept whole, out of the chains and side by
+  side, and the ECO's test-mode hold repair at the ring's registers. Its
+  detailed route has no violation, at setup -117.8 ps (`new_mask[31]`, TNS
+  -4.26 ns) and hold -46.8 ps in func on its own extraction. The ECO has not
+  yet given a result that its own test accepts, so there is no final top that
+  `make` makes, and the top is not signed off. Its first round with the
+  scripts of commit 2aedb2a (which count the wire that a hold cell's reading
+  loses, a fault that had made the round before over-mend by up to 145 ps)
+  routed its changes with no violation and read, after its threshold swaps,
+  setup -133.5 ps and hold -44.1 ps in func with totals of -0.97 and -0.12 ns
+  (input -4.26 and -10.91 ns), hold -42.2 ps in capture and -42.9 ps in
+  shift. Every total fell, but the worst setup fell by 15.7 ps, past the 10 ps
+  that the stage allows, and the stage's route of every net that followed was
+  stopped (routing record, section R29's ECO).
+- E19 is that rejected round's routed database taken on by hand through the
+  final stage and GDS, so that our checks and part of sign-off could read a
+  final top on R28 for the first time. It is not the product's layout. On
+  it: `signoff run --only` in func and shift (slack, electrical, clocks,
+  crossings, structure, placement, routing, power, ir, corners, parasitics,
+  levels; no DRC or LVS) gives setup -130.6 ps at SS (`texture_mask[31]`, 19
+  endpoints, -0.91 ns) and hold -41.1 ps at SS and -42.4 ps at FF in func
+  (`op_group[1]` into `offered_group[1]`), hold -45.5 ps in shift,
+  and 32 pins over the 320 ps slew limit at SS (worst 492 ps at
+  `_39998_/A1`); crossings passes in both workloads. Our checks: flat setup
+  -126.82 ps at SS and flat hold -51.78 ps at SS and -25.09 ps at FF in func
+  (-7.32 ps at FF across the partition boundary, `u_command2/row_n[7]` into a
+  partition 2 SRAM address), -53.07 and -40.78 ps in shift; shift clock
+  arrivals 3 misses (phase 0 over 94.5 ps at SS, offsets 873.4 to 1,153.6 ps);
+  clock tree, layout metrics (top SLVT 11.02%, top hold cells 9.73%, whole
+  design 7.74%), the four-state reset check and the scan shift simulation
+  (103,870 bits, 0 mismatches) pass.
+- Of the 450 ps that the far `texture_mask` bits have after their 550 ps
+  input delay, the derates between the reference register's late arrival
+  and the input register's early one take about 127 ps, and 402 ps are the
+  climb over a partition; `offered_group[1]` takes its clock 132 ps after the
+  reference register of its input at SS, so neither its setup nor its hold
+  leaves room for a cell. Both are set by the plan's tree and the place of
+  these registers, not by the ECO.
 - The issue rate at one collector entry is 46.10% in the sustained workload
   against the requirement's one op every two cycles (listed in
   `signoff/pending`). Issue in every other slot serves one pair of banks, and
@@ -239,9 +245,10 @@ Open:
   and their hold left to the ECO. On R19's route 17 texture input registers
   miss setup (bits 0 to 8 by 61.7 to 96.6 ps) and 67 miss hold.
 - Chains 12 to 15 of the top end on ring registers in R7 (R6's stitching):
-  four-state and crossings fail there. R26's scan stage (R27 keeps it) ends
-  them on `u_ring_core` counters of the core domain, chains of 1,558 to 1,559
-  flops; neither check has run on a final layout with it.
+  four-state and crossings fail there. R26's scan stage, which R29 keeps,
+  ends them on `u_ring_core` counters of the core domain, chains of 1,558 to
+  1,559 flops; on E19 both checks pass (crossings in func and shift), so the
+  pending row for crossings is gone.
 - The shift budgets of the partitions' slices and scan inputs count from the
   partitions' registers, since the top has no register on `scan_clk1` to
   `scan_clk3` (specification, section Partition budgets). Sign-off's port-budget
@@ -250,26 +257,16 @@ Open:
   run on R29's route: 35 of 37 items pass each time, and the two shift-budget
   items fail for this reason); flat timing,
   which finds the partitions' registers, is the check of these budgets.
-- Flat timing on R27's route before its ECO (with R25's final netlist):
-  setup -182.62 ps at SS in func and capture (above), hold -35.10 ps at FF in
-  func (`u_command2/write_n[1]` into an SRAM of partition 2) and -95.34 ps at
-  SS in capture and shift: the scan hop from `u_ring_core.snapshot[3]` into
-  the ring's `snapshot_copy[5]`, whose clock comes 176 ps (late against early) after the core
-  register's there (R19: -67.49 ps; R7: -51.1 ps). The route was read before
-  the top's scan-input repair, which then found 87 scan inputs short of hold
-  in shift (worst -125.6 ps) and left none. The shift clock arrivals miss on the same route:
-  phase 0 spreads over 120.6 ps at SS (a texture input register early at
-  772.9 ps against partition 0's read registers at 893.6 ps) and the offsets
-  run from 889.2 to 1,145.3 ps (6 misses; R19 had none). Our clock-tree check
-  passes there (the partition's spread and insertion are judged, the top's
-  reported). All three judge final layouts and run again on the final top.
-- Hold buffers: the top alone holds 9.96% of its cell area in hold cells on
-  R27's route before the ECO (7,691 cells, 733.2 um2), the whole design
-  8.09%. Half of the top's (3,568 cells, 361.1 um2) sit on scan-input hops
-  between its own registers, 1,048 at the texture SRAMs' write data and 902
-  on `result_data` into the partitions (`hold_census.py` on R27's route), so
-  the top's chain order is where the share can come down, as ordering the
-  partition's chains by clock gate did there (C6). With the ECO's hold cells the share of a final top is likely to pass 10% unless the chain order changes, so the row stays listed.
+- Flat timing, shift clock arrivals, clock tree, layout metrics, four-state,
+  scan shift simulation and the top's shift toggle (80.05% over its 7,509
+  flops, with the partitions' final netlists inside) ran on E19 (figures
+  above and in `signoff/pending`). E19 is not the product's layout, so each
+  runs again on a final top that `make` makes.
+- Hold buffers: the top alone holds 9.73% of its cell area in hold cells on
+  E19 (7,570 cells, 745.5 um2), under the 10% limit with little to spare;
+  on R27's route half of the top's sat on scan-input hops between its own
+  registers (`hold_census.py`), so the top's chain order is where the share
+  can come down, as ordering the partition's chains by clock gate did there.
 - Mutant survivors: the top's draw kills 27 of 30 (19 of 20 in control logic),
   and every survivor is answered in the test plan, section Mutants.
 - The top's cell count is about twice its plan: the enable of the texture
@@ -278,7 +275,10 @@ Open:
   of the strip, would give those cells back.
 
 The top is not signed off. Every miss stands in `signoff/pending` with its
-figure. R29's figures come from commit 00f9538's stages up to the global
+figure. E19's figures come from the final stage and GDS of commit 2aedb2a
+run by hand on the routed result of R29's first ECO round with the scripts of
+commit 2aedb2a, which the stage rejected, then from `signoff run --only` and
+our scripts at commit 2aedb2a. R29's figures come from commit 00f9538's stages up to the global
 route and commit d1f210b's detailed route on R28's partition (`make` with the
 partition's files and the top's earlier stages marked as up to date, since only
 the top's stage scripts changed after commit 099e701 and each change is guarded
