@@ -93,7 +93,7 @@ where a row names it (section What is closed and what is open).
 | partition clock tree | flops within 60 ps, mean insertion at most 600 ps, every corner | 55.6, 48.5, 45.0 ps spread and 441.0, 327.7, 265.0 ps insertion at SS, TT, FF (`clock_tree.py --levels vrf_quadrant`); R23: 103.5, 92.8, 86.2 ps (miss) | R28, R23 |
 | partition slew at SS | at most 320 ps | 0 pins over, worst 319.3 ps (sign-off) | R28 |
 | static IR drop | 0.8% partition, 1.6% top | partition 0.355% in func (27.87 mW), 0.119% in shift (10.40 mW, the 4,800-cycle shift run) (sign-off, R28); top 0.868% in func (1.085% at 1.25x), 0.778% in shift (R7, the 1,000-cycle shift run, in which sign-off runs the partitions from their RTL: listed as a tool row) | R28, R7 |
-| shift workload toggle | every flop at 50% | partition's final netlist in the 4,800-cycle run: 64.29% on average from sign-off's all-zero start, 58.83% from a random one, 53.01% at the lowest flop (1,000-cycle run: 74.54%, 48.98% and 45.45%); the top's not measured, since there is no final top (`shift_toggle_rate.py`) | R28 |
+| shift workload toggle | every flop at 50% | partition's final netlist in the 4,800-cycle run: 64.29% on average from sign-off's all-zero start, 58.83% from a random one, 53.01% at the lowest flop (1,000-cycle run: 74.54%, 48.98% and 45.45%); the top's own 7,509 flops with the partitions' final netlists inside: 80.05% on average (the check judges the mean), 10 under 50%, the lowest a reset synchronizer's stage at 0.04%; the check does not name the other nine (E19) (`shift_toggle_rate.py`) | R28, E19 |
 | partition DRC, LVS and routing | clean | pass, 0 markers | R28 |
 | four-state reset check | no unknown control output | pass on E19 (R7, with R6's stitching: `scan_out[12:15]` unknown) | E19, R7 |
 | scan shift simulation, final netlists | every bit | 103,870 bits, 0 mismatches | E19, R7 |
@@ -160,7 +160,8 @@ Open:
   endpoints, -0.91 ns) and hold -41.1 ps at SS and -42.4 ps at FF in func
   (`op_group[1]` into `offered_group[1]`), hold -45.5 ps in shift,
   and 32 pins over the 320 ps slew limit at SS (worst 492 ps at
-  `_39998_/A1`); crossings passes in both workloads. Our checks: flat setup
+  `_39998_/A1`); crossings passes in both workloads; IR, routing, clocks
+  and levels had not ended when these figures were written. Our checks: flat setup
   -126.82 ps at SS and flat hold -51.78 ps at SS and -25.09 ps at FF in func
   (-7.32 ps at FF across the partition boundary, `u_command2/row_n[7]` into a
   partition 2 SRAM address), -53.07 and -40.78 ps in shift; shift clock
