@@ -140,7 +140,9 @@ Open:
   each synchronizer's two flops kept whole, out of the chains and side by
   side, and the ECO's test-mode hold repair at the ring's registers. Its
   detailed route has no violation, at setup -117.8 ps (`new_mask[31]`, TNS
-  -4.26 ns) and hold -46.8 ps in func on its own extraction. The ECO has not
+  -2.61 ns) and hold -46.8 ps in func on its own extraction (-4.26 ns of
+  setup in all as the ECO reads its input, after the scan-input repair and
+  with `scan_enable` free). The ECO has not
   yet given a result that its own test accepts, so there is no final top that
   `make` makes, and the top is not signed off. Its first round with the
   scripts of commit 2aedb2a (which count the wire that a hold cell's reading
