@@ -571,6 +571,10 @@ pins fall on the top's M4 to M6 tracks, and the widest such channel under the
 12 um limit. The 4 um margin below the
 partitions holds the port buffers of the south pins and no register: the top's
 registers sit in the channels or the strip, where the clock tree reaches them.
+Each texture input register (``texture_mask`` and ``texture_data``) stands with its
+enable gate in the strip's lowest rows, straight above its pin, so that its port
+path is the climb over the partition and no more; the wire onward to the mask
+entries or the texture SRAM has the whole cycle.
 In run C8 the placer put 20 texture mask input registers in the margin, 170 um
 below the tree, and they came up to 104 ps after the partitions' registers at SS.
 

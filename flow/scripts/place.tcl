@@ -58,6 +58,106 @@ if {$level eq "vrf_top"} {
   buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 }
 
+# Texture input registers straight above their ports
+# A texture input's budget leaves its port path about 300 ps at SS once the derates between the
+# reference register and the capturing one are taken. The placer put each input register near the
+# middle of what it drives (64 mask entries, or the left edge of a texture SRAM), up to 330 um
+# along the strip from its pin: on run R29 texture_mask[31] ran 402 ps from its port to the D pin
+# (a climb over partition 3, three BUFx16f along the strip and the enable gate) and missed setup
+# by 133.5 ps, and input_data bits at the die's ends by 47 to 118 ps. Every register that a
+# texture_mask or texture_data pin reaches through buffers and at most one gate (the enable gate)
+# stands with that gate in the rows just above the partitions, at its pin's x, before global
+# placement, which places the rest around them; the wire from there on has the whole cycle.
+proc texture_register_of {net} {
+  # The register's instance and its enable gate ("" where the port drives the D pin), or {}
+  set gate ""
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { return {} }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      if {[[[lindex $loads 0] getMTerm] getName] ne "D"} { return {} }
+      return [list $inst $gate]
+    }
+    if {[regexp {^BUF} $master]} {
+      set net [[$inst findITerm Y] getNet]
+    } elseif {$gate eq ""} {
+      set gate $inst
+      set net [[$inst findITerm Y] getNet]
+    } else {
+      return {}
+    }
+    if {$net eq "NULL"} { return {} }
+  }
+  return {}
+}
+
+if {$level eq "vrf_top"} {
+  set partition_top 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_quadrant* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set partition_top [expr {max($partition_top, [$box yMax])}]
+  }
+  set texture_registers {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^texture_(mask|data)\[} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set found [texture_register_of $net]
+    if {![llength $found]} {
+      stage_error "no texture input register found behind [$bterm getName]"
+    }
+    set box [$bterm getBBox]
+    lappend texture_registers [list [expr {([$box xMin] + [$box xMax]) / 2}] {*}$found]
+  }
+  # Rows from the partitions' top edge and halo up; each register and its gate take the place in
+  # the row that lies nearest their pin's x, to the right of what that row already holds.
+  set site [dbu $site_width]
+  set row [dbu $row_height]
+  set core_x [[$block getCoreArea] xMin]
+  set base [expr {(($partition_top + [dbu $macro_halo] + $row - 1) / $row) * $row}]
+  set row_count 6
+  set free [lrepeat $row_count -1000000000]
+  set worst_shift 0
+  foreach item [lsort -integer -index 0 $texture_registers] {
+    lassign $item pin_x register gate
+    set cells [expr {$gate eq "" ? [list $register] : [list $gate $register]}]
+    set width 0
+    foreach cell $cells { incr width [[$cell getMaster] getWidth] }
+    set wanted [expr {$pin_x - $width / 2}]
+    set best -1
+    for {set index 0} {$index < $row_count} {incr index} {
+      set x [expr {max($wanted, [lindex $free $index])}]
+      set x [expr {$core_x + (($x - $core_x + $site - 1) / $site) * $site}]
+      if {$best < 0 || abs($x - $wanted) < abs($best_x - $wanted)} {
+        set best $index
+        set best_x $x
+      }
+    }
+    set y [expr {$base + $best * $row}]
+    set x $best_x
+    foreach cell $cells {
+      $cell setLocation $x $y
+      $cell setPlacementStatus FIRM
+      incr x [[$cell getMaster] getWidth]
+    }
+    lset free $best $x
+    set worst_shift [expr {max($worst_shift, abs($best_x - $wanted))}]
+  }
+  set placed_texture_cells {}
+  foreach item $texture_registers {
+    foreach cell [lrange $item 1 end] { if {$cell ne ""} { lappend placed_texture_cells $cell } }
+  }
+  puts [format "Texture input registers above their pins: %d, with %d enable gates, in %d rows from y = %.3f um, at most %.2f um from their pin's x" \
+    [llength $texture_registers] [expr {[llength $placed_texture_cells] - [llength $texture_registers]}] $row_count \
+    [microns $base] [microns $worst_shift]]
+}
+
 # Global placement
 # RePlAce diverged now and then on this netlist (GPL-0305), so a failed run is
 # tried once more at a lower density. Routability-driven placement spreads the read
@@ -67,6 +167,9 @@ set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
 if {[catch {global_placement -timing_driven -routability_driven -density 0.5 -pad_left 1 -pad_right 1} message]} {
   puts "Global placement failed ($message), trying again at density 0.45"
   global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
+}
+if {$level eq "vrf_top"} {
+  foreach cell $placed_texture_cells { $cell setPlacementStatus PLACED }
 }
 
 # Registers out of the south margin
@@ -121,6 +224,7 @@ if {$level eq "vrf_top"} {
 # Synchronizer pairs side by side, fixed, and held from here on
 place_synchronizers
 hold_synchronizer_flops 1
+buffer_synchronizer_inputs
 
 # Buffer groups of nearby loads, return the buffers' inputs as new loads
 proc buffer_groups {loads size master prefix} {

@@ -124,6 +124,55 @@ proc hold_synchronizer_flops {held} {
   }
 }
 
+# A buffer beside each held flop's inputs other than its clock and the link between the stages,
+# wherever the net has other loads or a driver more than synchronizer_reach away. The resizer
+# mends a long net by a buffer ahead of its far loads, and stops where one of them is dont_touch
+# (RSZ-3006): in a trial placement the net of ring_rst_n ran 240 um from its buffer at the west
+# edge to u_ring_state_sync's first stage and one other load. Behind its own buffer the held pin
+# ends a short net that no repair needs to touch, and the net ahead of the buffer is free.
+set synchronizer_reach 10.0
+proc buffer_synchronizer_inputs {} {
+  global synchronizer_reach
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set reach [dbu $synchronizer_reach]
+  set count 0
+  dict for {wrapper pair} [synchronizer_pairs] {
+    lassign $pair first link second
+    foreach flop [list $first $second] {
+      foreach iterm [$flop getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+        if {$flop eq $second && [[$iterm getMTerm] getName] eq "D"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { set driver $other }
+        }
+        set box [$flop getBBox]
+        set far 1
+        if {$driver ne "" && [llength [net_loads $net]] == 1} {
+          set from [[$driver getInst] getBBox]
+          set far [expr {abs([$from xMin] - [$box xMin]) + abs([$from yMin] - [$box yMin]) > $reach}]
+        }
+        if {!$far} continue
+        set buffer [odb::dbInst_create $block $master synchronizer_input_$count]
+        set out [odb::dbNet_create $block synchronizer_input_net_$count]
+        $flop setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $out
+        $flop setDoNotTouch 1
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        incr count
+      }
+    }
+  }
+  puts "Synchronizer inputs given a buffer of their own: $count"
+}
+
 # Each pair side by side in one row, in data order and synchronizer_gap sites apart, as near to its
 # first stage as a free run of sites allows, and fixed (FIRM), so that no later legalization moves or
 # parts the stages. A run is free where it lies inside a row and keeps synchronizer_gap sites from
