@@ -84,6 +84,7 @@ E18  vrf_top       wip      test-mode hold      --         --        -36.8  2,05
 R29  vrf_top       ec1a292  ECO, first round    -128.7 ps  --        -5.8   0         0    --          hold cells over-mend: setup worse, stopped
 R29  vrf_top       2aedb2a  ECO, first round    -133.5 ps  -0.97 ns  -44.1  0         0    --          totals down; worst setup -15.7 ps: rejected
 E19  vrf_top       2aedb2a  final, by hand      -133.5 ps  -0.97 ns  -44.1  --        --   7,658       our checks on the rejected round's route
+R30  vrf_quadrant  2043153  ECO, sign-off       +14.6 ps   0         +6.5   0         0    3,479       make from empty, new machine: PASS
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -323,3 +324,8 @@ Makefile, run by hand on that rejected routed database (hard-linked before
 the stage deleted it), so that our checks and part of sign-off could read a
 final top on R28 for the first time; it is not the product's layout, and
 ``make`` does not make it (routing record, section R29's ECO).
+R30 is ``make route-quadrant`` at commit 2043153 from an empty build folder on
+a new machine, since R28's and R29's folder was lost with the one before; its
+figures are sign-off's in both workloads (setup at SS, hold at FF), recorded,
+and its area is the layout metrics' count (routing record, section R30 and
+R31).
