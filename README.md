@@ -43,7 +43,7 @@ are in the table below and in the runs table.
 
 | level | cells at synthesis | standard-cell area | core | utilization | run |
 |---|---|---|---|---|---|
-| `vrf_quadrant` | 18,009 | 3,456.2 um2 routed (24,003 cells), with 76.0 um2 of taps and 12,448.8 um2 of SRAM | 187.92 x 154.17 um (die 190.08 x 156.33 um) | 52.9% when placement starts, 55.2% routed | R28 |
+| `vrf_quadrant` | 18,009 | 3,478.5 um2 routed (24,193 cells), with 76.0 um2 of taps and 12,448.8 um2 of SRAM | 187.92 x 154.17 um (die 190.08 x 156.33 um) | 52.9% when placement starts, 55.2% routed | R30 |
 | `vrf_top` | 32,842 (30,222 without buffers and ties) | 7,491.7 um2 routed (50,039 cells of its own, without partitions and SRAMs) on R7 | 795.74 x 227.93 um (die 797.90 x 230.09 um), channels of 11.664 um between the partitions | 72.1% with the partitions and SRAMs at the floorplan | R29, R7 |
 
 ## Targets and measured figures
@@ -75,26 +75,26 @@ where a row names it (section What is closed and what is open).
 | issue rate at one collector entry | one op every two cycles (50%) | 46.10% in the workload, 44.4% in the reset runs' bursts (miss, listed; 40.03% before commit 77380e8) | `tb/run_bench.sh -D VRF_COLLECTOR_ENTRIES=1` |
 | operand latency without contention | at most 12 cycles | 11 (worst), 8 to 11 | signoff bench, `test=latency` |
 | issue slots lost per consumed texture return | at most 4 | 4, and 4 at one entry; a return that waits in the input register while drains read back to back no longer costs 16 (commit 77380e8) | signoff bench, `test=buffer` |
-| partition cells | planned 21,000, at most 42,000 | 18,009 at synthesis, 24,003 routed | R28 |
+| partition cells | planned 21,000, at most 42,000 | 18,009 at synthesis, 24,193 routed | R30 |
 | top's own cells | planned 16,000 | 32,842 at synthesis, 30,222 without buffers and ties (sign-off's size check passes) | R29 |
-| partition utilization | 53% when placement starts | 52.9% at the floorplan stage, 53.9% on the placed database (floorplan check, RTL frozen), 55.2% routed | R28 |
+| partition utilization | 53% when placement starts | 52.9% at the floorplan stage, 53.9% on the placed database (floorplan check, RTL frozen), 55.2% routed | R30 |
 | channels between partitions | at most 12 um | 11.664 um (27 steps of the 0.432 um pin grid; 12.096 um before commit 099e701) | R29 |
-| partition setup at SS, routed | met | +13.5 ps in every mode (sign-off; R25: +15.0 ps) | R28 |
-| partition hold at SS and FF, routed | met | +6.7 ps at FF in every mode (sign-off) | R28 |
+| partition setup at SS, routed | met | +14.6 ps in every mode (sign-off; R28: +13.5 ps) | R30 |
+| partition hold at SS and FF, routed | met | +6.5 ps at FF in every mode (sign-off) | R30 |
 | top setup and hold, routed | met | E19 (R29's rejected first ECO round, taken to a final by hand), sign-off's timing alone: setup -130.6 ps at SS, hold -41.1 ps at SS and -42.4 ps at FF in func, -45.5 ps in shift; R29's route before its ECO, on its own extraction in func: setup -117.8 ps (the far `texture_mask` bits), hold -46.8 ps; last whole sign-off (R7): setup -185.9 ps, hold -16.0 ps in func and -51.1 ps in capture and shift | E19, R29, R7 |
 | flat setup at SS | met | -126.82 ps in func and -126.19 ps in capture (the far `texture_mask` bits; E19); on R27's route before its ECO -182.62 ps (`u_command0/row_n[8]` into a partition 0 SRAM address at 954.7 ps of slew, which the partition's view did not limit until commit 9649b68) | E19, R27 |
 | flat hold at SS and FF | met | -51.78 ps at SS and -25.09 ps at FF in func (-7.32 ps at FF across the partition boundary: `u_command2/row_n[7]` into a partition 2 SRAM address), -53.07 and -40.78 ps in shift (E19); on R27's route before its ECO -35.10 ps at FF in func and -95.34 ps at SS in capture and shift | E19, R27 |
 | scan chains | 16, lengths within 2% | 16, 1,558 to 1,559 flops (0.06%), chains 12 to 15 ending on `u_ring_core` counters of the core domain (scan stage of R26, which R27 keeps) | R27 |
 | shift clock arrivals | 100 ps spread, 1.0 ns +/- 100 ps offsets | phase 0 over 94.5 ps at SS, offsets 873.4 to 1,153.6 ps, 3 misses (E19; R27's route before its ECO: 6 misses) | E19, R27 |
-| SLVT share of cells | at most 35% | partition 1.16% (R28); top 11.02%, whole design 4.59% (E19) | R28, E19 |
-| hold buffers | under 10% of cell area | partition 6.64% (R28); top 9.73% (7,570 cells, 745.5 of 7,658.4 um2), whole design 7.74% (E19); R4 with R7: 11.97% | R28, E19 |
-| clock-pin slew at TT | at most 60 ps | partition 40.8 ps (sign-off, R28); top 63.0 ps on 4 of 7,501 pins (miss, R7) | R28, R7 |
-| partition port register skew | at most 50 ps | 25.1, 21.0, 19.7 ps at SS, TT, FF (sign-off) | R28 |
-| partition clock tree | flops within 60 ps, mean insertion at most 600 ps, every corner | 55.6, 48.5, 45.0 ps spread and 441.0, 327.7, 265.0 ps insertion at SS, TT, FF (`clock_tree.py --levels vrf_quadrant`); R23: 103.5, 92.8, 86.2 ps (miss) | R28, R23 |
-| partition slew at SS | at most 320 ps | 0 pins over, worst 319.3 ps (sign-off) | R28 |
-| static IR drop | 0.8% partition, 1.6% top | partition 0.355% in func (27.87 mW), 0.119% in shift (10.40 mW, the 4,800-cycle shift run) (sign-off, R28); top 0.868% in func (1.085% at 1.25x), 0.778% in shift (R7, the 1,000-cycle shift run, in which sign-off runs the partitions from their RTL: listed as a tool row) | R28, R7 |
-| shift workload toggle | every flop at 50% | partition's final netlist in the 4,800-cycle run: 64.29% on average from sign-off's all-zero start, 58.83% from a random one, 53.01% at the lowest flop (1,000-cycle run: 74.54%, 48.98% and 45.45%); the top's own 7,509 flops with the partitions' final netlists inside: 80.05% on average (the check judges the mean), 10 under 50%, the lowest a reset synchronizer's stage at 0.04%; the check does not name the other nine (E19) (`shift_toggle_rate.py`) | R28, E19 |
-| partition DRC, LVS and routing | clean | pass, 0 markers | R28 |
+| SLVT share of cells | at most 35% | partition 1.96% (R30); top 11.02%, whole design 4.59% (E19) | R30, E19 |
+| hold buffers | under 10% of cell area | partition 7.10% (R30); top 9.73% (7,570 cells, 745.5 of 7,658.4 um2), whole design 7.74% (E19); R4 with R7: 11.97% | R30, E19 |
+| clock-pin slew at TT | at most 60 ps | partition 42.1 ps (sign-off, R30); top 63.0 ps on 4 of 7,501 pins (miss, R7) | R30, R7 |
+| partition port register skew | at most 50 ps | 23.9, 20.5, 18.9 ps at SS, TT, FF (sign-off) | R30 |
+| partition clock tree | flops within 60 ps, mean insertion at most 600 ps, every corner | 54.1, 47.9, 44.4 ps spread and 441.5, 328.1, 265.3 ps insertion at SS, TT, FF (`clock_tree.py --levels vrf_quadrant`); R23: 103.5, 92.8, 86.2 ps (miss) | R30, R23 |
+| partition slew at SS | at most 320 ps | 0 pins over, worst 318.0 ps (sign-off) | R30 |
+| static IR drop | 0.8% partition, 1.6% top | partition 0.344% in func (27.95 mW), 0.112% in shift (10.44 mW, the 4,800-cycle shift run) (sign-off, R30); top 0.868% in func (1.085% at 1.25x), 0.778% in shift (R7, the 1,000-cycle shift run, in which sign-off runs the partitions from their RTL: listed as a tool row) | R28, R7 |
+| shift workload toggle | every flop at 50% | partition's final netlist in the 4,800-cycle run: 64.29% on average from sign-off's all-zero start and 53.01% at the lowest flop (R30 and R28 alike), 58.83% on average from a random start (R28; 1,000-cycle run: 74.54%, 48.98% and 45.45%); the top's own 7,509 flops with the partitions' final netlists inside: 80.05% on average (the check judges the mean), 10 under 50%, the lowest a reset synchronizer's stage at 0.04%; the check does not name the other nine (E19) (`shift_toggle_rate.py`) | R30, R28, E19 |
+| partition DRC, LVS and routing | clean | pass, 0 markers | R30 |
 | four-state reset check | no unknown control output | pass on E19 (R7, with R6's stitching: `scan_out[12:15]` unknown) | E19, R7 |
 | scan shift simulation, final netlists | every bit | 103,870 bits, 0 mismatches | E19, R7 |
 | RTL line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, CI |
@@ -115,14 +115,14 @@ two checks (built so far only on R7's top); our own checks, each seen to fail
 on a bad input in CI; `make signoff`.
 
 The partition is signed off as `make` builds it: `signoff run` gives SIGNOFF
-PASS for `vrf_quadrant` in func and in shift (27 checks each, modes func,
-capture and shift in each) on run R28, both runs recorded in
-`runs/signoff.csv`, and our clock-tree check, layout metrics and shift toggle
-check pass on the same layout. R28 is `make route-quadrant` at commit 099e701
-from an empty build folder, signed off with the bench of commit e1686b3 (whose
-shift run is the 4,800-cycle one). Sign-off reads setup +13.5 ps at SS and hold
-+6.7 ps at FF; our layout metrics read hold buffers 6.64%, SLVT 1.16%,
-utilization 55.2%.
+PASS for `vrf_quadrant` in func and in shift (28 checks each, modes func,
+capture and shift in each) on run R30, both runs recorded in
+`runs/signoff.csv`, and our clock-tree check, layout metrics, floorplan check
+and shift toggle check pass on the same layout. R30 is `make route-quadrant`
+at commit 2043153 from an empty build folder (R28, its predecessor at commit
+099e701, was lost with the machine it ran on). Sign-off reads setup +14.6 ps
+at SS and hold +6.5 ps at FF; our layout metrics read hold buffers 7.10%,
+SLVT 1.96%, utilization 55.2%.
 
 Open:
 - The partition's timing views come from `write_timing_model`, which leaves the
