@@ -85,6 +85,7 @@ R29  vrf_top       ec1a292  ECO, first round    -128.7 ps  --        -5.8   0   
 R29  vrf_top       2aedb2a  ECO, first round    -133.5 ps  -0.97 ns  -44.1  0         0    --          totals down; worst setup -15.7 ps: rejected
 E19  vrf_top       2aedb2a  final, by hand      -133.5 ps  -0.97 ns  -44.1  --        --   7,658       our checks on the rejected round's route
 R30  vrf_quadrant  2043153  ECO, sign-off       +14.6 ps   0         +6.5   0         0    3,479       make from empty, new machine: PASS
+R31  vrf_top       eff9d95  placement           -4.23 ps   -0.01 ns  --     --        --   --          registers over pins; lost in tree stage
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
 
 P6 and P7 placed the netlists of S2 and of commit e08d825 with the
@@ -329,3 +330,7 @@ a new machine, since R28's and R29's folder was lost with the one before; its
 figures are sign-off's in both workloads (setup at SS, hold at FF), recorded,
 and its area is the layout metrics' count (routing record, section R30 and
 R31).
+R31 is the top on R30 at commit eff9d95 (``make route-top`` with the
+partition's files marked as up to date); its row is its placement stage's
+own figure, and its build folder was lost with the machine during its tree
+stage, so it has no later stage (routing record, section R30 and R31).

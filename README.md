@@ -56,9 +56,10 @@ unless a row says otherwise. The bench and mutant figures come from
 a6dda9b, and the one-entry figures from `tb/run_bench.sh -D
 VRF_COLLECTOR_ENTRIES=1` at commit a6dda9b.
 The partition's figures come from its whole `signoff run` in both workloads on
-run R28 (the partition as `make` builds it at commit 099e701, from an empty
-build folder, signed off with the bench of commit e1686b3; recorded in
-`runs/signoff.csv`). The top's sign-off figures come from its whole runs on R7,
+run R30 (the partition as `make route-quadrant` builds it at commit 2043153,
+from an empty build folder, signed off with the bench of commit e1686b3;
+recorded in `runs/signoff.csv`) unless a row names R28, its predecessor at
+commit 099e701. The top's sign-off figures come from its whole runs on R7,
 the last top with a final layout, and the flat and whole-design figures from
 our own scripts on R27's detailed route (the top on R25's partition, before its
 ECO) where the row names R27, else on R19's route or the final netlists of R4
