@@ -1,5 +1,16 @@
 # Moosebird-VRF
 
+**No final top carries the repairs.** `make` has not made a final `vrf_top`
+from the repaired RTL of commit e1686b3 and the stages since: the last
+finished top is run R7, of commit c1f2912, which sits on an older partition
+and has none of the repairs, and the top is not signed off. The picture below
+and every top figure on this page that names R7 are of it. The partition is
+signed off as `make` builds it (run R30; run R32 builds it again alike). The
+newest runs of the top, R31 on R30 and R33 on R32, both with the stages of
+commit eff9d95, were stopped in their tree stages when their sessions
+ended: `make route-top` from an empty build folder takes longer than
+a session has had the machine (section What is closed and what is open).
+
 Moosebird-VRF is the vector register file of one GPU SIMD: 16 thread groups of
 32 registers of 32 lanes by 32 bits (64 KB) in four banks, issuing one
 three-source instruction per cycle (3,072 operand bits) at 1.0 GHz on the ASAP7
@@ -126,6 +137,28 @@ at SS and hold +6.5 ps at FF; our layout metrics read hold buffers 7.10%,
 SLVT 1.96%, utilization 55.2%.
 
 Open:
+- No final top from `make` carries the repairs (first lines of this page).
+  R31 (on R30) and R33 (on R32), the top with the stages of commit eff9d95,
+  place at setup -4.23 ps at SS with ideal clocks (R29: -93.6 ps), since the
+  texture input registers stand over their pins; each was stopped with its
+  session in its tree stage, and its build folder did not outlive the
+  machine. From an empty build folder the partition took 4 h 28 min
+  (R32), and the top's stages after placement add 2 h 20 min for the tree
+  stage (E20, beside other runs), about 75 minutes of setup repair in the
+  global route, 1 h 59 min of detailed route and 2 h 0 min for the route of
+  one ECO round (R29), so `make route-top` needs a build folder that
+  outlives one session. E20, a
+  trial of the top's stages on stand-in views of R32's detailed route, ends
+  its tree stage at setup -24.75 ps (the queue entries' clock-gate enables)
+  and hold -3.32 ps at SS, against R29's -146.82 ps on 874 texture endpoints;
+  `result_valid` leaves that stage at 631 ps of slew (routing record,
+  section R32, R33 and E20).
+- Test-mode hold into the ring's registers (`u_ring_core.acknowledge` into the
+  acknowledge synchronizer, `u_ring_core.snapshot` into
+  `u_control_ring.snapshot_copy`): -51.1 ps at SS in capture and shift on R7;
+  the ECO's repair of it (commits 00f9538 and d1f210b) has run only on R29's
+  global route and its rejected first ECO round, and no finished top shows
+  these endpoints met.
 - The partition's timing views come from `write_timing_model`, which leaves the
   5% derates out of the setup and hold checks at the ports and gives one
   clock-to-output delay for setup and hold alike: the hand-off model check found
