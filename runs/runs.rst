@@ -86,7 +86,7 @@ R29  vrf_top       2aedb2a  ECO, first round    -133.5 ps  -0.97 ns  -44.1  0   
 E19  vrf_top       2aedb2a  final, by hand      -133.5 ps  -0.97 ns  -44.1  --        --   7,658       our checks on the rejected round's route
 R30  vrf_quadrant  2043153  ECO, sign-off       +14.6 ps   0         +6.5   0         0    3,479       make from empty, new machine: PASS
 R31  vrf_top       eff9d95  placement           -4.23 ps   -0.01 ns  --     --        --   --          registers over pins; lost in tree stage
-R32  vrf_quadrant  7aecdb4  views               +14.5 ps   0         +6.2   0         0    --          make from empty: R30's ECO lines again
+R32  vrf_quadrant  7aecdb4  ECO, sign-off       +14.6 ps   0         +6.5   0         0    3,478       make from empty: R30's figures, PASS
 R33  vrf_top       7aecdb4  placement           -4.23 ps   -0.01 ns  --     --        --   --          R31's placement; session ended in tree
 E20  vrf_top       7aecdb4  clock tree (trial)  -24.75 ps  -0.25 ns  -3.32  --        --   --          stand-in views; ICG enables are worst
 ===  ============  =======  ==================  =========  ========  =====  ========  ===  ==========  ========================================
@@ -338,8 +338,9 @@ partition's files marked as up to date); its row is its placement stage's
 own figure, and its build folder was lost with the machine during its tree
 stage, so it has no later stage (routing record, section R30 and R31).
 R32 is ``make route-quadrant`` at commit 7aecdb4 from an empty build folder on
-another new machine; its row is its last ECO round's own figures, which equal
-R30's. R33 is the top on R32 at the same commit; its row is its placement
+another new machine; its row is sign-off's in both workloads (SIGNOFF PASS,
+not recorded, since every figure equals R30's recorded ones) with sign-off's
+cell area. R33 is the top on R32 at the same commit; its row is its placement
 stage's. E20 is a trial of the top's stages up to the global route on stand-in
 partition views from R32's detailed route; its row is its tree stage's, at SS
 with propagated clocks (routing record, section R32, R33 and E20).

@@ -5,7 +5,8 @@ from the repaired RTL of commit e1686b3 and the stages since: the last
 finished top is run R7, of commit c1f2912, which sits on an older partition
 and has none of the repairs, and the top is not signed off. The picture below
 and every top figure on this page that names R7 are of it. The partition is
-signed off as `make` builds it (run R30; run R32 builds it again alike). The
+signed off as `make` builds it (run R30; run R32 builds it again, and
+sign-off passes with the same figures). The
 newest runs of the top, R31 on R30 and R33 on R32, both with the stages of
 commit eff9d95, were stopped in their tree stages when their sessions
 ended: `make route-top` from an empty build folder takes longer than
