@@ -152,8 +152,10 @@ Open:
   trial of the top's stages on stand-in views of R32's detailed route, ends
   its tree stage at setup -24.75 ps (the queue entries' clock-gate enables)
   and hold -3.32 ps at SS, against R29's -146.82 ps on 874 texture endpoints;
-  `result_valid` leaves that stage at 631 ps of slew (routing record,
-  section R32, R33 and E20).
+  `result_valid` leaves that stage at 631 ps of slew. E20's global route
+  has no overflow, and before its repairs, which had not ended, it reads
+  setup -94.35 ps (a texture SRAM's clock-gate enable) and hold -56.80 ps
+  (routing record, section R32, R33 and E20).
 - Test-mode hold into the ring's registers (`u_ring_core.acknowledge` into the
   acknowledge synchronizer, `u_ring_core.snapshot` into
   `u_control_ring.snapshot_copy`): -51.1 ps at SS in capture and shift on R7;
