@@ -342,5 +342,5 @@ another new machine; its row is sign-off's in both workloads (SIGNOFF PASS,
 not recorded, since every figure equals R30's recorded ones) with sign-off's
 cell area. R33 is the top on R32 at the same commit; its row is its placement
 stage's. E20 is a trial of the top's stages up to the global route on stand-in
-partition views from R32's detailed route; its row is its tree stage's, at SS
-with propagated clocks (routing record, section R32, R33 and E20).
+partition views from R32's detailed route; its row is its tree stage's, setup
+at SS and hold over SS and FF, with propagated clocks (routing record, section R32, R33 and E20).

@@ -30,7 +30,9 @@ The routed partition is in `runs/vrf_quadrant_route.png` (run R28), R29's
 floorplan with its 11.664 um channels in `runs/vrf_top_r29_floorplan.png`, and
 R29's detailed route of the top on R28's partition, before its ECO, in
 `runs/vrf_top_r29_route.png`: the climbs over the partitions on M7, and the
-top's strip routed above them. E19's final layout (below) is in
+top's strip routed above them. R33's placement, the newest layout of the top,
+is in `runs/vrf_top_r33_place.png` (the stage's picture shows the partitions,
+SRAMs and pins, not the standard cells). E19's final layout (below) is in
 `runs/vrf_top_r29_e19_final.png`.
 
 The design is described in `doc/`: the specification (floorplan, clocking,
@@ -150,8 +152,9 @@ Open:
   one ECO round (R29), so `make route-top` needs a build folder that
   outlives one session. E20, a
   trial of the top's stages on stand-in views of R32's detailed route, ends
-  its tree stage at setup -24.75 ps (the queue entries' clock-gate enables)
-  and hold -3.32 ps at SS, against R29's -146.82 ps on 874 texture endpoints;
+  its tree stage at setup -24.75 ps at SS (the queue entries' clock-gate
+  enables) and hold -3.32 ps over SS and FF, against R29's -146.82 ps on 874
+  texture endpoints;
   `result_valid` leaves that stage at 631 ps of slew. E20's global route
   has no overflow, and before its repairs, which had not ended, it reads
   setup -94.35 ps (a texture SRAM's clock-gate enable) and hold -56.80 ps
